@@ -99,3 +99,20 @@ max = 7
 [[goal]]
 figure = "bench_max_latency_l3_cycles"
 max = 7
+
+# OUTLINE, FIXED AT RTL FREEZE
+# The die's bounding rectangle of the L. The notch is held by the project's own floorplan check.
+[[goal]]
+figure = "die_width_um"
+min = 182.95
+max = 182.955
+
+[[goal]]
+figure = "die_height_um"
+min = 114.475
+max = 114.485
+
+[[goal]]
+figure = "die_area_um2"
+min = 20944.0
+max = 20944.5
