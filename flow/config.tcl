@@ -14,7 +14,8 @@ set stall_reach 15.0        ;# um from the stall pin to each stall copy
 # CLOCK TREE
 set clock_sink_slew 50      ;# ps at the slow corner, for 60 ps at the typical one
 set clock_max_skew 25       ;# ps, under the 30 ps that port registers may spread
-set sram_clock_lead 30      ;# ps of the SRAM clock ahead of the registers' mean
+set sram_clock_lead 80      ;# ps of the SRAM clock ahead of the registers' mean, at the slow corner
+set sram_clock_window 12    ;# ps either side of that target
 
 # REPAIR
 set setup_margin 10         ;# ps

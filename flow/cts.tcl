@@ -64,46 +64,6 @@ if {$trunk_rule eq "NULL" || $trunk_rule eq ""} { error "cts: the net behind the
 $clock_net setNonDefaultRule $trunk_rule
 puts "cts: clk trunk routed by rule [$trunk_rule getName]"
 
-# SRAMS ONTO THE TREE
-# Each SRAM takes the ungated net of clk whose driver stands nearest its clock pin, so that it is clocked
-# about as late as the clock gates of the registers around it. A net behind a clock gate would gate the
-# SRAM too.
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set leaf_nets {}
-foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-            incr sinks
-        }
-    }
-    if {$sinks && [ungated_clk $net]} { lappend leaf_nets [list $net {*}[pin_centre $driver]] }
-}
-if {![llength $leaf_nets]} { error "cts: no ungated net of clk found for the SRAMs" }
-puts "cts: [llength $leaf_nets] ungated leaf nets of clk"
-
-foreach pin $sram_clock_pins {
-    lassign [pin_centre $pin] px py
-    set best ""
-    foreach leaf $leaf_nets {
-        lassign $leaf net x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    $pin connect $best
-    puts [format "cts: [[$pin getInst] getName]/clk on %s, %.1f um from its driver" [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
-}
-
 # TIMING ON THE TREE
 # The port budgets count from the mean arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
@@ -111,10 +71,17 @@ read_checked_sdc $::env(SDC_FILE)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# SRAM CLOCK DELAY
-# The ungated nets end at the clock gates, a gate and a leaf level ahead of the registers. Buffers go in
-# before each SRAM clock pin, one at a time in front of its pin edge, until it arrives within 6 ps of the
-# registers' mean arrival less sram_clock_lead, which the read path keeps.
+# SRAM CLOCK TAPS
+# Each SRAM is clocked sram_clock_lead ahead of the registers' mean arrival at the slow corner, because
+# its 50 ps hold time binds its inputs while its read and write paths have hundreds of ps to spare. The
+# tap is a buffer on an ungated net of clk, placed beside that net's driver so that the wire to the SRAM
+# loads the buffer and not the tree, or beside the SRAM's pin. The net, the buffer and its place are chosen
+# by trial, from the nets whose driver arrives early enough, as the one that lands nearest the target.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc clock_arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
     if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -126,22 +93,97 @@ proc clock_arrival {pin} {
 set register_arrival [mean_clock_arrival clk slow]
 set sram_target [expr {$register_arrival - $sram_clock_lead}]
 puts [format "cts: mean register arrival of clk %.1f ps, SRAM target %.1f ps" $register_arrival $sram_target]
-foreach iterm $sram_clock_pins {
-    set inst [$iterm getInst]
-    set pin [$inst getName]/clk
-    lassign [pin_centre $iterm] px py
-    set outward [expr {[$inst getOrient] eq "MY" ? 0.4 : -0.4}]
-    set count 0
-    while {[clock_arrival $pin] < $sram_target - 6.0 && $count < 16} {
-        set location [list [expr {$px / double($dbu) + ($count + 1) * $outward}] [expr {$py / double($dbu)}]]
-        set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $pin] -location $location \
-            -buffer_name sram_clock_delay -net_name sram_clock_delay]
-        set_dont_touch $buffer
-        estimate_parasitics -placement
-        incr count
-    }
-    puts [format "cts: %s clocked at %.1f ps behind %d delay buffers" $pin [clock_arrival $pin] $count]
+
+set taps {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    if {![ungated_clk $net]} continue
+    set arrival [clock_arrival [[$driver getInst] getName]/Y]
+    if {$arrival < $sram_target - 10.0} { lappend taps [list $net $driver $arrival] }
 }
+puts "cts: [llength $taps] ungated nets of clk arrive early enough to tap"
+
+proc try_tap {pin tap cell place} {
+    global block dbu
+    lassign $tap net driver
+    lassign [pin_centre [expr {$place eq "driver" ? $driver : $pin}]] x y
+    $pin connect $net
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [list [[$pin getInst] getName]/clk] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_tap -net_name sram_clock_tap]
+    estimate_parasitics -placement
+    list [$block findInst [get_full_name $buffer]] [clock_arrival [[$pin getInst] getName]/clk]
+}
+
+proc drop_tap {pin buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    $pin disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+set tap_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L}
+
+proc place_tap {pin target} {
+    global taps tap_cells dbu
+    lassign [pin_centre $pin] px py
+    # The nearest taps by wire come first, and six of them are tried with each buffer.
+    set ranked [lsort -real -index 0 [lmap tap $taps {
+        lassign [pin_centre [lindex $tap 1]] x y
+        list [expr {abs($x - $px) + abs($y - $py)}] {*}$tap
+    }]]
+    set best ""
+    foreach entry [lrange $ranked 0 5] {
+        set tap [lrange $entry 1 end]
+        foreach cell $tap_cells {
+            foreach place {driver pin} {
+                lassign [try_tap $pin $tap $cell $place] buffer arrival
+                puts [format "cts: trial %s/clk from %s (%.1f ps, %.1f um) by %s at the %s: %.1f ps" \
+                    [[$pin getInst] getName] [[lindex $tap 0] getName] [lindex $tap 2] \
+                    [expr {[lindex $entry 0] / double($dbu)}] $cell $place $arrival]
+                set error [expr {abs($arrival - $target)}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $tap $cell $place $arrival [lindex $entry 0]]
+                }
+                drop_tap $pin $buffer
+            }
+        }
+    }
+    lassign $best error tap cell place arrival distance
+    lassign [try_tap $pin $tap $cell $place] buffer arrival
+    puts [format "cts: %s/clk tapped from %s by %s at the %s, %.1f um away, at %.1f ps (target %.1f ps)" \
+        [[$pin getInst] getName] [[lindex $tap 0] getName] $cell $place [expr {$distance / double($dbu)}] \
+        $arrival $target]
+    return $buffer
+}
+
+# A tap on one of the tree's own nets loads it a little and moves the registers' mean, so the taps are
+# placed again against the new mean until every lead lies in its window.
+set tap_buffers {}
+for {set round 1} {$round <= 3} {incr round} {
+    foreach pin $sram_clock_pins buffer $tap_buffers {
+        if {$buffer ne ""} { drop_tap $pin $buffer }
+    }
+    set tap_buffers [lmap pin $sram_clock_pins { place_tap $pin $sram_target }]
+    estimate_parasitics -placement
+    set register_arrival [mean_clock_arrival clk slow]
+    set worst 0
+    foreach pin $sram_clock_pins {
+        set name [[$pin getInst] getName]/clk
+        set lead [expr {$register_arrival - [clock_arrival $name]}]
+        puts [format "cts: round %d, %s leads the mean register arrival of %.1f ps by %.1f ps" $round $name \
+            $register_arrival $lead]
+        set worst [expr {max($worst, abs($lead - $sram_clock_lead))}]
+    }
+    if {$worst <= $sram_clock_window} break
+    set sram_target [expr {$register_arrival - $sram_clock_lead}]
+}
+if {$worst > $sram_clock_window} {
+    error [format "cts: an SRAM clock lies %.1f ps from its lead of %.0f ps" $worst $sram_clock_lead]
+}
+foreach buffer $tap_buffers { set_dont_touch [get_cells [$buffer getName]] }
 
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_clock_latency -digits 1 >> $reports/cts_skew.rpt

@@ -1,5 +1,6 @@
 set from_stage 5_global_place
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/checks.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,25 +28,69 @@ if {$claimed != $all_scan} {
     error "scan stitch: [expr {$all_scan - $claimed}] of $all_scan scan flops belong to neither clock, or to both"
 }
 
-# ORDER BY PLACE
-# Flops are taken in a serpentine over bands of 14 rows, west to east and back, and the chains are cut
-# from that path in equal parts, so each chain covers a compact patch of the die.
+# ORDER BY CLOCK GROUP AND PLACE
+# A hop between flops behind different clock gates carries the skew between the gates' branches into a
+# hold check at the fast corner, and most hold buffers sat on such hops. The flops are therefore grouped
+# by the clock gate that drives them (or none), each group is taken in a serpentine over bands of 14 rows,
+# west to east and back, and the groups follow one another in the serpentine order of their centres.
+# The chains are cut from that path in equal parts.
 set band [expr {round(14 * 0.27 * $dbu)}]
-proc path_key {inst} {
+proc path_key {x y} {
     upvar #0 band band
-    lassign [$inst getLocation] x y
     set row [expr {$y / $band}]
     list $row [expr {$row % 2 ? -$x : $x}] $y
 }
 
 proc serpentine {flops} {
-    set keyed [lmap inst $flops { list {*}[path_key $inst] $inst }]
+    set keyed [lmap inst $flops { list {*}[path_key {*}[$inst getLocation]] $inst }]
     lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] { lindex $entry 3 }
+}
+
+proc clock_group {inst} {
+    set driver [net_driver [[$inst findITerm CLK] getNet]]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ungated
+}
+
+proc distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc grouped_path {flops} {
+    set members [dict create]
+    foreach inst $flops { dict lappend members [clock_group $inst] $inst }
+    set centres {}
+    dict for {group insts} $members {
+        set sx 0
+        set sy 0
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            incr sx $x
+            incr sy $y
+        }
+        set count [llength $insts]
+        lappend centres [list {*}[path_key [expr {$sx / $count}] [expr {$sy / $count}]] $group]
+    }
+    set path {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $centres]]] {
+        set part [serpentine [dict get $members [lindex $entry 3]]]
+        # Each group starts at whichever of its ends lies nearer the flop before it.
+        if {[llength $path] && [distance [lindex $path end] [lindex $part end]] < [distance [lindex $path end] [lindex $part 0]]} {
+            set part [lreverse $part]
+        }
+        lappend path {*}$part
+    }
+    puts "scan stitch: [llength $flops] flops in [dict size $members] clock groups"
+    return $path
 }
 
 set chains {}
 dict for {clock count} $clock_chains {
-    set path [serpentine [dict get $scan_flops $clock]]
+    set path [grouped_path [dict get $scan_flops $clock]]
     set total [llength $path]
     set start 0
     for {set part 0} {$part < $count} {incr part} {

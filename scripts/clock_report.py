@@ -73,7 +73,8 @@ def main():
             sys.exit(f"clock_report: {error}")
 
     lines = [f"clock report of {args.def_file}, parasitics from {args.spef_dir}", "",
-             "times in ps; arrival is midway between early and late, derates included", ""]
+             "times in ps; arrival is midway between early and late, derates included; sinks are flip-flops and",
+             "clock gates, without the SRAMs", ""]
     header = (f"{'mode':6} {'corner':6} {'clock':9} {'sinks':>6} {'insertion min/mean/max':>24} {'skew':>7} "
               f"{'port regs':>9} {'port skew':>9} {'off mean':>8} {'slew max':>8} {'limit':>6}")
     lines.append(header)
@@ -84,7 +85,8 @@ def main():
         limits, registers, untimed = results[(mode, corner)]
         limit = args.max_slew if args.max_slew is not None else (min(limits) if limits else None)
         for clock in sorted({entry[1] for entry in registers}):
-            sinks = [entry for entry in registers if entry[1] == clock]
+            # The SRAMs are clocked early on purpose and have a table of their own below.
+            sinks = [entry for entry in registers if entry[1] == clock and not entry[2].endswith("u_macro/clk")]
             arrivals = [(early + late) / 2 for _, _, _, early, late, _ in sinks]
             ports = [(early + late) / 2 for kind, _, _, early, late, _ in sinks if kind == "port_register"]
             worst = max(sinks, key=lambda entry: entry[5])
@@ -104,6 +106,25 @@ def main():
         if untimed:
             notes.append(f"{mode} {corner}: {len(untimed)} register clock pins get no clock edge from the timer "
                          f"and are left out, such as {untimed[0][2]}")
+
+    # SRAM clock pins against the mean arrival at the flip-flops of their clock, functional mode.
+    lines += ["", "SRAM clock arrival and its lead on the mean flip-flop arrival of clk, functional mode (ps)", ""]
+    srams = sorted({entry[2] for job in jobs for entry in results[job][1] if entry[2].endswith("u_macro/clk")})
+    if not srams:
+        sys.exit("clock_report: no SRAM clock pin was timed")
+    sram_header = f"{'SRAM clock pin':34}" + "".join(f" {corner + ' at':>8} {'lead':>6}" for corner in CORNERS)
+    lines += [sram_header, "-" * len(sram_header)]
+    for pin in srams:
+        row = f"{pin:34}"
+        for corner in CORNERS:
+            registers = results[("func", corner)][1]
+            flops = [(early + late) / 2 for _, clock, name, early, late, _ in registers
+                     if clock == "clk" and not name.endswith("u_macro/clk")]
+            found = [(early + late) / 2 for _, _, name, early, late, _ in registers if name == pin]
+            if not found:
+                sys.exit(f"clock_report: {pin} has no arrival at {corner}")
+            row += f" {found[0]:8.1f} {statistics.fmean(flops) - found[0]:6.1f}"
+        lines.append(row)
 
     lines.append("")
     lines += notes

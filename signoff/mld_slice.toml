@@ -1,10 +1,14 @@
 include = "signoff/mld_slice.limits.toml"
 design = "design.json"
 
+# A trial layout is judged from its own build folder with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/mld_slice.v"
-def = "build/flow/final/mld_slice.def"
-gds = "build/flow/final/mld_slice.gds"
+synth = "$flow/synth/mld_slice.v"
+def = "$flow/final/mld_slice.def"
+gds = "$flow/final/mld_slice.gds"
 
 [[macro]]
 name = "fakeram_256x64"
