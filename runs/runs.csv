@@ -21,3 +21,4 @@ r10,9f83230,signoff,func,33.8,0,11.4,0,0,5638.1,36811,clean rebuild by make sign
 r11,b8f910b,clock tree,flow,27.4,0,13.1,,,8514,,clk root buffer placed at the inner corner of the L; slow and fast corners; estimates
 r11,b8f910b,global route,flow,29.3,0,15.0,0,,8580,,
 r11,b8f910b,route,signoff,37.0,0,13.5,0,0,5707.3,37714,SIGNOFF PASS; cell area from sign-off; clk skew 23.7 ps at SS by the clock report
+r12,b8f910b,signoff,func,37.0,0,13.5,0,0,5707.3,37714,clean rebuild of r11 by make signoff with the outline goals; SIGNOFF PASS; DEF equal to r11; then --record
