@@ -31,7 +31,12 @@ write_def $final/$design.def
 write_verilog $final/$design.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The timer sees an extraction only once it is read back from SPEF. Without that, the stage timed the
+# routed layout with no wire at all (r11: hold -14.3 ps against +13.5 ps at sign-off).
+set spef_prefix $results/11_finish
+source [file dirname [info script]]/extract.tcl
+read_spef -corner slow ${spef_prefix}_slow.spef
+read_spef -corner fast ${spef_prefix}_fast.spef
 report_stage_timing finish
 report_design_area > $reports/finish_area.rpt
 report_cell_usage > $reports/finish_cells.rpt
