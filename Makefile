@@ -22,7 +22,7 @@ include tools/verify.mk
 .PHONY: ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
-        handoff handoff-check handoff-check-selftest signoff signoff-run early ci-flow ci versions FORCE
+        handoff handoff-check handoff-check-selftest notch-trial signoff signoff-run early ci-flow ci versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -49,7 +49,7 @@ $(eval $(call stamp_rule,place,$(PNR_DIR)/6_scan_stitch.odb flow/place.tcl flow/
 $(eval $(call stamp_rule,cts,$(PNR_DIR)/7_place.odb flow/cts.tcl flow/checks.tcl $(FLOW_COMMON),))
 $(eval $(call stamp_rule,global_route,$(PNR_DIR)/8_cts.odb flow/global_route.tcl flow/checks.tcl $(FLOW_COMMON),))
 $(eval $(call stamp_rule,route,$(PNR_DIR)/9_global_route.odb flow/route.tcl $(FLOW_COMMON),))
-$(eval $(call stamp_rule,finish,$(PNR_DIR)/10_route.odb flow/finish.tcl flow/checks.tcl $(FLOW_COMMON),))
+$(eval $(call stamp_rule,finish,$(PNR_DIR)/10_route.odb flow/finish.tcl flow/extract.tcl flow/checks.tcl $(FLOW_COMMON),))
 $(eval $(call stamp_rule,gds,$(FINAL_DIR)/$(DESIGN).def scripts/merge_gds.py,))
 
 # SYNTHESIS
@@ -121,38 +121,79 @@ eco-check: eco
 	    { echo "eco-check: the ECO stage changed the layout, which must be named in [files] and signed off"; exit 1; }
 
 # HAND-OFF VIEWS
-# The top level's views of the final layout. Each timing view is written in a session of its own corner,
-# from the functional constraints without their driving cell.
+# The top level's views of the final layout. Each timing view is written in a session of its own mode
+# and corner, from the plain constraints of its mode. The build's own files and logs go beside the views.
 HANDOFF          := build/handoff
-HANDOFF_SDC      := $(BUILD)/handoff_sdc/mld_slice_func.sdc
-HANDOFF_ABSTRACT := $(addprefix $(HANDOFF)/$(DESIGN),.lef .v _slow.spef _fast.spef)
-HANDOFF_VIEWS    := $(HANDOFF)/$(DESIGN).gds $(HANDOFF_ABSTRACT) $(HANDOFF)/$(DESIGN)_slow.lib $(HANDOFF)/$(DESIGN)_fast.lib \
-                    $(addprefix $(HANDOFF)/,mld_slice.sdc mld_slice_func.sdc mld_slice_shift.sdc)
+HANDOFF_WORK     := $(HANDOFF)_work
+KIT_LEF          := $(FLOW_HOME)/platforms/asap7/lef
+HANDOFF_CORNERS  := slow fast
+HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib \
+                        $(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
+HANDOFF_PLAIN    := $(HANDOFF)/$(DESIGN)_func_plain.sdc $(HANDOFF)/$(DESIGN)_shift_plain.sdc
+HANDOFF_LAYOUT   := $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(addprefix $(HANDOFF)/$(DESIGN),.v _slow.spef _fast.spef)
+HANDOFF_VIEWS    := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) \
+                    $(HANDOFF_PLAIN) $(addprefix $(HANDOFF)/,mld_slice.sdc mld_slice_func.sdc mld_slice_shift.sdc) \
+                    $(HANDOFF)/ring_map.csv
 HANDOFF_ENV      := FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF)
+
+# The layout tool's sessions log into the work folder, and so do only these targets, not what they
+# depend on.
+$(HANDOFF_LAYOUT) $(HANDOFF_LIBS) notch-trial: private PNR_DIR := $(HANDOFF_WORK)
+$(HANDOFF_WORK)/arrival_%.txt: private PNR_DIR := $(HANDOFF_WORK)
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_ABSTRACT) &: $(FINAL_DIR)/$(DESIGN).def flow/handoff.tcl
-	$(call layout_stage,flow/handoff.tcl,handoff,$(HANDOFF_ENV))
+$(HANDOFF_LAYOUT) &: $(FINAL_DIR)/$(DESIGN).def flow/handoff.tcl flow/extract.tcl
+	mkdir -p $(HANDOFF_WORK) $(HANDOFF)
+	$(call layout_stage,flow/handoff.tcl,handoff,$(HANDOFF_ENV) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/$(DESIGN)_raw.lef)
 
-$(HANDOFF_SDC): constraints/mld_slice.sdc constraints/mld_slice_func.sdc
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(FINAL_DIR)/$(DESIGN).def scripts/abstract_obstructions.py
+	$(PYTHON_EXE) scripts/abstract_obstructions.py --lef $< --def $(FINAL_DIR)/$(DESIGN).def \
+	    --tech $(KIT_LEF)/asap7_tech_1x_201209.lef --cells $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef --out $@
+
+# Mean clock arrivals at the registers, by the sign-off helper, one session a mode and corner, with the
+# same parasitics and without the driving cell, as the timing views see the layout.
+$(HANDOFF_WORK)/$(DESIGN).sdc: constraints/mld_slice.sdc
 	mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' constraints/mld_slice.sdc > $(@D)/mld_slice.sdc
-	! cmp -s constraints/mld_slice.sdc $(@D)/mld_slice.sdc
-	! grep -q set_driving_cell $(@D)/mld_slice.sdc
-	cp constraints/mld_slice_func.sdc $@
+	sed '/^ *set_driving_cell /d' $< > $@
+	! cmp -s $< $@
+	! grep -q set_driving_cell $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN)_%.spef $(HANDOFF_SDC) flow/handoff_timing.tcl
-	$(call layout_stage,flow/handoff_timing.tcl,handoff_$*,$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_SDC))
+$(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_WORK)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_slow.spef scripts/clock_arrival.tcl
+	$(call layout_stage,scripts/clock_arrival.tcl,arrival_$*,$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$< \
+	    HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef ARRIVAL_OUT=$@)
+
+$(HANDOFF)/$(DESIGN)_%_plain.sdc: constraints/mld_slice.sdc scripts/plain_sdc.py $(HANDOFF_WORK)/arrival_%_slow.txt \
+    $(HANDOFF_WORK)/arrival_%_fast.txt
+	$(PYTHON_EXE) scripts/plain_sdc.py --source $< --mode $* --arrival SS=$(HANDOFF_WORK)/arrival_$*_slow.txt \
+	    --arrival FF=$(HANDOFF_WORK)/arrival_$*_fast.txt --def $(FINAL_DIR)/$(DESIGN).def --out $@
+
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
+
+# $(call handoff_view,LIB,MODE,CORNER)
+define handoff_view
+$(1): $(HANDOFF)/$(DESIGN)_$(3).spef $(HANDOFF)/$(DESIGN)_$(2)_plain.sdc flow/handoff_timing.tcl
+	$$(call layout_stage,flow/handoff_timing.tcl,handoff_$(2)_$(3),$$(HANDOFF_ENV) HANDOFF_MODE=$(2) \
+	    HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$(2)_plain.sdc HANDOFF_LIB=$(1))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_$(corner).lib,func,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_shift_$(corner).lib,shift,$(corner))))
 
 $(HANDOFF)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF)/ring_map.csv: doc/ring_map.csv
+	mkdir -p $(@D)
+	cp $< $@
+
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF) --design $(DESIGN) \
-    --def $(FINAL_DIR)/$(DESIGN).def --constraints constraints --platform $(FLOW_HOME)/platforms/asap7
+    --def $(FINAL_DIR)/$(DESIGN).def --constraints constraints --ring-map doc/ring_map.csv \
+    --ring-rtl rtl/reg_ring.sv --platform $(FLOW_HOME)/platforms/asap7
 
 handoff: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK)
@@ -160,9 +201,41 @@ handoff: $(HANDOFF_VIEWS)
 handoff-check:
 	$(HANDOFF_CHECK)
 
-# Damaged copies of the views (the slow view as the fast one, a wider abstract and more) must each fail.
+# Damaged copies of the views (the slow view as the fast one, obstruction in the notch, a gap in the L
+# and more) must each fail.
 handoff-check-selftest:
 	$(HANDOFF_CHECK) --selftest
+
+# The delivered abstract and, as the case that must block, the layout tool's own, each read into a top
+# block of its own with one slice, nets through the notch, cells and a memory placed in it.
+NOTCH_TRIAL := $(HANDOFF_WORK)/notch_trial
+notch-trial: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/$(DESIGN)_raw.lef flow/notch_trial.tcl
+	$(call layout_stage,flow/notch_trial.tcl,notch_trial,NOTCH_LEF=$(HANDOFF)/$(DESIGN).lef \
+	    NOTCH_REPORT=$(NOTCH_TRIAL)/delivered/notch_trial.rpt)
+	$(call layout_stage,flow/notch_trial.tcl,notch_trial_raw,NOTCH_LEF=$(HANDOFF_WORK)/$(DESIGN)_raw.lef \
+	    NOTCH_REPORT=$(NOTCH_TRIAL)/raw/notch_trial.rpt)
+	cat $(NOTCH_TRIAL)/delivered/notch_trial.rpt $(NOTCH_TRIAL)/raw/notch_trial.rpt > $(NOTCH_TRIAL).rpt
+	cat $(NOTCH_TRIAL).rpt
+
+# PARASITICS
+# The flow's extraction of the final layout against sign-off's, by net in wire capacitance and resistance,
+# and in worst setup (func, SS) and hold (func, FF), each side on its own parasitics. Both targets read the
+# layout as it stands and rebuild nothing.
+PARASITICS_DIR := $(BUILD)/parasitics
+PARASITICS_ENV := FINAL_DIR=$(FINAL_DIR) PARASITICS_SDC=constraints/mld_slice_func.sdc
+PARASITICS_COMPARE = $(PYTHON) scripts/compare_parasitics.py --signoff $(SIGNOFF_DIR)/parasitics/SS.spef \
+    --signoff-setup $(SIGNOFF_DIR)/timing/func/SS/sta.tsv --signoff-hold $(SIGNOFF_DIR)/timing/func/FF/sta.tsv
+
+parasitics-compare: private PNR_DIR := $(PARASITICS_DIR)
+parasitics-compare:
+	$(call layout_stage,flow/parasitics_timing.tcl,parasitics_slow,$(PARASITICS_ENV) PARASITICS_CORNER=slow)
+	$(call layout_stage,flow/parasitics_timing.tcl,parasitics_fast,$(PARASITICS_ENV) PARASITICS_CORNER=fast)
+	$(PARASITICS_COMPARE) --flow $(PARASITICS_DIR)/$(DESIGN)_slow.spef \
+	    --flow-timing $(PARASITICS_DIR)/timing_slow.txt $(PARASITICS_DIR)/timing_fast.txt
+
+# A copy of sign-off's file with every capacitance 5% higher, and slacks 3 ps below sign-off's, must fail.
+parasitics-compare-selftest:
+	$(PARASITICS_COMPARE) --selftest
 
 # CLOCK REPORT
 # $(call clock_report,DEF,SPEF_DIR,OPTIONS,REPORT): skew, insertion and clock-pin slew of the layout in
@@ -202,6 +275,25 @@ $(FINAL_DIR)/%.png: $(FINAL_DIR)/%.def flow/picture.tcl
 readme-picture: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_PNG=runs/readme-layout.png \
 	PICTURE_WIRES=1 PICTURE_WIDTH=640 $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1
+
+# The placement coloured by unit. The DEF is read as it stands and is no prerequisite, so that the picture
+# never starts a layout stage.
+UNIT_PICTURE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+UNIT_PICTURE_PNG ?= runs/floorplan-units.png
+
+unit-picture: scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --platform $(FLOW_HOME)/platforms/asap7 --def $(UNIT_PICTURE_DEF) \
+	    --png $(UNIT_PICTURE_PNG)
+
+unit-picture-selftest: scripts/unit_picture.py
+	$(PYTHON_EXE) scripts/unit_picture.py --platform $(FLOW_HOME)/platforms/asap7 --def $(UNIT_PICTURE_DEF) --selftest
+
+# Hold buffers and hold misses by endpoint class and clock relation, on any stage database from the tree on.
+HOLD_STAGE ?= 9_global_route
+hold-report: $(PNR_DIR)/$(HOLD_STAGE).odb
+	$(call layout_stage,scripts/hold_buffers.tcl,hold_$(HOLD_STAGE),HOLD_STAGE=$(HOLD_STAGE) \
+	    HOLD_REPORT=$(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt)
+	cat $(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/7_place.odb

@@ -2,17 +2,296 @@ Integration notes
 =================
 
 ``mld_slice`` is delivered as a hard macro for the DSP top level, which
-places 64 copies. This note gives what the top level must provide and what it
-can expect. The ports, the transfer rule and the register map are in the
-interface specification.
+places 64 copies, each with a level-1 soft decoder in its notch. These notes
+give what the top level must provide and what it can expect from the views.
+The ports, the transfer rule and the register map are in the interface
+specification. The layout of record is that of run r11, and every figure
+below names the run that made it.
+
+Outline
+-------
+
+The die is 182.952 x 114.480 um. Its north-east quarter, from
+(91.476, 57.240) to the upper right corner, is left to the level-1 decoder,
+so the slice is an L of 15,708.3 um2 and the notch a rectangle of
+91.476 x 57.240 um. No cell, wire, strap or pin of the slice lies in the
+notch. Measured on the merged GDS of r11, the slice's own metal keeps at least
+0.049 um back from the notch edges (M2 and M3 near the inner corner), and its
+pins 0.100 um.
+
+The abstract (``mld_slice.lef``) is a ``CLASS BLOCK`` with ``SIZE
+182.952 BY 114.48``, the bounding box, as LEF requires. Its obstructions
+cover the L and nothing of the notch:
+
+- The base layers that the abstract writer lists (LVTN, LVTP, RVTN, RVTP,
+  SLVTN, SLVTP, nwell, pwell, Gate, Active) and M1 to M9 are each blocked by
+  two rectangles, (0, 0) to (182.952, 57.24) and (0, 57.24) to
+  (91.476, 114.48), or by more where a notch pin's lane cuts them (below).
+- Pad carries no shape of the slice and is left free over the whole block,
+  for the top level's bump pads and any wire above M9.
+- Cut layers are not blocked, as in the writer's own abstract.
+
+The technology LEF of the kit has no overlap layer (its ``OVERLAP`` layer is
+commented out), so the abstract cannot give the L as an ``OVERLAP``
+obstruction. The rectangles above are the only description of the L that the
+tools read.
+
+Pins
+----
+
+The LEF is the exact source of every pin's position and shape. By edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pins
+   * - west, upper half
+     - ``smp_data``, ``smp_valid``, ``smp_fs``, ``smp_scale``
+     - M4
+     - 58
+   * - notch, vertical edge
+     - ``llr1_data``, ``llr1_valid``, ``llr1_fs``
+     - M4
+     - 50
+   * - notch, horizontal edge, near the inner corner
+     - ``dec1_bits``
+     - M5
+     - 8
+   * - east, lower half
+     - ``llr2_*``, ``llr3_*``, ``dec2_bits``
+     - M4
+     - 108
+   * - south
+     - ``clk`` (x = 91.5 um), ``rst_n``, ``stall``, ``ring_*``, ``scan_*``,
+       ``test_mode``
+     - M5
+     - 44
+   * - over the block
+     - ``VDD``, ``VSS``, 17 straps each
+     - M9
+     - 2
+
+The pins on the outer edges touch the die's edge. The 58 pins on the notch
+edges stand 0.100 um back from their edge (all of them, measured in the LEF of
+r11), because the router counts the notch as wide metal. Each notch pin has a
+lane open from its shape to the notch edge on its own layer, 0.072 um wider
+than the pin on either side (the kit's wide-metal spacing on M4 and M5), so
+the top level's wire runs into the lane and lands on the pin from the notch
+side.
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the south edge at x = 91.5 um and ``ring_clk`` on the south
+edge too. ``ring_clk`` runs at 100 MHz or less and has no phase relation to
+``clk``. The insertion delays of r11, by the clock report
+(``scripts/clock_report.py`` on the final layout with the parasitics of the
+whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` min / mean / max
+     - mean that the budgets refer to
+     - ``ring_clk`` min / mean / max
+   * - SS
+     - 190.6 / 203.6 / 214.3
+     - 203.6
+     - 73.6 / 74.7 / 75.6
+   * - TT
+     - 137.3 / 150.0 / 158.1
+     - 150.0
+     - 54.1 / 55.1 / 56.1
+   * - FF
+     - 107.6 / 120.2 / 126.8
+     - 120.2
+     - 42.9 / 43.9 / 45.0
+
+The mean that the budgets refer to is the sign-off helper's own mean over the
+registers, taken by OpenROAD in functional mode, one session a corner, on the
+same layout and parasitics with the full constraints. The port budgets count from it, so the
+top level's tree must be balanced to that latency. Without the driving cell,
+as the timing views see the clock port, the mean is 182.7 ps at SS and
+111.6 ps at FF (the same sessions), so the driving cell accounts for about
+21 ps at SS.
+
+At power-up ``rst_n`` and ``ring_rst_n`` must both be low together for at
+least 4 ``ring_clk`` cycles with both clocks running. This is the only time
+the shadow's valid flag is cleared. Afterwards each reset may be used alone,
+``rst_n`` for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles.
+
+Programming
+-----------
+
+The top level shifts the 13 bytes of the ring with address 0 first and then
+pulses ``ring_update``. The set reaches the core within about 8 ``ring_clk``
+cycles and applies at the next frame start with room in the queues. The
+decoders must switch to the new latencies at that frame: decoder 1 from its
+level-1 LLR on, and decoder 2 from its level-2 LLR on. Status can be read back
+with ``ring_capture`` followed by 13 shifts. The register map is delivered as
+``ring_map.csv``, the same file that the interface specification shows as its
+table.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
+a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
+M9 straps from the chip's micro-bumps, and the static IR drop of r11 (VDD
+2.16%, VSS 1.74%, limit 3% per rail) holds only for this bump pattern:
+
+- a 40 um array with its first bump at (11.5, 12.0) um in the slice's
+  coordinates, VDD and VSS alternating in a checkerboard, VDD at the first;
+- each bump on a 20 um pad that touches the M9 straps of its own rail beneath
+  it, two straps at the strap pitch of 10.8 um;
+- the drop taken with three feed points along each such strap, within the pad.
+
+.. list-table:: Bumps over the L
+   :header-rows: 1
+
+   * - rail
+     - bumps (um)
+   * - VDD
+     - (11.5, 12), (91.5, 12), (171.5, 12), (51.5, 52), (131.5, 52), (11.5, 92)
+   * - VSS
+     - (51.5, 12), (131.5, 12), (11.5, 52), (91.5, 52), (171.5, 52), (51.5, 92)
+
+The bump at (91.5, 92) falls in the notch and is the decoder's. The
+workload power of r11 is 49.1 mW, of which the four SRAMs take 22.5 mW. The
+SRAM share is an estimate (2.5 mW each, as the specification takes it).
+
+Timing views
+------------
+
+Each view is written in a session of its own mode and corner, which reads only
+that corner's libraries, so no view takes a delay from another corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - mode
+     - corner
+   * - ``mld_slice_slow.lib``, ``mld_slice_fast.lib``
+     - func
+     - SS, FF
+   * - ``mld_slice_shift_slow.lib``, ``mld_slice_shift_fast.lib``
+     - shift (``clk`` and ``ring_clk`` at 10 ns, ``scan_en`` and
+       ``test_mode`` high)
+     - SS, FF
+   * - ``mld_slice_func_plain.sdc``, ``mld_slice_shift_plain.sdc``
+     - func, shift
+     - SS and FF, chosen by ``sdc_corner``
+
+The views are made from the plain constraints, which need no helper. They are
+written by ``scripts/plain_sdc.py`` from ``constraints/mld_slice.sdc`` and keep
+its clocks, case analysis, crossing exceptions and every comment, reasons
+included. The helper's port budgets become numbers: the clock arrival at the
+register nearest the mean, late for setup and early for hold, as the helper's
+reference pin gives it. These numbers are taken on the final layout in a
+session a mode and corner, with the hand-off parasitics and without the
+driving cell (r11: ``clk`` mean 179.9 ps at SS and 109.7 ps at FF). The
+layout tool times the gated registers in shift mode too, so the shift file
+carries the same arrivals. The top level sets ``sdc_corner`` to ``SS`` or
+``FF`` before it reads a plain file. Timed alone at SS and FF with the
+hand-off parasitics (r11), the plain constraints read the same worst setup
+slack at SS as the helper's (+34.4 ps), and the port paths tried (``smp_valid``, ``dec1_bits[0]``, ``llr1_valid``,
+``llr3_data[17]``) within +1.6 and -7.8 ps of the helper's, mostly on the
+pessimistic side.
+
+What the views leave out:
+
+- The slice's own derates (5% on cells and wires, 10% on the SRAMs) are in
+  the arcs, so the top level gives the macro a derate of 1.0.
+- No view has a driving cell, because the model would count it into every
+  arc. The top level brings its own drivers.
+- In the functional views ``scan_en`` and ``test_mode`` are held low, so they
+  have no arcs, and neither has ``scan_out``. The ``scan_in`` inputs keep
+  their setup and hold checks.
+- The shift views give setup and hold on all nine ``scan_in`` pins and
+  clock-to-output arcs on all nine ``scan_out`` pins, so the top level can
+  time its chains at 100 MHz. ``scan_in[8]`` and ``scan_out[8]`` belong to
+  ``ring_clk``.
+- The model leaves out the exceptions that end on cells or clocks (the
+  crossing bounds and the reset into ``ring_clk``), so the top level sees
+  ordinary setup and hold checks on those paths.
+- The parasitics are the flow's own extraction of the final layout, which
+  differs from sign-off's (see the README, section Status). The kit's
+  extraction rules hold one model, so both parasitics files carry the same
+  values. The sessions of the views read, in r11, +34.4 ps of setup at SS and
+  +12.5 ps of hold at FF in functional mode, against +37.0 ps and +13.5 ps in
+  sign-off.
+
+Notch
+-----
+
+The routers read the abstract's obstructions as they stand. The placers do
+not: they take the slice as its bounding box. ``make notch-trial`` reads the
+abstract with the kit's technology and cell LEFs into a fresh database, makes a
+top block of the slice's bounding box with margins of 11.448 um on the east
+and 9.72 um on the north, places one slice at the origin and tries each case. It runs a
+second time with the layout tool's own bounding-box abstract, which must
+block. Results of r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - delivered abstract
+     - bounding-box abstract
+   * - the 50 ``llr1`` and 8 ``dec1_bits`` pins, each to a port in line on the
+       die edge
+     - all routed, straight through the notch on M4 and M5, 0 violations
+     - the router finds no access point and stops
+   * - two nets for each of M1 to M7, from a port on that layer to cells in
+       the far corner of the notch
+     - all routed, 0 violations, no wire on the L
+     - stops as above
+   * - the same nets, the routers held to the layer and one of the other
+       direction
+     - guides on each of M1 to M7 through the notch; wire on M1, M2, M3, M4
+       and M6 (on M5 and M7 the detailed router moved the run down to M3 and
+       M5)
+     - stops as above
+   * - cells dropped into the notch, then ``detailed_placement``
+     - all six moved out, to the row above the bounding box
+     - the same
+   * - an SRAM in the notch by ``place_macro``
+     - refused for its overlap with the slice; placed with ``-allow_overlap``
+     - the same
+   * - ``check_placement``
+     - fails on the overlap of the slice and the SRAM
+     - the same
+
+With the views as delivered, the top level therefore places the decoder in the
+notch as follows:
+
+- The decoder is hardened as a block of its own and placed with
+  ``place_macro -allow_overlap``, which leaves it locked, at the notch's lower
+  left corner or inside it. Its outline must lie within the notch, and the top level checks
+  that itself, because ``check_placement`` reports every such placement as an
+  overlap with the slice and has to be waived for exactly that pair.
+- The decoder's own standard cells cannot be placed in the notch at the top
+  level, because the legalizer moves every cell out of the slice's bounding
+  box. A flat decoder would need an ``OVERLAP`` layer in the technology LEF,
+  which the kit does not have. We did not try a run-time copy of the kit's
+  technology LEF with such a layer.
+- Routing needs nothing: the wires to the ``llr1`` and ``dec1_bits`` pins and
+  any wire across the notch route on M1 to M7 as they are.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the final
-layout in ``build/flow/final/``, which is the layout that run r07 signed off.
-It reads nothing from a sign-off run's folder, and it ends with the hand-off
-check.
+layout in ``build/flow/final/``, and ends with the hand-off check. It reads
+nothing from a sign-off run's folder. Its own files (the layout tool's
+abstract, the arrival measurements, logs and timing reports) go to
+``build/handoff_work/``.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +304,13 @@ check.
      - the merged GDS of the final layout, copied
    * - abstract
      - ``mld_slice.lef``
-     - the final database, by the layout tool's abstract writer
-   * - timing, slow and fast corners
-     - ``mld_slice_slow.lib``, ``mld_slice_fast.lib``
-     - the final database with the parasitics below, one session a corner
+     - the layout tool's abstract of the final database, with its
+       obstructions redrawn on the die's polygon by
+       ``scripts/abstract_obstructions.py``
+   * - timing
+     - four Liberty files (see Timing views)
+     - the final database with the parasitics below, one session a mode and
+       corner
    * - netlist
      - ``mld_slice.v``
      - the final database, without fillers and taps
@@ -36,57 +318,32 @@ check.
      - ``mld_slice_slow.spef``, ``mld_slice_fast.spef``
      - the flow's own extraction of the final layout
    * - constraints
-     - ``mld_slice_func.sdc``, ``mld_slice_shift.sdc`` and
-       ``mld_slice.sdc``
-     - copies of ``constraints/``
+     - ``mld_slice_func.sdc``, ``mld_slice_shift.sdc`` and ``mld_slice.sdc``
+     - copies of ``constraints/``, which need the sign-off helper
    * - constraints, plain
-     - ``mld_slice_func_plain.sdc``
-     - the functional constraints as the timer of the slow session resolved
-       them, written out
-
-Each timing view is written in a session that has read only the libraries of
-its own corner. Some timers give every view the slow corner's clock-to-output
-delays when several corners are loaded, which would hide hold misses at the
-top level, so the hand-off check also compares the two views.
-
-The timing views are of functional mode. They are written from a copy of the
-constraints without ``set_driving_cell``, because the model would otherwise
-count the driving cell into every arc from an input. Note that:
-
-- The slice's own derates (5% on cells and wires, 10% on the SRAMs) are in
-  the arcs, so the top level should give the macro a derate of 1.0.
-- ``scan_en`` and ``test_mode`` are held low in functional mode, so they have
-  no arcs, and neither has ``scan_out``, which ``scan_en`` holds low. The
-  ``scan_in`` inputs keep their setup and hold checks. Shift mode at the top
-  level is not covered by these views.
-- The model leaves out the exceptions that end on cells or clocks (the
-  crossing bounds and the reset into ``ring_clk``), so the top level sees
-  ordinary setup and hold checks on those paths.
-
-The kit's extraction rules hold one model, so both parasitics files carry the
-same values. On the layout of r07 the flow's extraction reads 28.66 pF of
-wire capacitance against 25.87 pF in sign-off's, and 9.00 MOhm against
-9.18 MOhm summed over all resistors. With these parasitics the sessions of
-the timing views read +26.7 ps of setup slack at the slow corner and +12.8 ps
-of hold slack at the fast one, against +33.8 ps and +11.4 ps in sign-off.
+     - ``mld_slice_func_plain.sdc``, ``mld_slice_shift_plain.sdc``
+     - ``scripts/plain_sdc.py``
+   * - register map
+     - ``ring_map.csv``
+     - ``doc/ring_map.csv``, copied
 
 The netlist leaves out the fillers and taps, which have no timing or
-simulation model. ``mld_slice.sdc`` takes the port budgets from the mean
-clock arrival through the sign-off command's own helper, so it can only be
-read where that command is installed. ``mld_slice_func_plain.sdc`` needs no
-helper. It gives each port budget against a clock pin inside the slice
-(``-reference_pin``), so it serves flat timing with the netlist, and it has no
-``set_driving_cell``, like the copy that the timing views were made from.
+simulation model.
 
 The hand-off check (``make handoff-check``) compares the views with the final
-DEF and with ``constraints/``, and fails on any difference. ``make
-handoff-check-selftest`` runs it on damaged copies of the views (the slow
-timing view in place of the fast one, an abstract one site wider, the notch
-open on M5, an output turned into an input, a port left out of the netlist,
-the parasitics of another design, an edited constraint and a renamed top
-cell), and each must fail. Both were run on the views of r07's layout.
+DEF, the kit, ``constraints/`` and the RTL, and fails on any difference.
+``make handoff-check-selftest`` runs it on damaged copies of the views, and
+each must fail the check aimed at: the slow view in place of the fast one in
+each mode, an abstract one site wider, M5 without obstruction, a strip of
+obstruction in the notch, a gap in the L, a notch pin walled in, an output
+turned into an input, a port left out of the netlist, the parasitics of
+another design, an edited constraint, plain constraints that source the
+helper, a reason comment lost, a ring map without its status byte, one with a
+byte too many, and a renamed top cell. Both were run on views built from the
+layout of r11 (13 of 13 checks passed, and 16 of 16 damages failed as
+aimed).
 
-.. list-table:: Hand-off check, views of the layout of r07
+.. list-table:: Hand-off check, views of the layout of r11
    :header-rows: 1
 
    * - check
@@ -94,83 +351,58 @@ cell), and each must fail. Both were run on the views of r07's layout.
      - result
    * - abstract
      - ``SIZE`` equals the die's bounding box, every DEF pin is a pin with its
-       direction, no pin shape lies in the notch, the notch lies wholly under
-       obstructions on every routing layer
-     - 182.952 x 114.48 um, 270 pins, M1 to M9 and Pad
+       direction, no pin shape and no obstruction lies in the notch, the L
+       lies under obstructions on every layer that the slice's wires and
+       cells use but for the notch pins' lanes (0.1 um on either side of a
+       pin at most), and each notch pin is open to its edge
+     - 270 pins, L blocked and notch free on 13 layers (LVTN, LVTP, SLVTN,
+       SLVTP, M1 to M9), 58 notch pins 0.100 um back and open
    * - timing views
      - every signal pin of the DEF with its direction, ``VDD`` and ``VSS`` as
-       supply pins, clock-to-output arcs present
-     - 268 pins in each, arcs on 158 of the 167 outputs (all but
-       ``scan_out``)
+       supply pins, clock-to-output arcs present; in shift mode setup and
+       hold on every ``scan_in`` and arcs on every ``scan_out``
+     - 268 pins in each; arcs on 158 outputs (func) and 167 (shift)
    * - corners
-     - the same clock-to-output arcs in both views, each shorter in the fast
-       one at 20 ps input slew and 5 fF load
-     - 632 of 632, fast/slow 0.53 to 0.59, the longest (``clk`` to
-       ``llr3_data[9]``) 420.0 ps slow and 229.6 ps fast
+     - in each mode the same clock-to-output arcs in both views, each shorter
+       in the fast one at 20 ps input slew and 5 fF load
+     - func 632 of 632 and shift 668 of 668, fast/slow 0.54 to 0.59, the
+       longest (``clk`` to ``llr3_data[26]``) 416.1 ps slow and 227.2 ps fast
    * - netlist
      - the DEF's signal pins as ports, and its instances without fill and
        taps, master by master
-     - 268 ports, 36,815 instances (36,811 cells and 4 SRAMs)
+     - 268 ports, 37,718 instances
    * - parasitics
      - both files of ``mld_slice``, with the same nets
-     - 41,647 nets each
+     - 42,550 nets each
    * - constraints
      - equal to ``constraints/``, byte for byte
      - 3 files
+   * - constraints, plain
+     - no helper, no ``source``, no driving cell, the mode fixed, every
+       comment of the source kept in order and every exception and case
+       setting under its reason
+     - both modes, 14 exceptions and case settings each
+   * - register map
+     - one row set per byte whose bits cover 0 to 7 once, as many bytes as
+       ``BYTES`` in the RTL of the ring, equal to ``doc/ring_map.csv``
+     - 13 bytes, 21 rows
    * - layout
      - one top cell ``mld_slice``, spanning the die's bounding box
      - 182.952 x 114.480 um
 
-Outline
--------
+What the top level checks itself
+--------------------------------
 
-The die is 182.952 x 114.480 um with its north-east quarter, from
-(91.476, 57.240) to the upper right corner, left out for the level-1 soft
-decoder. No cell, wire, strap or pin of the slice lies in the notch.
-
-The technology LEF of the kit has no overlap layer, so the abstract cannot
-describe the L. It contains:
-
-- ``CLASS BLOCK`` and ``SIZE 182.952 BY 114.48``, the bounding box.
-- The 268 signal pins, on M4 and M5 at the edges, and ``VDD`` and ``VSS``
-  as their 34 straps on M9.
-- Obstructions over the whole bounding box, notch included, on every layer
-  that the slice uses: M1 to M9 and the implant, well, gate and active
-  layers. The abstract writer carves the pins out of them.
-
-The top level must therefore either place the decoder with the notch
-obstructions removed from its copy of the abstract, or read the notch as the
-free rectangle that it is. Nothing of the slice can be routed over, because
-every metal layer up to M9 is blocked.
-
-The pins on the two notch edges stand 0.1 um inside the outline, which the
-router needed for access, so the top-level wires reach across that gap.
-
-Clocks and resets
------------------
-
-- ``clk`` enters on the south edge. Its insertion delay to the registers is
-  about 210 ps at the slow corner, and the port budgets are counted from the
-  mean clock arrival at the registers, so the top-level tree must be balanced
-  to that latency.
-- ``ring_clk`` runs at 100 MHz or less and has no phase relation to ``clk``.
-- At power-up ``rst_n`` and ``ring_rst_n`` must both be low together for at
-  least 4 ``ring_clk`` cycles with both clocks running. This is the only time
-  the shadow's valid flag is cleared. Afterwards each reset may be used alone.
-
-Programming
------------
-
-Shift the 13 bytes of the ring with address 0 first, then pulse
-``ring_update``. The set reaches the core within about 8 ``ring_clk`` cycles
-and applies at the next frame start with room in the queues. The decoders must
-switch to the new latencies at that frame: decoder 1 from its level-1 LLR,
-decoder 2 from its level-2 LLR. Status can be read back with ``ring_capture``
-followed by 13 shifts.
-
-Power
------
-
-The supply nets are ``VDD`` and ``VSS`` on the M8 and M9 mesh, which the top
-level feeds from its bumps. M8 and M9 carry nothing else, so the top level can
-route over the macro only above M9. Each SRAM is budgeted at 2.5 mW.
+- The decoder's outline lies within the notch, and the overlap that
+  ``check_placement`` reports between the slice and the decoder is the only
+  one waived.
+- DRC of the merged top-level GDS at the notch edges, where the decoder's
+  metal meets the slice's (0.049 um from the edge at the least, r11).
+- The clock tree is balanced to the mean arrivals above, at every corner it
+  signs off.
+- Hold on the paths that the views model as ordinary checks (the crossings
+  and the reset into ``ring_clk``) is met or covered by the top level's own
+  exceptions, with their reasons.
+- The bumps over each slice follow the pattern above, or the static drop is
+  taken again with the real ones.
+- The decoders switch latency at the frame that the ring's update applies to.

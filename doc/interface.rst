@@ -199,88 +199,9 @@ Every command acts on the values from before the edge. With ``ring_shift`` and
 ``ring_capture`` both high, the shadow takes the old chain and the chain the
 old shadow. The chain resets to 0. The shadow is not reset.
 
-.. list-table:: Register map
+.. csv-table:: Register map and status byte
+   :file: ring_map.csv
    :header-rows: 1
-
-   * - address
-     - field
-     - bits
-     - reset
-     - access
-   * - 0 to 7
-     - prior N(idx) for idx = address (k = 2*idx - 7), Q4.4
-     - 7:0
-     - shadow: none
-     - read, write
-   * - 8
-     - D1[7:0], level-1 decoder latency
-     - 7:0
-     - shadow: none
-     - read, write
-   * - 9
-     - D1[8]
-     - 0 (7:1 read 0)
-     - shadow: none
-     - read, write
-   * - 10
-     - D2[7:0], level-2 decoder latency
-     - 7:0
-     - shadow: none
-     - read, write
-   * - 11
-     - D2[8]
-     - 0 (7:1 read 0)
-     - shadow: none
-     - read, write
-   * - 12
-     - status
-     - 7:0
-     - see below
-     - read only (the written byte is ignored)
-
-.. list-table:: Status byte
-   :header-rows: 1
-
-   * - bit
-     - name
-     - kind
-     - cleared by
-     - set when
-   * - 0
-     - ``fs_close``
-     - core, sticky
-     - ``rst_n``
-     - a frame start came in the transfer after a frame start
-   * - 1
-     - ``clamped``
-     - ring, sticky
-     - ``ring_rst_n``
-     - an update carried D1 or D2 outside 64 to 500
-   * - 2
-     - ``refused``
-     - ring, sticky
-     - ``ring_rst_n``
-     - an update came while the handshake was busy
-   * - 3
-     - ``live``
-     - core, level
-     - ``rst_n``
-     - the core holds a set and a frame start has applied it
-   * - 4
-     - ``pending``
-     - core, level
-     - ``rst_n``
-     - a set waits in the core for a frame start
-   * - 5
-     - ``shadow_valid``
-     - ring, level
-     - both resets together
-     - the shadow holds a set
-   * - 7:6
-     -
-     -
-     -
-     - read 0
 
 Core bits reach the ring through two-stage synchronizers, so they show in a
 capture 2 to 3 ``ring_clk`` cycles after they change.

@@ -7,9 +7,9 @@ set_thread_count 4
 read_db $::env(FINAL_DIR)/$design.odb
 
 # ABSTRACT
-# Every layer that the slice uses is blocked over the whole macro, so the top level routes over it
-# only on layers that the slice leaves free.
-write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
+# The writer blocks the bounding box on every layer, notch included. Its file is only the source of
+# the pins and size, and the hand-off abstract gets its obstructions from the die's polygon.
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_RAW_LEF)
 
 # NETLIST
 # Fillers and taps have no timing or simulation model, so the netlist leaves them out.
@@ -18,9 +18,5 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $handoff/$design.v
 # PARASITICS
 # setRC.tcl is not sourced here. Its layer values would take the place of the rules' resistance, and
 # the extraction would then read less than half the resistance that sign-off reads.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-# The kit's rules hold one model, so the slow and the fast file carry the same parasitics.
-foreach corner {slow fast} {
-    write_spef $handoff/${design}_$corner.spef
-}
+set spef_prefix $handoff/$design
+source [file dirname [info script]]/extract.tcl

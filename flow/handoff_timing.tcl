@@ -1,6 +1,7 @@
 set design $::env(DESIGN)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process [dict get {slow SS fast FF} $corner]
 
@@ -20,9 +21,9 @@ read_liberty $nldm/fakeram_256x64.lib
 read_db $::env(FINAL_DIR)/$design.odb
 
 # CONSTRAINTS
-# Functional mode, from a copy of the constraints without set_driving_cell, because the model would
-# count the driving cell into every arc from an input. The top level brings its own drivers.
-set ::clock_tree_built 1
+# The plain constraints of the mode, without a driving cell, because the model would count it into
+# every arc from an input. The top level brings its own drivers.
+set ::sdc_corner $process
 with_output_to_variable sdc_log { read_sdc $::env(HANDOFF_SDC) }
 puts -nonewline $sdc_log
 if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found[^\n]*} $sdc_log line]} {
@@ -30,18 +31,13 @@ if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found[^\n]*} $sdc_log line]} {
 }
 read_spef $handoff/${design}_$corner.spef
 
-set out $::env(REPORTS_DIR)/handoff_${corner}_timing.rpt
+file mkdir $::env(REPORTS_DIR)
+set out $::env(REPORTS_DIR)/handoff_${mode}_${corner}_timing.rpt
 report_worst_slack -max -digits 1 > $out
 report_worst_slack -min -digits 1 >> $out
 report_checks -path_delay max -group_path_count 5 -format end >> $out
 report_checks -path_delay min -group_path_count 5 -format end >> $out
 
-# PLAIN CONSTRAINTS
-# The project's constraints need the sign-off command's helper for the port budgets. The plain copy
-# holds the same constraints as the timer resolved them, so the top level can read it anywhere.
-if {$corner eq "slow"} {
-    write_sdc -digits 3 $handoff/${design}_func_plain.sdc
-}
-
 # TIMING VIEW
-write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
+set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $library $::env(HANDOFF_LIB)

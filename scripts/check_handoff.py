@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import os
 import re
 import shutil
@@ -13,7 +14,13 @@ import klayout.db as db
 from check_floorplan import FILL_CLASSES, TAP_CLASSES, read_lefs
 
 CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
 SDC_FILES = ("mld_slice.sdc", "mld_slice_func.sdc", "mld_slice_shift.sdc")
+NOTCH_REACH = 0.5           # um from a notch edge within which a signal pin counts as a notch pin
+# Commands whose comment above them gives their reason.
+EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
+              "set_clock_groups", "set_disable_timing")
+HELPER_WORDS = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "-reference_pin")
 LIBERTY_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 CLOCK_TO_OUTPUT = ("rising_edge", "falling_edge")
 DELAY_TABLES = ("cell_rise", "cell_fall")
@@ -27,10 +34,13 @@ class Failure(Exception):
 
 
 def views(folder, design):
-    names = {"gds": f"{design}.gds", "lef": f"{design}.lef", "netlist": f"{design}.v"}
+    names = {"gds": f"{design}.gds", "lef": f"{design}.lef", "netlist": f"{design}.v", "ring_map": "ring_map.csv"}
     for corner in CORNERS:
-        names[f"lib_{corner}"] = f"{design}_{corner}.lib"
+        names[f"lib_func_{corner}"] = f"{design}_{corner}.lib"
+        names[f"lib_shift_{corner}"] = f"{design}_shift_{corner}.lib"
         names[f"spef_{corner}"] = f"{design}_{corner}.spef"
+    for mode in MODES:
+        names[f"plain_{mode}"] = f"{design}_{mode}_plain.sdc"
     for name in SDC_FILES:
         names[name] = name
     return {key: os.path.join(folder, name) for key, name in names.items()}
@@ -38,7 +48,7 @@ def views(folder, design):
 
 # FINAL DEF
 def read_final_def(path):
-    layout = {"dbu": None, "die": None, "pins": {}, "masters": Counter()}
+    layout = {"dbu": None, "die": None, "pins": {}, "masters": Counter(), "words": set()}
     section = None
     statement = []
     with open(path) as source:
@@ -52,12 +62,17 @@ def read_final_def(path):
                 elif words[0] == "DIEAREA":
                     numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                     layout["die"] = list(zip(numbers[0::2], numbers[1::2]))
-                elif words[0] in ("COMPONENTS", "PINS"):
+                elif words[0] in ("COMPONENTS", "PINS", "VIAS", "SPECIALNETS", "NETS"):
                     section = words[0]
                 continue
             if words[0] == "END" and words[1:2] == [section]:
                 section = None
                 continue
+            if section in ("VIAS", "SPECIALNETS", "NETS"):
+                layout["words"].update(words)
+                continue
+            if section == "PINS":
+                layout["words"].update(words)
             statement.extend(words)
             if words[-1] != ";":
                 continue
@@ -112,19 +127,49 @@ def compare_ports(found, wanted, what):
 
 
 # LEF
-def routing_layers(tech_lef):
-    layers = []
+def tech_layers(tech_lef):
+    """{layer: type} of the technology LEF."""
+    layers = {}
     name = None
     with open(tech_lef) as lef:
         for line in lef:
             words = line.split()
-            if len(words) >= 2 and words[0] == "LAYER":
+            if len(words) >= 2 and words[0] == "LAYER" and not line.startswith((" ", "\t")):
                 name = words[1]
-            elif name and words[:2] == ["TYPE", "ROUTING"] and name not in layers:
-                layers.append(name)
-    if not layers:
+            elif name and words[:1] == ["TYPE"] and name not in layers:
+                layers[name] = words[1]
+            elif name and words[:2] == ["END", name]:
+                name = None
+    if "ROUTING" not in layers.values():
         raise Failure(f"{tech_lef} has no routing layer")
     return layers
+
+
+def master_layers(paths):
+    """{master: layers that its LEF names}"""
+    found = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                    found[name] = set()
+                elif name and words[:1] == ["LAYER"]:
+                    found[name].add(words[1])
+                elif name and words[:2] == ["END", name]:
+                    name = None
+    return found
+
+
+def used_layers(layout, kit):
+    """Layers other than cuts that the layout's wires, pins and cells draw on."""
+    types = kit["types"]
+    used = {word for word in layout["words"] if types.get(word) == "ROUTING"}
+    for master in layout["masters"]:
+        used |= {name for name in kit["master_layers"].get(master, ()) if types.get(name) not in (None, "CUT")}
+    return [name for name in types if name in used]
 
 
 def read_abstract(path):
@@ -178,7 +223,37 @@ def to_box(rect, dbu):
     return db.Box(x0, y0, x1, y1)
 
 
-def check_lef(files, design, layout, layers):
+def notch_edges(layout):
+    """Edges of the die polygon off its bounding box, as boxes of zero width."""
+    x0, y0, x1, y1 = layout["box"]
+    die = layout["die"]
+    edges = []
+    for (ax, ay), (bx, by) in zip(die, die[1:] + die[:1]):
+        if (ax == bx and ax in (x0, x1)) or (ay == by and ay in (y0, y1)):
+            continue
+        edges.append((min(ax, bx), min(ay, by), max(ax, bx), max(ay, by)))
+    return edges
+
+
+def notch_lanes(macro, layout):
+    """[(pin, layer, lane from the pin to its notch edge, setback in dbu, vertical edge)] of the notch pins."""
+    dbu = layout["dbu"]
+    reach = round(NOTCH_REACH * dbu)
+    lanes = []
+    for name, pin in sorted(macro["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, rect in pin["rects"]:
+            x0, y0, x1, y1 = (round(value * dbu) for value in rect)
+            for ex0, ey0, ex1, ey1 in notch_edges(layout):
+                if ex0 == ex1 and ey0 <= y0 and y1 <= ey1 and 0 <= ex0 - x1 <= reach:
+                    lanes.append((name, layer, db.Box(x0, y0, ex0, y1), ex0 - x1, True))
+                elif ey0 == ey1 and ex0 <= x0 and x1 <= ex1 and 0 <= ey0 - y1 <= reach:
+                    lanes.append((name, layer, db.Box(x0, y0, x1, ey0), ey0 - y1, False))
+    return lanes
+
+
+def check_lef(files, design, layout, kit):
     macros = read_abstract(files["lef"])
     if list(macros) != [design]:
         raise Failure(f"the abstract holds {sorted(macros) or 'no macro'}, not {design} alone")
@@ -206,14 +281,44 @@ def check_lef(files, design, layout, layers):
         if not (shapes & notch).is_empty():
             raise Failure(f"pin {name} has a shape in the notch")
 
-    notch_area = notch.area()
-    for layer in layers:
-        cover = db.Region([to_box(rect, dbu) for rect in macro["obs"].get(layer, [])])
-        covered = (cover & notch).area()
-        if covered != notch_area:
-            raise Failure(f"the obstructions on {layer} cover {100.0 * covered / notch_area:.1f}% of the notch")
-    return (f"{macro['size'][0]} x {macro['size'][1]} um as the die, {len(pins)} pins, "
-            f"notch obstructed on {len(layers)} routing layers")
+    # The notch is free on every layer.
+    obstructions = {layer: db.Region([to_box(rect, dbu) for rect in rects]) for layer, rects in macro["obs"].items()}
+    for layer, cover in obstructions.items():
+        inside = (cover & notch).area()
+        if inside:
+            raise Failure(f"the obstructions on {layer} reach {inside / dbu ** 2:.3f} um2 into the notch")
+
+    # The notch pins can be reached from the notch on their own layer.
+    lanes = notch_lanes(macro, layout)
+    for name, layer, lane, _, _ in lanes:
+        if not (obstructions.get(layer, db.Region()) & db.Region(lane)).is_empty():
+            raise Failure(f"pin {name} is walled in from the notch on {layer}")
+    edge_pins = {name for name in signal_pins(layout) if re.match(r"llr1_|dec1_", name)}
+    missing = sorted(edge_pins - {name for name, _, _, _, _ in lanes})
+    if missing:
+        raise Failure(f"{len(missing)} pins of the notch edges stand farther than {NOTCH_REACH} um from them, "
+                      f"such as {missing[0]}")
+
+    # The L is covered on every layer that the slice uses, but for each notch pin's lane, which may
+    # stand open up to 0.1 um on either side of the pin, past the widest spacing of the kit's M4 to M7.
+    required = used_layers(layout, kit)
+    die = die_region(layout)
+    margin = round(0.1 * dbu)
+    for layer in required:
+        open_area = die - obstructions.get(layer, db.Region())
+        allowed = db.Region([lane.enlarged(0, margin) if vertical else lane.enlarged(margin, 0)
+                             for _, lane_layer, lane, _, vertical in lanes if lane_layer == layer])
+        left = open_area - allowed
+        if not left.is_empty():
+            spot = left.bbox()
+            raise Failure(f"the obstructions on {layer} leave {left.area() / dbu ** 2:.3f} um2 of the L open, "
+                          f"within ({spot.left / dbu:.3f}, {spot.bottom / dbu:.3f}) to "
+                          f"({spot.right / dbu:.3f}, {spot.top / dbu:.3f})")
+    setbacks = sorted({setback / dbu for _, _, _, setback, _ in lanes})
+    setback_text = f"{setbacks[0]:.3f}" if len(setbacks) == 1 else f"{setbacks[0]:.3f} to {setbacks[-1]:.3f}"
+    return (f"{macro['size'][0]} x {macro['size'][1]} um as the die, {len(pins)} pins; the L blocked and the "
+            f"notch free on {len(required)} layers ({required[0]} to {required[-1]}); {len(lanes)} notch pins "
+            f"{setback_text} um back from the edge, open to it")
 
 
 # LIBERTY
@@ -372,29 +477,56 @@ def clock_to_output(library, design):
     return arcs
 
 
-def check_liberty(files, corner, design, layout, libraries):
-    library = parse_liberty(files[f"lib_{corner}"])
-    libraries[corner] = library
+def constrained_inputs(library, design):
+    """{input: {setup or hold}} of the checks that the view gives against a clock."""
+    cell = liberty_cell(library, design)
+    pins = liberty_pins(cell)
+    clocks = {name for name, pin in pins.items() if pin["attributes"].get("clock") == "true"}
+    found = {}
+    for name, pin in pins.items():
+        for timing in children(pin, "timing"):
+            kind = timing["attributes"].get("timing_type", "")
+            if timing["attributes"].get("related_pin") in clocks and kind.startswith(("setup", "hold")):
+                found.setdefault(name, set()).add(kind.split("_")[0])
+    return found
+
+
+def check_liberty(files, mode, corner, design, layout, libraries):
+    library = parse_liberty(files[f"lib_{mode}_{corner}"])
+    libraries[(mode, corner)] = library
     cell = liberty_cell(library, design)
     pins = liberty_pins(cell)
     found = {name: pin["attributes"].get("direction") for name, pin in pins.items()}
     wanted = {name: LIBERTY_DIRECTIONS[direction] for name, direction in signal_pins(layout).items()}
-    compare_ports(found, wanted, f"pins of the {corner} view")
+    compare_ports(found, wanted, f"pins of the {mode} {corner} view")
     supplies = {group["arguments"][0] for group in children(cell, "pg_pin")}
     if supplies != supply_pins(layout):
         raise Failure(f"supply pins {sorted(supplies)}, the layout has {sorted(supply_pins(layout))}")
     arcs = clock_to_output(library, design)
     if not arcs:
-        raise Failure(f"the {corner} view has no clock-to-output arc")
+        raise Failure(f"the {mode} {corner} view has no clock-to-output arc")
     outputs = {key[0] for key in arcs}
-    return f"{len(found)} pins as in the layout, clock-to-output arcs on {len(outputs)} outputs"
+    text = f"{len(found)} pins as in the layout, clock-to-output arcs on {len(outputs)} outputs"
+    if mode == "shift":
+        # The top level times its chains into scan_in and out of scan_out with these views.
+        checks = constrained_inputs(library, design)
+        scan_in = sorted(name for name in found if name.startswith("scan_in["))
+        scan_out = sorted(name for name in found if name.startswith("scan_out["))
+        unchecked = [name for name in scan_in if checks.get(name) != {"setup", "hold"}]
+        if unchecked:
+            raise Failure(f"{len(unchecked)} scan inputs lack a setup or hold check, such as {unchecked[0]}")
+        no_arc = [name for name in scan_out if name not in outputs]
+        if no_arc:
+            raise Failure(f"{len(no_arc)} scan outputs have no clock-to-output arc, such as {no_arc[0]}")
+        text += f"; setup and hold on all {len(scan_in)} scan inputs, arcs on all {len(scan_out)} scan outputs"
+    return text
 
 
-def check_corners(libraries, design):
-    if set(libraries) != set(CORNERS):
-        raise Failure("a corner's view could not be read")
-    slow = clock_to_output(libraries["slow"], design)
-    fast = clock_to_output(libraries["fast"], design)
+def check_corners(libraries, mode, design):
+    if not all((mode, corner) in libraries for corner in CORNERS):
+        raise Failure(f"a corner's {mode} view could not be read")
+    slow = clock_to_output(libraries[(mode, "slow")], design)
+    fast = clock_to_output(libraries[(mode, "fast")], design)
     if set(slow) != set(fast):
         raise Failure(f"the views differ in their clock-to-output arcs: {len(set(slow) ^ set(fast))} arcs in one only")
     not_faster = sorted(key for key in slow if not fast[key] < slow[key])
@@ -481,6 +613,104 @@ def check_sdc(files, constraints):
     return f"{len(SDC_FILES)} files as in the project's constraints"
 
 
+def comment_blocks(text):
+    """[(comment lines above it, command)] for each exception command, and all comment lines."""
+    pairs = []
+    comments = []
+    block = []
+    for line in text.split("\n"):
+        stripped = line.strip()
+        if stripped.startswith("#"):
+            block.append(stripped)
+            comments.append(stripped)
+            continue
+        word = stripped.split()[0] if stripped else ""
+        if word in EXCEPTIONS:
+            pairs.append((tuple(block), word))
+        if stripped:
+            block = []
+    return pairs, comments
+
+
+def check_plain_sdc(files, constraints):
+    with open(os.path.join(constraints, "mld_slice.sdc")) as source:
+        text = source.read()
+    mode_start, mode_end = text.index("# MODE\n"), text.index("# CLOCKS\n")
+    source_pairs, _ = comment_blocks(text)
+    _, source_comments = comment_blocks(text[:mode_start] + text[mode_end:])
+    counts = []
+    for mode in MODES:
+        with open(files[f"plain_{mode}"]) as plain:
+            plain_text = plain.read()
+        for line in plain_text.split("\n"):
+            code = line.split("#")[0]
+            if re.match(r"\s*source\s", code) or any(word in code for word in HELPER_WORDS):
+                raise Failure(f"the {mode} plain constraints still use the sign-off helper: {line.strip()!r}")
+            if re.match(r"\s*set_driving_cell\s", code):
+                raise Failure(f"the {mode} plain constraints set a driving cell")
+        if not re.search(rf"(?m)^set mode {mode}$", plain_text):
+            raise Failure(f"the {mode} plain constraints do not fix their mode")
+        pairs, comments = comment_blocks(plain_text)
+        lost = [pair for pair in source_pairs if pair not in pairs]
+        if lost:
+            block, command = lost[0]
+            raise Failure(f"the {mode} plain constraints lost the reason of a {command}: "
+                          f"{' '.join(block) or '(none in the source)'}")
+        position = 0
+        for comment in source_comments:
+            try:
+                position = comments.index(comment, position) + 1
+            except ValueError:
+                raise Failure(f"the {mode} plain constraints lost the comment {comment!r}")
+        counts.append(len(pairs))
+    return (f"both modes without the helper or a driving cell, {counts[0]} and {counts[1]} exceptions "
+            f"and case settings each with the reason of the source")
+
+
+def ring_length(path):
+    with open(path) as source:
+        found = re.findall(r"localparam\s+int\s+BYTES\s*=\s*(\d+)\s*;", source.read())
+    if len(found) != 1:
+        raise Failure(f"{path} gives {len(found)} values of BYTES")
+    return int(found[0])
+
+
+def bit_range(text):
+    high, _, low = text.partition(":")
+    high, low = int(high), int(low or high)
+    if not 0 <= low <= high <= 7:
+        raise Failure(f"bits {text!r} lie outside a byte")
+    return set(range(low, high + 1))
+
+
+def check_ring_map(files, ring_map, ring_rtl):
+    with open(files["ring_map"], newline="") as source:
+        rows = list(csv.DictReader(source))
+    columns = ["address", "bits", "field", "reset", "access", "meaning"]
+    if not rows or list(rows[0]) != columns:
+        raise Failure(f"the ring map's columns are not {', '.join(columns)}")
+    bits = {}
+    for row in rows:
+        address = int(row["address"])
+        taken = bit_range(row["bits"])
+        if taken & bits.get(address, set()):
+            raise Failure(f"address {address} gives bits {row['bits']} twice")
+        bits[address] = bits.get(address, set()) | taken
+    length = ring_length(ring_rtl)
+    if sorted(bits) != list(range(length)):
+        missing = sorted(set(range(length)) - set(bits))
+        extra = sorted(set(bits) - set(range(length)))
+        raise Failure(f"the ring map has {len(bits)} bytes against {length} in the RTL"
+                      f"{f', missing {missing}' if missing else ''}{f', extra {extra}' if extra else ''}")
+    partial = [address for address, taken in bits.items() if taken != set(range(8))]
+    if partial:
+        raise Failure(f"the ring map leaves bits of address {partial[0]} out")
+    with open(files["ring_map"], "rb") as copy, open(ring_map, "rb") as source:
+        if copy.read() != source.read():
+            raise Failure("the ring map differs from the project's")
+    return f"{length} bytes as in the RTL, every bit mapped, {len(rows)} rows"
+
+
 def check_gds(files, design, layout):
     gds = db.Layout()
     gds.read(files["gds"])
@@ -495,7 +725,7 @@ def check_gds(files, design, layout):
     return f"top cell {design}, {box.width():.3f} x {box.height():.3f} um as the die"
 
 
-def run_checks(folder, args, layout, masters, layers, quiet=False):
+def run_checks(folder, args, layout, masters, kit, quiet=False):
     files = views(folder, args.design)
     missing = [path for path in files.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
@@ -504,14 +734,18 @@ def run_checks(folder, args, layout, masters, layers, quiet=False):
             print(f"FAIL  views        {text}")
         return {"views": text}, 1
     libraries = {}
-    checks = [
-        ("lef", lambda: check_lef(files, args.design, layout, layers)),
-        ("lib_slow", lambda: check_liberty(files, "slow", args.design, layout, libraries)),
-        ("lib_fast", lambda: check_liberty(files, "fast", args.design, layout, libraries)),
-        ("corners", lambda: check_corners(libraries, args.design)),
+    checks = [("lef", lambda: check_lef(files, args.design, layout, kit))]
+    for mode in MODES:
+        for corner in CORNERS:
+            checks.append((f"lib_{mode}_{corner}", lambda mode=mode, corner=corner:
+                           check_liberty(files, mode, corner, args.design, layout, libraries)))
+        checks.append((f"corners_{mode}", lambda mode=mode: check_corners(libraries, mode, args.design)))
+    checks += [
         ("netlist", lambda: check_netlist(files, args.design, layout, masters)),
         ("spef", lambda: check_spef(files, args.design)),
         ("sdc", lambda: check_sdc(files, args.constraints)),
+        ("plain_sdc", lambda: check_plain_sdc(files, args.constraints)),
+        ("ring_map", lambda: check_ring_map(files, args.ring_map, args.ring_rtl)),
         ("gds", lambda: check_gds(files, args.design, layout)),
     ]
     failed = {}
@@ -528,13 +762,17 @@ def run_checks(folder, args, layout, masters, layers, quiet=False):
             status = "FAIL"
             failed[name] = text
         if not quiet:
-            print(f"{status}  {name:12s} {text}")
+            print(f"{status}  {name:16s} {text}")
     return failed, len(checks)
 
 
 # DAMAGES FOR THE SELF-TEST
 def slow_as_fast(files):
-    shutil.copyfile(files["lib_slow"], files["lib_fast"])
+    shutil.copyfile(files["lib_func_slow"], files["lib_func_fast"])
+
+
+def shift_slow_as_fast(files):
+    shutil.copyfile(files["lib_shift_slow"], files["lib_shift_fast"])
 
 
 def wider_abstract(files):
@@ -542,15 +780,44 @@ def wider_abstract(files):
                                            text, count=1))
 
 
-def open_notch(files):
+def in_obstructions(text, layer, change):
+    """The abstract with the change applied to the first rectangle of the layer's obstructions."""
+    obs = text.index("  OBS")
+    section = re.search(rf"(?m)^    LAYER {layer} ;\n(\s+RECT[^\n]*\n)", text[obs:])
+    if section is None:
+        raise RuntimeError(f"the abstract has no obstruction on {layer}")
+    start, end = obs + section.start(1), obs + section.end(1)
+    return text[:start] + change(text[start:end]) + text[end:]
+
+
+def open_m5(files):
     def drop_layer(text):
         obs = text.index("  OBS")
         return text[:obs] + re.sub(r"(?s)\n    LAYER M5 ;.*?(?=\n    LAYER )", "", text[obs:], count=1)
     edit(files["lef"], drop_layer)
 
 
+def strip_in_notch(files):
+    edit(files["lef"], lambda text: in_obstructions(text, "M3", lambda rect: rect + "     RECT  120 80 182.952 81 ;\n"))
+
+
+def gap_in_l(files):
+    def shrink(rect):
+        x0, y0, x1, y1 = (float(value) for value in re.findall(r"[-\d.]+", rect)[:4])
+        return f"     RECT  {x0:g} {y0:g} {x1 - 2.0:g} {y1:g} ;\n"
+    edit(files["lef"], lambda text: in_obstructions(text, "M2", shrink))
+
+
+def walled_pin(files):
+    def wall(text):
+        pin = re.search(r"PIN llr1_data\[0\].*?RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", text, re.S)
+        x0, y0, x1, y1 = (float(value) for value in pin.groups())
+        return in_obstructions(text, "M4", lambda rect: rect + f"     RECT  {x1:g} {y0:g} {x1 + 0.05:g} {y1:g} ;\n")
+    edit(files["lef"], wall)
+
+
 def output_as_input(files):
-    edit(files["lib_slow"], lambda text: re.sub(r'(pin\("llr1_valid"\) \{\s*direction : )output', r"\1input",
+    edit(files["lib_func_slow"], lambda text: re.sub(r'(pin\("llr1_valid"\) \{\s*direction : )output', r"\1input",
                                                 text, count=1))
 
 
@@ -574,6 +841,22 @@ def renamed_gds(files):
     gds.write(files["gds"])
 
 
+def plain_with_helper(files):
+    edit(files["plain_func"], lambda text: text.replace("# PORT BUDGETS\n", "# PORT BUDGETS\nsource /opt/signoff/sdc.tcl\n", 1))
+
+
+def reason_lost(files):
+    edit(files["plain_shift"], lambda text: re.sub(r"(?m)^#[^\n]*\n(?=set_false_path )", "", text, count=1))
+
+
+def ring_byte_missing(files):
+    edit(files["ring_map"], lambda text: "".join(line for line in text.splitlines(True) if not line.startswith("12,")))
+
+
+def ring_byte_extra(files):
+    edit(files["ring_map"], lambda text: text + "13,7:0,spare,chain 0,read and write,not in the ring\n")
+
+
 def edit(path, change):
     with open(path) as source:
         text = source.read()
@@ -585,23 +868,31 @@ def edit(path, change):
         target.write(changed)
 
 
-def selftest(args, layout, masters, layers):
+def selftest(args, layout, masters, kit):
     print("intact views:")
-    if run_checks(args.dir, args, layout, masters, layers)[0]:
+    if run_checks(args.dir, args, layout, masters, kit)[0]:
         print("the intact views fail, so the self-test cannot judge the damages")
         return 1
     cases = [
-        ("fast view copied from the slow one", "corners", "lib_fast", slow_as_fast),
-        ("abstract one site wider", "lef", "lef", wider_abstract),
-        ("notch left open on M5", "lef", "lef", open_notch),
-        ("output made an input in the slow view", "lib_slow", "lib_slow", output_as_input),
-        ("port left out of the netlist", "netlist", "netlist", port_left_out),
-        ("fast parasitics of another design", "spef", "spef_fast", other_spef),
-        ("constraints edited", "sdc", "mld_slice.sdc", edited_sdc),
-        ("top cell renamed in the GDS", "gds", "gds", renamed_gds),
+        ("fast view copied from the slow one", "corners_func", "lib_func_fast", slow_as_fast, ""),
+        ("fast shift view copied from the slow one", "corners_shift", "lib_shift_fast", shift_slow_as_fast, ""),
+        ("abstract one site wider", "lef", "lef", wider_abstract, "SIZE"),
+        ("M5 left without obstruction", "lef", "lef", open_m5, "on M5 leave"),
+        ("strip of obstruction in the notch", "lef", "lef", strip_in_notch, "into the notch"),
+        ("gap in the L", "lef", "lef", gap_in_l, "of the L open"),
+        ("notch pin walled in", "lef", "lef", walled_pin, "walled in"),
+        ("output made an input in the slow view", "lib_func_slow", "lib_func_slow", output_as_input, ""),
+        ("port left out of the netlist", "netlist", "netlist", port_left_out, ""),
+        ("fast parasitics of another design", "spef", "spef_fast", other_spef, ""),
+        ("constraints edited", "sdc", "mld_slice.sdc", edited_sdc, ""),
+        ("plain constraints source the helper", "plain_sdc", "plain_func", plain_with_helper, "helper"),
+        ("reason comment lost", "plain_sdc", "plain_shift", reason_lost, "lost the"),
+        ("ring map without its status byte", "ring_map", "ring_map", ring_byte_missing, "against 13 in the RTL"),
+        ("ring map with a byte too many", "ring_map", "ring_map", ring_byte_extra, "against 13 in the RTL"),
+        ("top cell renamed in the GDS", "gds", "gds", renamed_gds, ""),
     ]
     passed = failed = 0
-    for label, expected, damaged, change in cases:
+    for label, expected, damaged, change, words in cases:
         with tempfile.TemporaryDirectory() as scratch:
             files = views(args.dir, args.design)
             copies = views(scratch, args.design)
@@ -611,10 +902,11 @@ def selftest(args, layout, masters, layers):
                 else:
                     os.symlink(os.path.abspath(path), copies[key])
             change(copies)
-            failures, _ = run_checks(scratch, args, layout, masters, layers, quiet=True)
-        if expected in failures and not failures[expected].startswith("could not run"):
+            failures, _ = run_checks(scratch, args, layout, masters, kit, quiet=True)
+        reason = failures.get(expected, "")
+        if reason and not reason.startswith("could not run") and words in reason:
             passed += 1
-            print(f"PASS  damage '{label}' fails the {expected} check: {failures[expected]}")
+            print(f"PASS  damage '{label}' fails the {expected} check: {reason}")
         else:
             failed += 1
             print(f"FAIL  damage '{label}' did not fail the {expected} check as aimed (failed: {failures or 'none'})")
@@ -630,21 +922,25 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--constraints", required=True, help="folder of the project's SDC files")
+    parser.add_argument("--ring-map", required=True, help="the project's ring register map")
+    parser.add_argument("--ring-rtl", required=True, help="RTL of the ring, which gives its length")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
     lef_dir = os.path.join(args.platform, "lef")
+    cell_lefs = [os.path.join(lef_dir, name) for name in (
+        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")]
     try:
         layout = read_final_def(args.def_file)
-        masters = read_lefs([os.path.join(lef_dir, name) for name in (
-            "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")])
-        layers = routing_layers(os.path.join(lef_dir, "asap7_tech_1x_201209.lef"))
+        masters = read_lefs(cell_lefs)
+        kit = {"types": tech_layers(os.path.join(lef_dir, "asap7_tech_1x_201209.lef")),
+               "master_layers": master_layers(cell_lefs)}
     except (Failure, OSError) as error:
         print(f"check_handoff: could not read the layout or the kit: {error}")
         return 1
     if args.selftest:
-        return selftest(args, layout, masters, layers)
-    failed, total = run_checks(args.dir, args, layout, masters, layers)
+        return selftest(args, layout, masters, kit)
+    failed, total = run_checks(args.dir, args, layout, masters, kit)
     print(f"check_handoff: {total - len(failed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
