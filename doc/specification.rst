@@ -460,6 +460,14 @@ the reset synchronizers. Scan flip-flops (SDFH, QN only) are swapped in after
 the floorplan and stitched by placement, so the RTL ties ``scan_out`` low.
 Clock gates are ICG cells behind a wrapper, with SE on ``scan_en``.
 
+The chains are ordered by clock group before placement fixes the tree. The
+flops behind one clock gate (or behind none) follow one another in a
+serpentine over their own area, and the groups follow in the serpentine order
+of their centres, so that a shift hop rarely crosses between two gated
+branches of the tree. Such a hop carries the skew between the branches into a
+hold check at the fast corner, and before this order was used 1,942 of the
+4,012 hold buffers sat on scan hops across clock gates (runs r11 and r15).
+
 Stall distribution
 ~~~~~~~~~~~~~~~~~~
 
@@ -512,7 +520,7 @@ scan flip-flops and taps then sized the outline by script (flow/config.tcl) at
    * - utilization at the floorplan
      - 52.98% (run r05)
    * - utilization of the routed layout
-     - 56.9% (run r11), after clock tree and repair buffers
+     - 55.5% (run r15), after clock tree and repair buffers
 
 .. list-table:: Regions
    :header-rows: 1
@@ -533,6 +541,24 @@ scan flip-flops and taps then sized the outline by script (flow/config.tcl) at
 - Data flows west to east in the north-west, then down and east. Samples come
   in at the west, level-1 LLRs leave at the notch, decisions come back at the
   inner corner, and levels 2 and 3 leave on the east.
+
+.. figure:: ../runs/floorplan-units.png
+   :width: 600
+
+   Placement of the layout of record coloured by unit, with the SRAMs and the
+   pins by interface (``make unit-picture``).
+
+The picture shows the data flow as placed. The samples enter on the west edge
+into the level-1 lanes, which fill the north-west around the stage-1 SRAM pair,
+with delay stage 1 beside the pair and next to the level-1 LLR ports on the
+notch. The level-2 lanes take the south-east from the inner corner to the east
+ports and surround the stage-2 pair on the south edge. The placement departs
+from the table above in one respect: the level-3 lanes lie in the south-west
+along the south edge, between the bias unit and the stage-2 pair, and not in
+the south-east. The flow sets no region for any unit, and the placer drew
+level 3 towards the stage-2 read registers and the bias unit that feed it. The
+level-3 output registers therefore stand about 90 um from their east-edge pins,
+which the output budget of 455 ps still covers.
 - The notch stays empty on every layer, with no cells, wires, straps or pins.
   The kit's technology LEF has no overlap layer, so the hand-off LEF gives the
   bounding box with the notch under obstructions (see the integration notes,
@@ -543,8 +569,43 @@ scan flip-flops and taps then sized the outline by script (flow/config.tcl) at
   carry nothing else. Signals route up to M7. Each SRAM is taken as 2.5 mW,
   and the static IR drop stays within 3% per rail.
 - The clock pin sits on the south edge near the middle, and its trunk runs to
-  the inner corner, near the centroid of the L. The SRAM clock pins join the
-  register tree.
+  the inner corner, near the centroid of the L, where the root buffer stands.
+  The SRAM clocks are tapped from the upper, ungated nets of the tree so that
+  they arrive ahead of the registers, as derived below.
+
+The SRAM clocks lead the mean arrival at the registers by 80 ps at the slow
+corner, within 12 ps either way at the clock tree stage. The budgets of
+run r11, whose SRAM clocks arrived with the registers, give the reason:
+
+.. list-table:: SRAM budgets with the SRAM clock at the register mean (r11 sign-off)
+   :header-rows: 1
+
+   * - path
+     - worst slack
+     - a lead L of the SRAM clock changes it by
+   * - write, register to SRAM input, setup at SS
+     - +491.6 ps
+     - -L
+   * - read, SRAM output to capture register, setup at SS
+     - +582.9 ps
+     - +L
+   * - read, SRAM output to capture register, hold at FF
+     - +154.9 ps
+     - -L
+   * - write, register to SRAM input, hold at FF, before hold repair
+     - -26.2 ps (187 inputs below zero)
+     - +L
+
+The SRAM's 50 ps hold time is what binds. To clear the worst input with the
+15 ps that hold repair keeps in hand, the lead must be at least 41 ps at the
+fast corner, where the tree's insertion is 0.59 times that at the slow corner,
+so at least 70 ps at the slow corner. The read-data hold caps the lead at
+about 140 ps at the fast corner and the write setup at about 480 ps at the
+slow corner. We aim at 80 ps, near the low end, because each tap is a buffer on
+one of the tree's first two levels, and a larger lead would need a tap ahead of
+the root. The clock tree stage picks each tap's net, buffer size and place by
+trial (flow/cts.tcl), and the clock report gives the routed arrivals of all
+four SRAMs at SS, TT and FF.
 
 The supplies come from the chip's micro-bumps, which stand on a 40 um array
 over the whole die with VDD and VSS alternating in a checkerboard. The slice's
