@@ -5,8 +5,9 @@ Integration notes
 places 64 copies, each with a level-1 soft decoder in its notch. These notes
 give what the top level must provide and what it can expect from the views.
 The ports, the transfer rule and the register map are in the interface
-specification. The layout of record is that of run r11, and every figure
-below names the run that made it.
+specification. The layout of record is that of run r15, which release 1.0
+rebuilt and signed off in run r17, and every figure below names the run that
+made it.
 
 Outline
 -------
@@ -15,7 +16,7 @@ The die is 182.952 x 114.480 um. Its north-east quarter, from
 (91.476, 57.240) to the upper right corner, is left to the level-1 decoder,
 so the slice is an L of 15,708.3 um2 and the notch a rectangle of
 91.476 x 57.240 um. No cell, wire, strap or pin of the slice lies in the
-notch. Measured on the merged GDS of r11, the slice's own metal keeps at least
+notch. Measured on the merged GDS of r15, the slice's own metal keeps at least
 0.049 um back from the notch edges (M2 and M3 near the inner corner), and its
 pins 0.100 um.
 
@@ -76,7 +77,7 @@ The LEF is the exact source of every pin's position and shape. By edge:
 
 The pins on the outer edges touch the die's edge. The 58 pins on the notch
 edges stand 0.100 um back from their edge (all of them, measured in the LEF of
-r11), because the router counts the notch as wide metal. Each notch pin has a
+r15), because the router counts the notch as wide metal. Each notch pin has a
 lane open from its shape to the notch edge on its own layer, 0.072 um wider
 than the pin on either side (the kit's wide-metal spacing on M4 and M5), so
 the top level's wire runs into the lane and lands on the pin from the notch
@@ -87,7 +88,7 @@ Clocks and resets
 
 ``clk`` enters on the south edge at x = 91.5 um and ``ring_clk`` on the south
 edge too. ``ring_clk`` runs at 100 MHz or less and has no phase relation to
-``clk``. The insertion delays of r11, by the clock report
+``clk``. The insertion delays of r15, by the clock report
 (``scripts/clock_report.py`` on the final layout with the parasitics of the
 whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
 
@@ -99,25 +100,31 @@ whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
      - mean that the budgets refer to
      - ``ring_clk`` min / mean / max
    * - SS
-     - 190.6 / 203.6 / 214.3
-     - 203.6
-     - 73.6 / 74.7 / 75.6
+     - 193.2 / 202.6 / 221.3
+     - 202.6
+     - 71.8 / 72.8 / 73.7
    * - TT
-     - 137.3 / 150.0 / 158.1
-     - 150.0
-     - 54.1 / 55.1 / 56.1
+     - 140.4 / 149.2 / 162.6
+     - 149.2
+     - 53.0 / 54.0 / 55.1
    * - FF
-     - 107.6 / 120.2 / 126.8
-     - 120.2
-     - 42.9 / 43.9 / 45.0
+     - 111.1 / 119.6 / 130.3
+     - 119.6
+     - 42.0 / 43.0 / 44.3
 
-The mean that the budgets refer to is the sign-off helper's own mean over the
-registers, taken by OpenROAD in functional mode, one session a corner, on the
-same layout and parasitics with the full constraints. The port budgets count from it, so the
-top level's tree must be balanced to that latency. Without the driving cell,
-as the timing views see the clock port, the mean is 182.7 ps at SS and
-111.6 ps at FF (the same sessions), so the driving cell accounts for about
-21 ps at SS.
+The sinks are the flip-flops and clock gates. The mean that the budgets refer
+to is the sign-off command's own mean over the registers, as its port skew
+check of r15 reports it, and equals the clock report's. The port budgets
+count from it, so the top level's tree must be balanced to that latency.
+Without the driving cell, as the timing views see the clock port, the mean is
+180.3 ps at SS and 109.9 ps at FF (``scripts/clock_arrival.tcl`` on the
+hand-off parasitics of r15), so the driving cell accounts for about 22 ps at
+SS.
+
+The four SRAM clocks are tapped from the upper levels of the tree so that
+they lead the register mean, by 68.2 to 74.8 ps at SS, 49.9 to 55.9 ps at TT
+and 39.1 to 45.0 ps at FF (r15). The SRAMs' 50 ps hold time needs that lead,
+and the specification, section Floorplan and clocking, derives it.
 
 At power-up ``rst_n`` and ``ring_rst_n`` must both be low together for at
 least 4 ``ring_clk`` cycles with both clocks running. This is the only time
@@ -142,8 +149,8 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
 a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
-M9 straps from the chip's micro-bumps, and the static IR drop of r11 (VDD
-2.16%, VSS 1.74%, limit 3% per rail) holds only for this bump pattern:
+M9 straps from the chip's micro-bumps, and the static IR drop of r15 (VDD
+2.14%, VSS 1.71%, limit 3% per rail) holds only for this bump pattern:
 
 - a 40 um array with its first bump at (11.5, 12.0) um in the slice's
   coordinates, VDD and VSS alternating in a checkerboard, VDD at the first;
@@ -162,7 +169,7 @@ M9 straps from the chip's micro-bumps, and the static IR drop of r11 (VDD
      - (51.5, 12), (131.5, 12), (11.5, 52), (91.5, 52), (171.5, 52), (51.5, 92)
 
 The bump at (91.5, 92) falls in the notch and is the decoder's. The
-workload power of r11 is 49.1 mW, of which the four SRAMs take 22.5 mW. The
+workload power of r15 is 48.7 mW, of which the four SRAMs take 22.5 mW. The
 SRAM share is an estimate (2.5 mW each, as the specification takes it).
 
 Timing views
@@ -195,14 +202,15 @@ included. The helper's port budgets become numbers: the clock arrival at the
 register nearest the mean, late for setup and early for hold, as the helper's
 reference pin gives it. These numbers are taken on the final layout in a
 session a mode and corner, with the hand-off parasitics and without the
-driving cell (r11: ``clk`` mean 179.9 ps at SS and 109.7 ps at FF). The
+driving cell (r15: ``clk`` mean 180.3 ps at SS and 109.9 ps at FF). The
 layout tool times the gated registers in shift mode too, so the shift file
 carries the same arrivals. The top level sets ``sdc_corner`` to ``SS`` or
 ``FF`` before it reads a plain file. Timed alone at SS and FF with the
-hand-off parasitics (r11), the plain constraints read the same worst setup
-slack at SS as the helper's (+34.4 ps), and the port paths tried (``smp_valid``, ``dec1_bits[0]``, ``llr1_valid``,
-``llr3_data[17]``) within +1.6 and -7.8 ps of the helper's, mostly on the
-pessimistic side.
+hand-off parasitics of r11, the plain constraints read the same worst setup
+slack at SS as the helper's (+34.4 ps), and the port paths tried
+(``smp_valid``, ``dec1_bits[0]``, ``llr1_valid``, ``llr3_data[17]``) within
++1.6 and -7.8 ps of the helper's, mostly on the pessimistic side. That
+comparison was not repeated on r15.
 
 What the views leave out:
 
@@ -223,8 +231,8 @@ What the views leave out:
 - The parasitics are the flow's own extraction of the final layout, which
   differs from sign-off's (see the README, section Status). The kit's
   extraction rules hold one model, so both parasitics files carry the same
-  values. The sessions of the views read, in r11, +34.4 ps of setup at SS and
-  +12.5 ps of hold at FF in functional mode, against +37.0 ps and +13.5 ps in
+  values. The sessions of the views read, in r15, +34.7 ps of setup at SS and
+  +13.5 ps of hold at FF in functional mode, against +37.2 ps and +13.5 ps in
   sign-off.
 
 Notch
@@ -236,7 +244,7 @@ abstract with the kit's technology and cell LEFs into a fresh database, makes a
 top block of the slice's bounding box with margins of 11.448 um on the east
 and 9.72 um on the north, places one slice at the origin and tries each case. It runs a
 second time with the layout tool's own bounding-box abstract, which must
-block. Results of r11:
+block. Results of r15, the same as those of r11:
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +347,11 @@ obstruction in the notch, a gap in the L, a notch pin walled in, an output
 turned into an input, a port left out of the netlist, the parasitics of
 another design, an edited constraint, plain constraints that source the
 helper, a reason comment lost, a ring map without its status byte, one with a
-byte too many, and a renamed top cell. Both were run on views built from the
-layout of r11 (13 of 13 checks passed, and 16 of 16 damages failed as
-aimed).
+byte too many, and a renamed top cell. The check passed on the views of the
+layout of r15 (13 of 13), and the self-test was run on those of r11 (16 of 16
+damages failed as aimed).
 
-.. list-table:: Hand-off check, views of the layout of r11
+.. list-table:: Hand-off check, views of the layout of r15
    :header-rows: 1
 
    * - check
@@ -365,15 +373,16 @@ aimed).
    * - corners
      - in each mode the same clock-to-output arcs in both views, each shorter
        in the fast one at 20 ps input slew and 5 fF load
-     - func 632 of 632 and shift 668 of 668, fast/slow 0.54 to 0.59, the
-       longest (``clk`` to ``llr3_data[26]``) 416.1 ps slow and 227.2 ps fast
+     - func 632 of 632 and shift 668 of 668, fast/slow 0.53 to 0.59, the
+       longest in func (``clk`` to ``llr3_data[20]``) 382.1 ps slow and
+       210.4 ps fast
    * - netlist
      - the DEF's signal pins as ports, and its instances without fill and
        taps, master by master
-     - 268 ports, 37,718 instances
+     - 268 ports, 34,891 instances
    * - parasitics
      - both files of ``mld_slice``, with the same nets
-     - 42,550 nets each
+     - 39,723 nets each
    * - constraints
      - equal to ``constraints/``, byte for byte
      - 3 files
@@ -397,7 +406,7 @@ What the top level checks itself
   ``check_placement`` reports between the slice and the decoder is the only
   one waived.
 - DRC of the merged top-level GDS at the notch edges, where the decoder's
-  metal meets the slice's (0.049 um from the edge at the least, r11).
+  metal meets the slice's (0.049 um from the edge at the least, r15).
 - The clock tree is balanced to the mean arrivals above, at every corner it
   signs off.
 - Hold on the paths that the views model as ordinary checks (the crossings
