@@ -560,9 +560,10 @@ level 3 towards the stage-2 read registers and the bias unit that feed it. The
 level-3 output registers therefore stand about 90 um from their east-edge pins,
 which the output budget of 455 ps still covers.
 - The notch stays empty on every layer, with no cells, wires, straps or pins.
-  The kit's technology LEF has no overlap layer, so the hand-off LEF gives the
-  bounding box with the notch under obstructions (see the integration notes,
-  section Outline).
+  The hand-off LEF gives the bounding box as its size and puts the L, not the
+  notch, under obstructions. The kit's technology LEF has no overlap layer, so
+  placers still take the slice as its bounding box (see the integration
+  notes, sections Outline and Notch).
 - The SRAM pins are all on one long edge, which faces the logic that uses
   them, with a halo for hold buffers.
 - Power uses M1 rails, intermediate straps and a mesh on M8 and M9, which
