@@ -26,3 +26,4 @@ r14,b8f910b,extraction,flow,34.4,0,13.2,,,,,layout of r11 timed on the flow's ow
 r15,b8f910b,clock tree,flow,26.7,0,12.8,,,,,scan chains by clock group; SRAM clocks tapped 80 ps ahead of the register mean; 1000 hold buffers; estimates
 r15,b8f910b,global route,flow,19.7,0,15.0,0,,8365,,472 hold buffers more (1472 in all against 4012 in r11)
 r15,b8f910b,route,signoff,37.2,0,13.5,0,0,5492.1,34887,whole sign-off passes but record (cell area 3.8% under r11); SRAM leads 68 to 75 ps at SS
+r16,b8f910b,signoff,func,37.2,0,13.5,0,0,5492.1,34887,layout of r15 rebuilt from a clean clone; SIGNOFF PASS with --record; DEF equal to r15

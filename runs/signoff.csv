@@ -3,16 +3,16 @@ mld_slice,bench_latency_l1_cycles,7
 mld_slice,bench_latency_l2_cycles,5
 mld_slice,bench_latency_l3_cycles,5
 mld_slice,bench_throughput_pct,100
-mld_slice,cell_area_um2,5707.28
+mld_slice,cell_area_um2,5492.1
 mld_slice,core_area_um2,20306.6
 mld_slice,die_area_um2,20944.3
 mld_slice,excepted_endpoints,358
 mld_slice,exceptions,12
-mld_slice,hold_slack_ns,0.013463
+mld_slice,hold_slack_ns,0.013472
 mld_slice,max_delays_ns,10.909
 mld_slice,period_ns,0.909
-mld_slice,power_mw,49.0913
-mld_slice,setup_slack_ns,0.036996
+mld_slice,power_mw,48.7206
+mld_slice,setup_slack_ns,0.037188
 mld_slice,synth_cells,31619
 mld_slice,timed_endpoints,28725
-mld_slice,wire_length_um,182771
+mld_slice,wire_length_um,185824
