@@ -119,6 +119,22 @@ Not met
 - The split differs: the flow reads 6.06 pF of coupling against sign-off's 10.40 pF. Timing grounds
   couplings on both sides, but a crosstalk analysis of the hand-off SPEF would see less coupling.
 
+On the layout of r15
+--------------------
+
+The finish stage and ``make handoff`` were then run with these settings on the layout of r15
+(``make handoff`` and ``make parasitics-compare`` on its build, against its whole sign-off run). The
+finish stage rewrote the DEF byte for byte, and the comparison read::
+
+    wire capacitance             26.3687      26.2376      +0.50% pF
+    resistance                   8.9276       9.1009       -1.90% MOhm
+    worst setup SS: flow   +34.68 ps, sign-off   +37.19 ps, difference  -2.51 ps
+    worst hold  FF: flow   +13.78 ps, sign-off   +13.47 ps, difference  +0.31 ps
+    FAIL worst setup slack -2.51 ps from sign-off's (limit 2.0 ps)
+
+So the same remainder stands on the layout of record, and ``make parasitics-compare`` stays out of
+``make signoff`` as a listed miss.
+
 Not run or not checked
 ----------------------
 
