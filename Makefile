@@ -18,6 +18,7 @@ NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 
 include tools/tools.mk
 include tools/verify.mk
+include tests/formal/formal.mk
 
 .PHONY: ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
