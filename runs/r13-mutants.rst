@@ -5,9 +5,10 @@ The mutant check of the sign-off leaves four survivors on the frozen RTL (b8f910
 by reasoning alone that no defined output shows them. This run tries to prove that argument with a
 formal miter for each one: the original and a mutated copy side by side, driven by the same inputs,
 with every defined output asserted equal. Mutants 8, 91 and 109 were proved on the control part of the
-slice, under the rules that the specification states for the symbols that leave the delay stages. The
-proof of mutant 94 did not finish within its time budget, so mutant 94 remains a survivor. No stimulus was added to the
-bench, and the RTL was not changed.
+slice, under the rules that the specification states for the symbols that leave the delay stages.
+Mutant 94 was proved in three parts: the control part with the scale registers, one level-1 lane and
+one level-2 lane. Its first proof, on two whole slices, did not finish within its time budget and is no
+longer run by the target. No stimulus was added to the bench, and the RTL was not changed.
 
 The survivors were taken from ``signoff run signoff/mld_slice.toml --only design,bench,mutants --out
 build/signoff/mut_dev`` (run mut_dev), which passed with the figures of r09::
@@ -102,53 +103,137 @@ set, because the reset clears ``pending_valid`` and ``want`` with priority. Thos
 while ``pending_valid`` is high, or into the stage-1 queue head when that queue empties. After a reset
 the queue is empty and no push can happen before a copy out of reset, which loads the same data again.
 
-The proofs of ``make formal-mutants`` (log in build/formal, 301 s of wall time for all four, one solver
-each) ended::
-
-    PASS  mutant 8: proved in 50 s
-    PASS  mutant 91: proved in 60 s
-    FAIL  mutant 94: TIMEOUT after 301 s, see build/formal/mutant94-prove.log
-    PASS  mutant 109: proved in 44 s
-
-with these lines from the logs of mutants 8, 91 and 109::
-
-    miter_prep: 56 clock gates, 176 flip-flops on an enable, 103 register pairs, 88 asserted equal
-    engine_0.induction: ##   0:00:47  Temporal induction successful.
-    [build/formal/mutant8-prove] DONE (PASS, rc=0)
-    engine_0.induction: ##   0:00:57  Temporal induction successful.
-    [build/formal/mutant91-prove] DONE (PASS, rc=0)
-    engine_0.induction: ##   0:00:41  Temporal induction successful.
-    [build/formal/mutant109-prove] DONE (PASS, rc=0)
-
-Mutant not proved
------------------
-
 **Mutant 94** lets a frame start offered in a reset load the level-1 scale register. The frame-start
 register is still cleared, so the first frame start after the reset is always taken and loads the
-scale again. The scale reaches the level-1 lanes, stage 1 and the level-2 lanes, and only with symbols
-whose valid and frame-start bits are low, so this needs the data path. Its miter
-(tests/formal/design_miter.sv) holds two whole slices, with the ring's outputs to the core free and
-shared (tests/formal/ring_free.sv). Stage 2 is written alike by both copies and reads one free word. A
-stage-1 half may differ in its scale only while its valid and frame-start bits are low, so there the
-mutant reads a free scale of its own. The lane registers of both levels are asserted equal wherever
-their stage of the valid pipeline is high.
+scale again in both copies. Until then the copies may hold different scales. The enable of the scale
+register is the only logic that reads ``accept`` differently, because the sample-valid, frame-start
+and close registers are cleared in a reset whatever ``accept`` is. The scale port register feeds the
+level-1 lanes, the level-1 bias builder and stage 1. The scale that stage 1 returns is held in the
+level-2 scale register, which feeds the level-2 lanes, the level-2 bias builder and the carry into the
+shared field of stage 2.
 
-The base case passed. The induction was still in its last step when the budget of 300 s ran out::
+We first tried a miter of two whole slices (tests/formal/design_miter.sv, mutant94.sby). Its base case
+passed, and its induction was still running when the budget of 300 s ran out (900 s in two earlier
+trials)::
 
     miter_prep: 258 clock gates, 838 flip-flops on an enable, 441 register pairs, 203 asserted equal
     engine_0.induction: ##   0:00:54  Trying induction in step 0..
     [build/formal/mutant94-prove] DONE (TIMEOUT, rc=8)
 
-Two trials of this miter with the earlier, smaller set of lemmas and a budget of 900 s, at depths 4
-and 2, timed out in the induction as well. Mutant 94 therefore stays a survivor. ``make formal-mutants`` fails for as
-long as it does, and the proof stays in the target as a listed miss. A proof lane by lane, with the
-other lanes cut from the cone, may bring the miter within reach, and was not tried.
+The file stays in tests/formal, but ``make formal-mutants`` now runs the three parts below instead.
+Each is a k-induction of depth 2 by smtbmc on z3 with a budget of 300 s.
+
+===== ============================== ================================== ===================================
+part  proof (file, task)             design                             asserted equal
+===== ============================== ================================== ===================================
+1     mutant94_control.sby, prove    control part with the scale port   every part output (stall copies,
+                                     register, the level-2 scale        valids and frame starts of three
+                                     register and its carry, in both    levels, memory pins, the biases of
+                                     copies (scale_part.sv,             three levels, the control inputs of
+                                     scale_miter.sv)                    stage 2), the returned stage-1
+                                                                        scale where its valid or
+                                                                        frame-start bit is high, and the
+                                                                        two lane conditions
+2     mutant94_lane.sby, level1      the controller once, and one       the lane's ``llr1_data`` bits while
+                                     level-1 lane with its slice of     ``llr1_valid`` is high
+                                     the repeat and output registers
+                                     in each copy, each copy with a
+                                     free scale (lane_slice.sv,
+                                     lane_miter.sv)
+3     mutant94_lane.sby, level2      the same with one level-2 lane     the lane's ``llr2_data`` bits while
+                                                                        ``llr2_valid`` is high
+===== ============================== ================================== ===================================
+
+Part 1 takes the assumptions of slice_rules.svh and the lemmas listed above, like the other proofs. As
+in the first miter, the mutant's stage 1 reads a free scale of its own in a half whose valid and
+frame-start bits are low, and the writes are asserted to keep that rule. The scale registers sit in the
+slice outside the controller, so scale_part.sv repeats their clock gates and connections from
+rtl/mld_slice.sv, which we compared line by line. lane_slice.sv does the same for the repeat and
+output registers of one lane. Part 1 also asserts the scale equal while a frame
+start or a live set is held and the last edge was not in a reset, which makes the induction close.
+
+Parts 2 and 3 each have one assumption, and part 1 proves both as assertions, with the same signals:
+
+- Level 1: the two scale port registers are equal at every edge where the core is out of reset,
+  ``sample_valid`` is high and ``live`` or ``apply`` is high. That is where the controller loads the first
+  bit of the level-1 valid pipeline.
+- Level 2: the two level-2 scale registers are equal while ``level2_valid[0]`` is high.
+
+The lane miters take the sample, the bias, the stall and the decision as free inputs, shared by both
+copies. Part 1 asserts the level-1 and level-2 biases and the stall copies equal at every edge, and the
+sample bits returned by stage 1, from which the level-2 sample register loads. The level-1 sample and
+the decision registers load from chip inputs only. Both lane miters use the original controller, whose
+registers part 1 asserts equal to the mutant's.
+
+The parts compose into the whole slice as follows:
+
+- The mutant changes only the scale port register, and every register of part 1 other than the scale
+  data is asserted equal to its twin. So the stall copies, every output valid and frame start, the
+  memory pins of stage 1 and the control inputs of stage 2 agree, and the carried scale is equal
+  wherever stage 2 loads its shared field. The data that stage 2 writes beside it are the samples
+  returned by stage 1, which part 1 asserts equal, and the level-1 decisions, which come from chip
+  inputs. Stage 2, the transport registers, the level-3 lanes, the level-3 outputs and the ring are the
+  same logic in both chips with equal inputs, so they agree. Part 1 takes the stage-2 returns and the
+  transport scale as shared inputs, and these depend on part 1 only through the registers of stage 2,
+  so an induction over the cycles closes that loop.
+- Outside part 1, the two scales reach only the lanes of levels 1 and 2, and a lane's LLR reaches only
+  its own bits of the repeat and output registers of its level.
+- The slice builds the eight lanes of a level from one module (``l1_lane`` or ``l2_lane``), which has
+  no lane index. Lane i takes bits [6i+5:6i] of its sample register and bit i of the decision, the
+  scale, bias and stall that every lane of the level shares, and drives bits [6i+5:6i] of the repeat
+  and output registers, which share one clock gate per register. Parts 2 and 3 leave the sample and
+  the decision free, so each proves every lane of its level.
+
+So ``llr1_data`` and ``llr2_data`` agree in every lane while their valids are high, and every defined
+output of the mutant equals the original's.
+
+Results
+-------
+
+The proofs of ``make formal-mutants`` (log in build/formal, 118 s of wall time for all six runs, two at
+a time) ended::
+
+    PASS  mutant 8: proved (mutant8-prove 45 s)
+    PASS  mutant 91: proved (mutant91-prove 45 s)
+    PASS  mutant 94: proved (mutant94_control-prove 73 s, mutant94_lane-level1 13 s, mutant94_lane-level2 10 s)
+    PASS  mutant 109: proved (mutant109-prove 31 s)
+
+with these lines from the logs::
+
+    miter_prep: 56 clock gates, 176 flip-flops on an enable, 103 register pairs, 88 asserted equal
+    engine_0.induction: ##   0:00:43  Temporal induction successful.
+    [build/formal/mutant8-prove] DONE (PASS, rc=0)
+    engine_0.induction: ##   0:00:43  Temporal induction successful.
+    [build/formal/mutant91-prove] DONE (PASS, rc=0)
+    engine_0.induction: ##   0:00:28  Temporal induction successful.
+    [build/formal/mutant109-prove] DONE (PASS, rc=0)
+    miter_prep: 62 clock gates, 186 flip-flops on an enable, 108 register pairs, 98 asserted equal
+    engine_0.induction: ##   0:01:10  Temporal induction successful.
+    [build/formal/mutant94_control-prove] DONE (PASS, rc=0)
+    miter_prep: 11 clock gates, 30 flip-flops on an enable, 14 register pairs, 0 asserted equal
+    engine_0.induction: ##   0:00:11  Temporal induction successful.
+    [build/formal/mutant94_lane-level1] DONE (PASS, rc=0)
+    miter_prep: 14 clock gates, 38 flip-flops on an enable, 18 register pairs, 0 asserted equal
+    engine_0.induction: ##   0:00:09  Temporal induction successful.
+    [build/formal/mutant94_lane-level2] DONE (PASS, rc=0)
+
+A proof runs its base case and its induction as two solvers, so the target runs two proofs at a time to
+stay within four threads (``FORMAL_JOBS`` in tests/formal/formal.mk). The proofs of mutants 8, 91 and 109
+are unchanged. Their times in the first run of this record were 50 s, 60 s and 44 s, with four proofs at
+a time. A run whose sby cannot start now leaves no status file from an earlier run, so it fails.
 
 Self-tests
 ----------
 
-Each .sby file has a task ``selftest``, a bounded check of 16 steps (4 for mutant 94) that must end in
-FAIL. ``make formal-mutants-selftest`` (140 s of wall time) gave:
+Each proof has a self-test, a bounded check that must end in FAIL: the task ``selftest`` of 16 steps for
+mutants 8, 91 and 109 and 4 steps for part 1 of mutant 94, and the tasks ``level1_selftest`` and
+``level2_selftest`` of 12 steps for parts 2 and 3. Mutant 94 passes its self-test only if all three
+fail. ``make formal-mutants-selftest`` (144 s of wall time, two runs at a time) gave::
+
+    PASS  mutant 8 self-test: FAIL as it must (mutant8-selftest 12 s, failed assertion control_miter._witness_.check_2097 at slice_rules.svh:153.37-153.111 step 9)
+    PASS  mutant 91 self-test: FAIL as it must (mutant91-selftest 143 s, failed assertion control_miter._witness_.check_1955 at slice_rules.svh:172.7-172.75 step 14)
+    PASS  mutant 94 self-test: FAIL as it must (mutant94_control-selftest 3 s, failed assertion scale_miter._witness_.check_2352 at scale_miter.sv:184.5-184.59 step 2, mutant94_lane-level1_selftest 6 s, failed assertion lane_miter._witness_.check_419 at lane_miter.sv:78.35-78.56 step 7, mutant94_lane-level2_selftest 8 s, failed assertion lane_miter._witness_.check_507 at lane_miter.sv:79.35-79.56 step 8)
+    PASS  mutant 109 self-test: FAIL as it must (mutant109-selftest 2 s, failed assertion control_miter._witness_.check_miter_prep_170 at register g_handshake.u_handshake.acknowledge step 2)
 
 ======= ========================================================= ============================================
 mutant  self-test                                                 outcome
@@ -157,8 +242,13 @@ mutant  self-test                                                 outcome
                                                                   after a reset of one edge
 91      the miter without the least age at a pop, and without     FAIL at step 14, the stage-2 head differs
         the lemmas, which only the induction needs                after a pop in the transfer after a push
-94      the scale port register asserted equal at every edge      FAIL at step 2, the mutant loads the scale
+94, 1   the scale port register asserted equal at every edge      FAIL at step 2, the mutant loads the scale
                                                                   in the power-up reset
+94, 2   the level-1 lane miter without its scale assumption and   FAIL at step 7, ``llr1_data`` differs while
+        without the lane relations, so that only the defined      ``llr1_valid`` is high
+        output is asserted
+94, 3   the same for the level-2 lane                             FAIL at step 8, ``llr2_data`` differs while
+                                                                  ``llr2_valid`` is high
 109     a planted second change: the reset no longer clears the   FAIL at step 2, the acknowledge differs
         acknowledge (as mutant 108 of r09)
 ======= ========================================================= ============================================
@@ -173,25 +263,29 @@ unchanged:
 figure                             run mut_dev            after this run
 ================================== ====================== ==========================================
 mutants caught, all modules        29 of 30 (96.7%)       29 of 30, mutant 8 proved by formal-mutants
-mutants caught, control logic      17 of 20 (85.0%)       17 of 20, mutants 91 and 109 proved by
-                                                          formal-mutants, mutant 94 not proved
+mutants caught, control logic      17 of 20 (85.0%)       17 of 20, mutants 91, 94 and 109 proved by
+                                                          formal-mutants
 bench items passing                16 of 16               not rerun, bench unchanged
 ================================== ====================== ==========================================
 
 Not proved or not checked
 -------------------------
 
-- Mutant 94 is not proved (time-out) and remains a survivor.
-- The proofs of mutants 8, 91 and 109 cover the control part. The assumptions on the stage returns are
-  rules that the specification states for the slice. They are not proved on the whole slice, where
-  they need the memories and latencies of up to 500 transfers. The bench checks only the outputs that
-  follow from them.
+- The proof of mutant 94 on two whole slices (mutant94.sby) does not finish. It stays in as ``make
+  formal-mutant94-whole``, a listed miss that fails, and ``make formal-mutants`` does not run it. Mutant 94 rests on the three parts and on the composition above, which is an argument, not
+  a proof run. The lane proofs were run for one lane of each level, and the other lanes rest on the
+  symmetry of the slice. The connections that scale_part.sv and lane_slice.sv repeat from the slice
+  were compared with the RTL by reading, not by a tool.
+- The proofs of mutants 8, 91 and 109 and part 1 of mutant 94 cover the control part. The assumptions
+  on the stage returns are rules that the specification states for the slice. They are not proved on
+  the whole slice, where they need the memories and latencies of up to 500 transfers. The bench checks
+  only the outputs that follow from them.
 - ``ring_out`` is not compared directly. The part's outputs to the ring domain (``fs_close``, ``live``,
   ``pending_valid``, ``want`` and ``acknowledge``) are asserted equal, and the ring logic is the same
   in both chips.
 - All proofs hold ``scan_en`` low, as in functional use. The control part takes the core reset as a
-  free input, so its proofs hold whatever the reset synchronizer does. The miter of mutant 94 also holds
-  ``test_mode`` low.
+  free input, so its proofs hold whatever the reset synchronizer does. The miter of mutant 94 on two
+  whole slices also holds ``test_mode`` low.
 - The ring clock is modelled as clk with a free request. This covers every sequence of the request
   that the core can sample, but it does not model metastability in the synchronizers.
 - Lock and coverage were not run for this record.
