@@ -555,10 +555,11 @@ notch. The level-2 lanes take the south-east from the inner corner to the east
 ports and surround the stage-2 pair on the south edge. The placement departs
 from the table above in one respect: the level-3 lanes lie in the south-west
 along the south edge, between the bias unit and the stage-2 pair, and not in
-the south-east. The flow sets no region for any unit, and the placer drew
-level 3 towards the stage-2 read registers and the bias unit that feed it. The
+the south-east. The flow sets no region for any unit, and the placer put
+level 3 beside the bias unit and the stage-2 pair, which feed it. The
 level-3 output registers therefore stand about 90 um from their east-edge pins,
 which the output budget of 455 ps still covers.
+
 - The notch stays empty on every layer, with no cells, wires, straps or pins.
   The hand-off LEF gives the bounding box as its size and puts the L, not the
   notch, under obstructions. The kit's technology LEF has no overlap layer, so

@@ -27,3 +27,4 @@ r15,b8f910b,clock tree,flow,26.7,0,12.8,,,,,scan chains by clock group; SRAM clo
 r15,b8f910b,global route,flow,19.7,0,15.0,0,,8365,,472 hold buffers more (1472 in all against 4012 in r11)
 r15,b8f910b,route,signoff,37.2,0,13.5,0,0,5492.1,34887,whole sign-off passes but record (cell area 3.8% under r11); SRAM leads 68 to 75 ps at SS
 r16,b8f910b,signoff,func,37.2,0,13.5,0,0,5492.1,34887,layout of r15 rebuilt from a clean clone; SIGNOFF PASS with --record; DEF equal to r15
+r17,b8f910b,release,func,37.2,0,13.5,0,0,5492.1,34887,release 1.0 (commit aacdafd) from a clean clone: make signoff; --release; make handoff; all pass; DEF equal to r15
