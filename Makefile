@@ -23,7 +23,7 @@ include tests/formal/formal.mk
 .PHONY: ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
-        handoff handoff-check handoff-check-selftest notch-trial signoff signoff-run early ci-flow ci versions FORCE
+        handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-run early ci-flow ci versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -237,6 +237,25 @@ parasitics-compare:
 # A copy of sign-off's file with every capacitance 5% higher, and slacks 3 ps below sign-off's, must fail.
 parasitics-compare-selftest:
 	$(PARASITICS_COMPARE) --selftest
+
+# Run-time copies of the kit's technology LEF with an overlap layer and of the abstract with its L on
+# it, tried in the notch trial's top block, and the overlap layer alone with the delivered abstract and
+# the overlap abstract without it.
+NOTCH_OVERLAP := $(HANDOFF_WORK)/notch_overlap_trial
+notch-overlap-trial: private PNR_DIR := $(HANDOFF_WORK)
+notch-overlap-trial: $(HANDOFF)/$(DESIGN).lef flow/notch_overlap_trial.tcl scripts/abstract_obstructions.py
+	mkdir -p $(NOTCH_OVERLAP)
+	$(PYTHON_EXE) scripts/abstract_obstructions.py --overlap --lef $(HANDOFF)/$(DESIGN).lef \
+	    --tech $(KIT_LEF)/asap7_tech_1x_201209.lef --out $(NOTCH_OVERLAP)/$(DESIGN)_overlap.lef \
+	    --tech-out $(NOTCH_OVERLAP)/asap7_tech_overlap.lef
+	$(call layout_stage,flow/notch_overlap_trial.tcl,notch_overlap_trial,NOTCH_TECH_LEF=$(NOTCH_OVERLAP)/asap7_tech_overlap.lef \
+	    NOTCH_LEF=$(NOTCH_OVERLAP)/$(DESIGN)_overlap.lef NOTCH_REPORT=$(NOTCH_OVERLAP)/overlap/notch_overlap_trial.rpt)
+	$(call layout_stage,flow/notch_overlap_trial.tcl,notch_overlap_trial_delivered,NOTCH_TECH_LEF=$(NOTCH_OVERLAP)/asap7_tech_overlap.lef \
+	    NOTCH_LEF=$(HANDOFF)/$(DESIGN).lef NOTCH_REPORT=$(NOTCH_OVERLAP)/delivered/notch_overlap_trial.rpt)
+	$(call layout_stage,flow/notch_overlap_trial.tcl,notch_overlap_trial_kit,NOTCH_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
+	    NOTCH_LEF=$(NOTCH_OVERLAP)/$(DESIGN)_overlap.lef NOTCH_REPORT=$(NOTCH_OVERLAP)/kit_tech/notch_overlap_trial.rpt)
+	cat $(NOTCH_OVERLAP)/overlap/notch_overlap_trial.rpt $(NOTCH_OVERLAP)/delivered/notch_overlap_trial.rpt \
+	    $(NOTCH_OVERLAP)/kit_tech/notch_overlap_trial.rpt > $(HANDOFF_WORK)/notch_overlap_trial.rpt
 
 # CLOCK REPORT
 # $(call clock_report,DEF,SPEF_DIR,OPTIONS,REPORT): skew, insertion and clock-pin slew of the layout in

@@ -26,8 +26,8 @@ cover the L and nothing of the notch:
 
 - The base layers that the abstract writer lists (LVTN, LVTP, RVTN, RVTP,
   SLVTN, SLVTP, nwell, pwell, Gate, Active) and M1 to M9 are each blocked by
-  two rectangles, (0, 0) to (182.952, 57.24) and (0, 57.24) to
-  (91.476, 114.48), or by more where a notch pin's lane cuts them (below).
+  two rectangles, (0, 0) to (91.476, 114.48) and (91.476, 0) to
+  (182.952, 57.24), or by more where a notch pin's lane cuts them (below).
 - Pad carries no shape of the slice and is left free over the whole block,
   for the top level's bump pads and any wire above M9.
 - Cut layers are not blocked, as in the writer's own abstract.
@@ -286,11 +286,26 @@ notch as follows:
   overlap with the slice and has to be waived for exactly that pair.
 - The decoder's own standard cells cannot be placed in the notch at the top
   level, because the legalizer moves every cell out of the slice's bounding
-  box. A flat decoder would need an ``OVERLAP`` layer in the technology LEF,
-  which the kit does not have. We did not try a run-time copy of the kit's
-  technology LEF with such a layer.
+  box, and an overlap layer does not change that (below).
 - Routing needs nothing: the wires to the ``llr1`` and ``dec1_bits`` pins and
   any wire across the notch route on M1 to M7 as they are.
+
+We also tried an overlap layer (``make notch-overlap-trial``, on the views of
+release 1.0). Its run-time copies are the kit's technology LEF with an
+``OVERLAP`` layer and the abstract with the L on that layer, both written by
+``scripts/abstract_obstructions.py --overlap``, and both are read without a
+warning. The overlap obstruction changes only ``check_placement``, which then
+no longer reports an overlap between the slice and a macro or a fixed cell in
+the notch. It still fails on the padding check of the slice as soon as a
+standard cell stands in the notch. The legalizer still moves every cell out of
+the notch, ``place_macro`` still needs ``-allow_overlap``, and global
+placement counts the notch as occupied (3,200.1 um2 free of the trial top
+block's 24,144.5 um2, which is the block less the slice's bounding box).
+Routing is the same as with the delivered abstract. The overlap layer with the
+delivered abstract, or the overlap abstract with the kit's technology LEF
+(which drops the obstruction with a warning), changes nothing. The top level
+therefore gains nothing from an overlap layer with this layout tool and places
+the decoder as described above.
 
 Hand-off views
 --------------

@@ -187,14 +187,97 @@ def write_obstructions(found, dbu):
     return "\n".join(lines)
 
 
+def obstruction_outline(head, text, base_layers):
+    """Rectangles of the block's polygon, as the obstructions of its base layers give it.
+
+    The base layers have no pin lanes, so each of them must block exactly the same polygon.
+    """
+    obs = text[len(head):]
+    obs = obs[:re.search(r"(?m)^  END\s*$", obs).end()]
+    dbu = int(re.search(r"DATABASE MICRONS (\d+)", text).group(1))
+    regions = {}
+    for layer, rects in re.findall(r"LAYER (\S+) ;((?:\s*RECT[^;]*;)+)", obs):
+        if layer in base_layers:
+            region = regions.setdefault(layer, db.Region())
+            for rect in re.findall(r"RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+)", rects):
+                region.insert(db.Box(*(round(float(value) * dbu) for value in rect)))
+    if not regions:
+        raise Failure("the abstract blocks no base layer")
+    polygons = {layer: region.merged() for layer, region in regions.items()}
+    first, polygon = next(iter(polygons.items()))
+    for layer, other in polygons.items():
+        if not (other ^ polygon).is_empty():
+            raise Failure(f"the obstructions on {layer} and {first} differ")
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", head)
+    if size is None:
+        raise Failure("the abstract has no SIZE")
+    width, height = (round(float(value) * dbu) for value in size.groups())
+    if polygon.count() != 1 or polygon.bbox() != db.Box(0, 0, width, height):
+        raise Failure(f"the obstruction on {first} is not one polygon that spans the SIZE")
+    slabs = polygon.decompose_trapezoids_to_region(db.Polygon.TD_simple)
+    boxes = sorted(((box.left, box.bottom, box.right, box.top) for box in (p.bbox() for p in slabs.each())),
+                   key=lambda box: (box[1], box[0]))
+    if sum((x1 - x0) * (y1 - y0) for x0, y0, x1, y1 in boxes) != polygon.area():
+        raise Failure("the block's polygon does not break into rectangles")
+    return boxes, dbu
+
+
+def overlap_tech(text):
+    """The technology LEF with an OVERLAP layer, ahead of its first layer, unless it has one."""
+    if re.search(r"(?m)^LAYER \S+\s*\n\s*TYPE OVERLAP ;", text):
+        return text
+    first = re.search(r"(?m)^LAYER ", text)
+    if first is None:
+        raise Failure("the technology LEF has no layer")
+    return text[:first.start()] + "LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\n" + text[first.start():]
+
+
+def write_overlap(args):
+    """Run-time copies for a top level: the abstract with the polygon on OVERLAP, and the technology LEF
+    with that layer."""
+    try:
+        with open(args.lef) as source:
+            text = source.read()
+        head, tail, listed, _ = parse_abstract(text)
+        if "OVERLAP" in listed:
+            raise Failure("the abstract already has an OVERLAP obstruction")
+        with open(args.tech) as source:
+            tech = source.read()
+        base_layers = {name for name, (kind, _) in technology(args.tech).items() if kind not in ("ROUTING", "CUT")}
+        boxes, dbu = obstruction_outline(head, text, base_layers)
+        tech = overlap_tech(tech)
+    except (Failure, OSError) as error:
+        sys.exit(f"abstract_obstructions: {error}")
+
+    obs = text[len(head):len(text) - len(tail)]
+    overlap = write_obstructions({"OVERLAP": boxes}, dbu).splitlines()[1:-1]
+    obs = obs.replace("  OBS\n", "  OBS\n" + "\n".join(overlap) + "\n", 1)
+    with open(args.out, "w") as target:
+        target.write(head + obs + tail)
+    with open(args.tech_out, "w") as target:
+        target.write(tech)
+    print(f"abstract_obstructions: OVERLAP obstruction of {len(boxes)} rectangles written to {args.out}, "
+          f"technology with the OVERLAP layer to {args.tech_out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lef", required=True, help="abstract written by the layout tool")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
+    parser.add_argument("--lef", required=True, help="abstract written by the layout tool, or the delivered one")
+    parser.add_argument("--def", dest="def_file", help="final DEF")
     parser.add_argument("--tech", required=True, help="technology LEF")
-    parser.add_argument("--cells", nargs="+", required=True, help="LEF files of the cells and macros")
+    parser.add_argument("--cells", nargs="+", help="LEF files of the cells and macros")
+    parser.add_argument("--overlap", action="store_true",
+                        help="write copies of the abstract and the technology LEF with an OVERLAP layer")
+    parser.add_argument("--tech-out", help="technology LEF copy, with --overlap")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.overlap:
+        if not args.tech_out:
+            parser.error("--overlap needs --tech-out")
+        write_overlap(args)
+        return
+    if not args.def_file or not args.cells:
+        parser.error("--def and --cells are needed unless --overlap is given")
     try:
         layers = technology(args.tech)
         routing = {name for name, (kind, _) in layers.items() if kind == "ROUTING"}
