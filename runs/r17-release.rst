@@ -46,5 +46,8 @@ Not run or not checked
 
 - ``make parasitics-compare`` is not part of the release: it fails on worst setup by 2.5 ps (r14).
 - ``make formal-mutant94-whole`` does not finish within its budget and stays a listed miss (r13).
-- The design rule deck ran on 46 of the die's 228 windows.
+- The design rule deck ran on 46 of the die's 228 windows. On the same build, four more draws
+  (``signoff run ... --only drc --seed N`` for N of 2 to 5, each into its own folder) passed too
+  (``PASS  drc  3 of 3 items passed`` each, 201 to 223 s). How far the five draws overlap was not
+  measured, so the whole die is not known to be covered.
 - The figures on SRAM paths, SRAM power and the IR drop that rests on it are estimates.
