@@ -8,7 +8,24 @@ scripts with the new limits), an empty build folder, and ``make signoff``. The w
 run once more with ``--record`` on the same build.
 
 ``make signoff`` took 8 min 21 s of wall time (70 min of processor time), from synthesis to the checked
-hand-off views. The routed DEF is byte for byte the one of r11. Every step passed::
+hand-off views. By the times of the files that each step wrote, from the start at 07:59:17:
+
+============================================================== ============
+step                                                           done after
+============================================================== ============
+synthesis                                                      3 s
+floorplan, power grid, scan swap                               4 s
+global placement, scan stitching                               7 s
+repair and detailed placement                                  11 s
+clock trees and repair                                         20 s
+global route and repair                                        24 s
+detailed route                                                 28 s
+antennas, fill, final layout                                   29 s
+GDS merge                                                      43 s
+whole sign-off run                                             6 min 46 s
+ECO check, clock report, scan shift, reset and floorplan       about 7 min 30 s
+checks, hand-off views and their check                         8 min 21 s
+============================================================== ============ The routed DEF is byte for byte the one of r11. Every step passed::
 
     SIGNOFF PASS mld_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  goals        10 of 10 items passed, 0 s

@@ -15,6 +15,12 @@ check, floorplan check, hand-off views)
 ``make handoff``                                 6 s          views up to date, check passed
 ================================================ ============ ==================================
 
+Within ``make signoff``, by the times of the files that each step wrote (start 10:42:56): synthesis
+done after 5 s, placement after 17 s, clock trees (with the SRAM tap trials) after 2 min 48 s, global
+route after 2 min 53 s, detailed route and final layout after 3 min 0 s, GDS after 3 min 17 s, the
+whole sign-off run after 11 min 13 s, the clock report, scan shift and reset checks after 13 min 2 s,
+and the hand-off views after 13 min 41 s.
+
 The formal proofs of the surviving mutants ran on the same commit in another checkout at the same
 time (``make formal-mutants``, all four proved, and ``make formal-mutants-selftest``, all four
 self-tests failing as they must). The wall times include that load.
