@@ -25,7 +25,9 @@ GDS merge                                                      43 s
 whole sign-off run                                             6 min 46 s
 ECO check, clock report, scan shift, reset and floorplan       about 7 min 30 s
 checks, hand-off views and their check                         8 min 21 s
-============================================================== ============ The routed DEF is byte for byte the one of r11. Every step passed::
+============================================================== ============
+
+The routed DEF is byte for byte the one of r11. Every step passed::
 
     SIGNOFF PASS mld_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     PASS  goals        10 of 10 items passed, 0 s
