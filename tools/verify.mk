@@ -139,11 +139,12 @@ equiv-selftest: $(EQUIV_NETLIST) $(RTL) $(CELL_LIBS) $(MACRO_LIB) $(EQUIV_FAULT)
 
 # RESET CHECK
 RESET_DIR   := $(VERIFY)/reset_x
+RESET_FILES ?= tests/reset_x/files.f
 RESET_FAULT := tests/faults/level3_valid_reset.patch
 
-reset-check: $(RTL) tests/reset_x/reset_x_tb.sv tests/reset_x/files.f
+reset-check: $(RTL) tests/reset_x/reset_x_tb.sv $(RESET_FILES)
 	mkdir -p $(RESET_DIR)
-	$(POPPY_RUN) -F tests/reset_x/files.f --top reset_x_tb > $(RESET_DIR)/sim.log 2>&1 \
+	$(POPPY_RUN) -F $(RESET_FILES) --top reset_x_tb > $(RESET_DIR)/sim.log 2>&1 \
 	    || { tail -20 $(RESET_DIR)/sim.log; exit 1; }
 	grep '^RESET CHECK PASS' $(RESET_DIR)/sim.log
 
