@@ -16,6 +16,13 @@ RTL       := $(sort $(wildcard rtl/*.sv))
 SDC       := constraints/mld_slice.sdc
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 
+# The steps after sign-off read the signed layout, which is release 1.1's edited one in make signoff.
+SIGNED_DIR  ?= $(FINAL_DIR)
+SIGNED_PNR  ?= $(PNR_DIR)
+SIGNED_SDC  ?= $(SDC)
+CONSTRAINTS ?= constraints
+RING_RTL    ?= rtl/reg_ring.sv
+
 include tools/tools.mk
 include tools/verify.mk
 include tests/formal/formal.mk
@@ -105,20 +112,24 @@ $(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sha
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(FLOW_HOME)/platforms/asap7 --def $(FINAL_DIR)/$(DESIGN).def \
 	    --out $@ > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 
+# RELEASE 1.1
+include eco/eco.mk
+
 # ECO
 # A round on the final layout with the parasitics that sign-off extracted from it; its result goes to
 # its own folder, and [files] names it once it holds changes.
 SIGNOFF_DIR ?= build/signoff/full
-eco: $(FINAL_DIR)/$(DESIGN).def
-	$(call layout_stage,flow/eco.tcl,12_eco,FINAL_DIR=$(FINAL_DIR) ECO_DIR=$(ECO_DIR) \
-	    SPEF_DIR=$(SIGNOFF_DIR)/parasitics)
+eco: private PNR_DIR := $(SIGNED_PNR)
+eco: $(SIGNED_DIR)/$(DESIGN).def
+	$(call layout_stage,flow/eco.tcl,12_eco,FINAL_DIR=$(SIGNED_DIR) ECO_DIR=$(ECO_DIR) \
+	    SPEF_DIR=$(SIGNOFF_DIR)/parasitics SDC_FILE=$(SIGNED_SDC))
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(FLOW_HOME)/platforms/asap7 --def $(ECO_DIR)/$(DESIGN).def \
 	    --out $(ECO_DIR)/$(DESIGN).gds > $(PNR_DIR)/logs/eco_gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/eco_gds.log; exit 1; }
 
 # Sign-off judged the final layout, so a round on its parasitics must find nothing to repair.
 eco-check: eco
-	@grep '^eco: ' $(PNR_DIR)/logs/12_eco.log
-	@grep -q '^eco: nothing to repair' $(PNR_DIR)/logs/12_eco.log || \
+	@grep '^eco: ' $(SIGNED_PNR)/logs/12_eco.log
+	@grep -q '^eco: nothing to repair' $(SIGNED_PNR)/logs/12_eco.log || \
 	    { echo "eco-check: the ECO stage changed the layout, which must be named in [files] and signed off"; exit 1; }
 
 # HAND-OFF VIEWS
@@ -135,29 +146,29 @@ HANDOFF_LAYOUT   := $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(addprefix $(HANDOFF)/$(D
 HANDOFF_VIEWS    := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) \
                     $(HANDOFF_PLAIN) $(addprefix $(HANDOFF)/,mld_slice.sdc mld_slice_func.sdc mld_slice_shift.sdc) \
                     $(HANDOFF)/ring_map.csv
-HANDOFF_ENV      := FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(HANDOFF)
+HANDOFF_ENV      := FINAL_DIR=$(SIGNED_DIR) HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(SIGNED_SDC)
 
 # The layout tool's sessions log into the work folder, and so do only these targets, not what they
 # depend on.
 $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) notch-trial: private PNR_DIR := $(HANDOFF_WORK)
 $(HANDOFF_WORK)/arrival_%.txt: private PNR_DIR := $(HANDOFF_WORK)
 
-$(HANDOFF)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(SIGNED_DIR)/$(DESIGN).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_LAYOUT) &: $(FINAL_DIR)/$(DESIGN).def flow/handoff.tcl flow/extract.tcl
+$(HANDOFF_LAYOUT) &: $(SIGNED_DIR)/$(DESIGN).def flow/handoff.tcl flow/extract.tcl
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)
 	$(call layout_stage,flow/handoff.tcl,handoff,$(HANDOFF_ENV) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/$(DESIGN)_raw.lef)
 
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(FINAL_DIR)/$(DESIGN).def scripts/abstract_obstructions.py
-	$(PYTHON_EXE) scripts/abstract_obstructions.py --lef $< --def $(FINAL_DIR)/$(DESIGN).def \
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(SIGNED_DIR)/$(DESIGN).def scripts/abstract_obstructions.py
+	$(PYTHON_EXE) scripts/abstract_obstructions.py --lef $< --def $(SIGNED_DIR)/$(DESIGN).def \
 	    --tech $(KIT_LEF)/asap7_tech_1x_201209.lef --cells $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef --out $@
 
 # Mean clock arrivals at the registers, by the sign-off helper, one session a mode and corner, with the
 # same parasitics and without the driving cell, as the timing views see the layout.
-$(HANDOFF_WORK)/$(DESIGN).sdc: constraints/mld_slice.sdc
+$(HANDOFF_WORK)/$(DESIGN).sdc: $(CONSTRAINTS)/mld_slice.sdc
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 	! cmp -s $< $@
@@ -168,10 +179,10 @@ $(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_WORK)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN
 	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$< \
 	    HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef ARRIVAL_OUT=$@)
 
-$(HANDOFF)/$(DESIGN)_%_plain.sdc: constraints/mld_slice.sdc scripts/plain_sdc.py $(HANDOFF_WORK)/arrival_%_slow.txt \
+$(HANDOFF)/$(DESIGN)_%_plain.sdc: $(CONSTRAINTS)/mld_slice.sdc scripts/plain_sdc.py $(HANDOFF_WORK)/arrival_%_slow.txt \
     $(HANDOFF_WORK)/arrival_%_fast.txt
 	$(PYTHON_EXE) scripts/plain_sdc.py --source $< --mode $* --arrival SS=$(HANDOFF_WORK)/arrival_$*_slow.txt \
-	    --arrival FF=$(HANDOFF_WORK)/arrival_$*_fast.txt --def $(FINAL_DIR)/$(DESIGN).def --out $@
+	    --arrival FF=$(HANDOFF_WORK)/arrival_$*_fast.txt --def $(SIGNED_DIR)/$(DESIGN).def --out $@
 
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
 
@@ -184,7 +195,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_$(corner).lib,func,$(corner))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_shift_$(corner).lib,shift,$(corner))))
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
+$(HANDOFF)/%.sdc: $(CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -193,8 +204,8 @@ $(HANDOFF)/ring_map.csv: doc/ring_map.csv
 	cp $< $@
 
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF) --design $(DESIGN) \
-    --def $(FINAL_DIR)/$(DESIGN).def --constraints constraints --ring-map doc/ring_map.csv \
-    --ring-rtl rtl/reg_ring.sv --platform $(FLOW_HOME)/platforms/asap7
+    --def $(SIGNED_DIR)/$(DESIGN).def --constraints $(CONSTRAINTS) --ring-map doc/ring_map.csv \
+    --ring-rtl $(RING_RTL) --platform $(FLOW_HOME)/platforms/asap7
 
 handoff: $(HANDOFF_VIEWS)
 	$(HANDOFF_CHECK)
@@ -262,16 +273,16 @@ notch-overlap-trial: $(HANDOFF)/$(DESIGN).lef flow/notch_overlap_trial.tcl scrip
 # each mode and corner, by OpenROAD's timer.
 define clock_report
 	$(PYTHON) scripts/clock_report.py --openroad $(OPENROAD) --platform $(FLOW_HOME)/platforms/asap7 \
-	    --def $(1) --spef-dir $(2) --sdc-dir constraints $(3) --out $(4)
+	    --def $(1) --spef-dir $(2) --sdc-dir $(CONSTRAINTS) $(3) --out $(4)
 endef
 
-CLOCK_REPORT := $(PNR_DIR)/reports/clock_report.rpt
-clock-report: $(FINAL_DIR)/$(DESIGN).def
-	$(call clock_report,$(FINAL_DIR)/$(DESIGN).def,$(SIGNOFF_DIR)/parasitics,,$(CLOCK_REPORT))
+CLOCK_REPORT = $(SIGNED_PNR)/reports/clock_report.rpt
+clock-report: $(SIGNED_DIR)/$(DESIGN).def
+	$(call clock_report,$(SIGNED_DIR)/$(DESIGN).def,$(SIGNOFF_DIR)/parasitics,,$(CLOCK_REPORT))
 
 # The same measurement with a clock-pin slew limit that no tree meets must fail.
-clock-report-selftest: $(FINAL_DIR)/$(DESIGN).def
-	@if $(call clock_report,$(FINAL_DIR)/$(DESIGN).def,$(SIGNOFF_DIR)/parasitics,--max-slew 1,$(CLOCK_REPORT).selftest); then \
+clock-report-selftest: $(SIGNED_DIR)/$(DESIGN).def
+	@if $(call clock_report,$(SIGNED_DIR)/$(DESIGN).def,$(SIGNOFF_DIR)/parasitics,--max-slew 1,$(CLOCK_REPORT).selftest); then \
 	    echo "selftest: clock report passed a 1 ps slew limit"; exit 1; \
 	else echo "selftest: clock report failed a 1 ps slew limit, as it must"; fi
 
@@ -292,13 +303,13 @@ $(FINAL_DIR)/%.png: $(FINAL_DIR)/%.def flow/picture.tcl
 	$(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_final.log 2>&1
 
 # The small picture at the head of the README.
-readme-picture: $(FINAL_DIR)/$(DESIGN).def flow/picture.tcl
+readme-picture: $(SIGNED_DIR)/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$< PICTURE_PNG=runs/readme-layout.png \
 	PICTURE_WIRES=1 PICTURE_WIDTH=640 $(OPENROAD) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture_readme.log 2>&1
 
 # The placement coloured by unit. The DEF is read as it stands and is no prerequisite, so that the picture
 # never starts a layout stage.
-UNIT_PICTURE_DEF ?= $(FINAL_DIR)/$(DESIGN).def
+UNIT_PICTURE_DEF ?= $(SIGNED_DIR)/$(DESIGN).def
 UNIT_PICTURE_PNG ?= runs/floorplan-units.png
 
 unit-picture: scripts/unit_picture.py
@@ -330,12 +341,12 @@ check-place-selftest: $(PNR_DIR)/7_place.odb
 
 # The same checks on the routed layout, where fill counts neither into the utilization nor, with the
 # taps, into the SLVT share.
-check-final: $(FINAL_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FINAL_DIR)/$(DESIGN).def --floorplan-def $(PNR_DIR)/2_floorplan.def \
+check-final: $(SIGNED_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(SIGNED_DIR)/$(DESIGN).def --floorplan-def $(PNR_DIR)/2_floorplan.def \
 	    --flow flow
 
-check-final-selftest: $(FINAL_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
-	$(PYTHON) scripts/check_floorplan.py --selftest --def $(FINAL_DIR)/$(DESIGN).def \
+check-final-selftest: $(SIGNED_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
+	$(PYTHON) scripts/check_floorplan.py --selftest --def $(SIGNED_DIR)/$(DESIGN).def \
 	    --floorplan-def $(PNR_DIR)/2_floorplan.def --flow flow
 
 early: $(PNR_DIR)/7_place.odb
@@ -345,11 +356,20 @@ early: $(PNR_DIR)/7_place.odb
 ci-flow: place timing check-floorplan check-floorplan-selftest check-place-selftest
 
 # SIGN-OFF
-# From a clean checkout: synthesis to GDS, the whole sign-off run, then the ECO stage on its parasitics,
-# our own checks of the final layout and the hand-off views. The first step that fails stops it.
+# From a clean checkout: release 1.0 from synthesis to GDS and its whole sign-off run, then release
+# 1.1's ECO on that layout and its own sign-off run, then on the edited layout the ECO stage on sign-off's
+# parasitics, our own checks and the hand-off views. The first step that fails stops it.
 SIGNOFF_LOG := build/signoff/full.log
 
 signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory signoff-run
+	$(MAKE) --no-print-directory eco-gds
+	$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory eco-after
+
+# Release 1.0 alone, as it was signed off: its layout, sign-off and the steps after it.
+signoff-1.0:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory eco-check
