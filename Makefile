@@ -27,7 +27,7 @@ include tools/tools.mk
 include tools/verify.mk
 include tests/formal/formal.mk
 
-.PHONY: ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
+.PHONY: records records-selftest signoff-1.0 ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
         handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-run early ci-flow ci versions FORCE
@@ -325,6 +325,21 @@ hold-report: $(PNR_DIR)/$(HOLD_STAGE).odb
 	$(call layout_stage,scripts/hold_buffers.tcl,hold_$(HOLD_STAGE),HOLD_STAGE=$(HOLD_STAGE) \
 	    HOLD_REPORT=$(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt)
 	cat $(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt
+
+# RUN RECORDS
+# Workload power by cell group and the worst paths of a sign-off run, for runs/.
+RECORD_DIR ?= build/records
+records:
+	mkdir -p $(RECORD_DIR)
+	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_DIR) --netlist $(SIGNED_DIR)/$(DESIGN).v \
+	    --out $(RECORD_DIR)/power_groups.rst
+	$(PYTHON) scripts/worst_paths.py --signoff $(SIGNOFF_DIR) --out $(RECORD_DIR)/worst_paths.rst
+
+# Damaged copies of sign-off's files (a line that cannot be read, a total that does not add up, a report
+# without its paths) must each fail.
+records-selftest:
+	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_DIR) --selftest
+	$(PYTHON) scripts/worst_paths.py --signoff $(SIGNOFF_DIR) --selftest
 
 # CHECKS
 check-floorplan: $(PNR_DIR)/7_place.odb

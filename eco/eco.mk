@@ -20,7 +20,7 @@ ECO_SIGNOFF_LOG := build/signoff/eco.log
         eco-bench
 
 $(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
-$(eval $(call stamp_rule,eco_synth,$(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(ECO_SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
 ECO_LAYOUT_INPUTS := $(FINAL_DIR)/$(DESIGN).def $(ECO_NETLIST) eco/layout.tcl flow/load.tcl flow/config.tcl flow/checks.tcl \
     flow/extract.tcl $(PNR_DIR)/reports/scan_chains.rpt $(LAYOUT_OPTIONS)
 $(eval $(call stamp_rule,eco_layout,$(ECO_LAYOUT_INPUTS),))
@@ -35,6 +35,9 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha
 	sed -i -E 's#"(rtl|tb|constraints)/#"$(ECO_SRC)/\1/#' $@
 	sed -e 's|^\.\./\.\./rtl/|$(CURDIR)/$(ECO_SRC)/rtl/|' -e 's|^\.\./\.\./tb/|$(CURDIR)/$(ECO_SRC)/tb/|' \
 	    -e 's|^\.\./\.\./|$(CURDIR)/|' tests/reset_x/files.f > $(ECO_SRC)/reset_x.f
+
+$(ECO_RTL) $(ECO_SDC): $(ECO_SRC)/design.json
+	@test -f $@
 
 # SYNTHESIS OF THE PATCHED RTL
 eco-synth: $(ECO_NETLIST)

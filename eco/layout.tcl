@@ -114,7 +114,7 @@ proc gate {master name at inputs {output Y}} {
     global prefix
     set inst [add_cell $master $prefix$name $at]
     foreach {pin net} $inputs { hook $inst $pin $net }
-    set net [new_net $prefix$name]
+    set net [new_net ${prefix}net_$name]
     hook $inst $output $net
     return $net
 }
@@ -213,12 +213,12 @@ set ring_clock [pin_net $request_sync2 CLK]
 # send of errors clears it. After a core reset a clear is sent first. The request has no reset.
 hook $fs_pending CLK $core_clock
 
-set request [flop SDFHx1_ASAP7_75t_L {u_ctrl.fs_request$_DFF_P_} $core_at $core_clock [new_net ${prefix}request_d]]
+set request [flop SDFHx1_ASAP7_75t_L {u_ctrl.fs_request$_DFF_P_} $core_at $core_clock [new_net ${prefix}net_request_d]]
 set clear_pending [flop SDFHx1_ASAP7_75t_L {u_ctrl.fs_clear_pending$_DFF_P_} $core_at $core_clock \
-    [new_net ${prefix}clear_pending_d]]
-set clear [flop SDFHx1_ASAP7_75t_L {u_ctrl.fs_clear$_DFFE_PP_} $core_at $core_clock [new_net ${prefix}clear_d]]
+    [new_net ${prefix}net_clear_pending_d]]
+set clear [flop SDFHx1_ASAP7_75t_L {u_ctrl.fs_clear$_DFFE_PP_} $core_at $core_clock [new_net ${prefix}net_clear_d]]
 set acknowledge1 [flop DFFHQNx2_ASAP7_75t_L {u_ctrl.u_fs_acknowledge_sync.stage1$_DFF_P_} $core_at $core_clock \
-    [new_net ${prefix}acknowledge_d]]
+    [new_net ${prefix}net_acknowledge_d]]
 set acknowledge2 [flop DFFHQNx1_ASAP7_75t_L {u_ctrl.u_fs_acknowledge_sync.stage2$_DFF_P_} $core_at $core_clock \
     [gate INVx1_ASAP7_75t_L acknowledge_stage1 $core_at [list A [pin_net $acknowledge1 QN]]]]
 
@@ -260,8 +260,8 @@ hook $clear_logic Y [pin_net $clear D]
 
 # RING SIDE
 # The synchronizer of release 1.0 now takes the request. Its output, one edge later, is the
-# acknowledge, held up while the ring sees both resets; the two give the arrival, at which the sticky bit
-# takes the inverse of the data bit.
+# acknowledge, held up while the ring sees both resets and for one edge more; the two give the arrival, at
+# which the sticky bit takes the inverse of the data bit.
 hook $request_input A [pin_net $request QN]
 
 set test_mode_ring_n [gate INVx1_ASAP7_75t_L test_mode_ring_n $ring_at [list A $test_mode]]
@@ -274,13 +274,15 @@ set both_reset [gate NOR2x1_ASAP7_75t_L both_reset $ring_at [list A $ring_run B 
 set not_both_reset [gate OR2x2_ASAP7_75t_L not_both_reset $ring_at [list A $ring_run B $core_run_ring]]
 
 set request_seen [gate INVx1_ASAP7_75t_L request_seen $ring_at [list A [pin_net $request_sync2 QN]]]
+set flush [flop SDFHx1_ASAP7_75t_L {u_ring.fs_flush$_DFF_P_} $ring_at $ring_clock $both_reset]
 set acknowledge [flop SDFHx1_ASAP7_75t_L {u_ring.fs_acknowledge$_DFF_P_} $ring_at $ring_clock \
-    [gate OR2x2_ASAP7_75t_L ring_acknowledge_d $ring_at [list A $request_seen B $both_reset]]]
+    [gate OR3x1_ASAP7_75t_L ring_acknowledge_d $ring_at [list A $request_seen B $both_reset \
+    C [gate INVx1_ASAP7_75t_L flush $ring_at [list A [pin_net $flush QN]]]]]]
 set arrival [gate AND2x2_ASAP7_75t_L arrival $ring_at [list A $request_seen B [pin_net $acknowledge QN]]]
 hook $acknowledge1 D [gate INVx1_ASAP7_75t_L acknowledge $core_at [list A [pin_net $acknowledge QN]]]
 
 set status_clear [gate AND2x2_ASAP7_75t_L status_clear $ring_at [list A $ring_capture B $ring_run]]
-set fs_close [flop SDFHx1_ASAP7_75t_L {u_ring.fs_close$_DFF_P_} $ring_at $ring_clock [new_net ${prefix}fs_close_d]]
+set fs_close [flop SDFHx1_ASAP7_75t_L {u_ring.fs_close$_DFF_P_} $ring_at $ring_clock [new_net ${prefix}net_fs_close_d]]
 set kept [gate NOR2x1_ASAP7_75t_L fs_close_kept $ring_at [list A [pin_net $fs_close QN] B $status_clear]]
 set next [gate AO22x1_ASAP7_75t_L fs_close_next $ring_at [list A1 $arrival A2 [pin_net $clear QN] \
     B1 [gate INVx1_ASAP7_75t_L arrival_n $ring_at [list A $arrival]] B2 $kept]]
@@ -345,7 +347,7 @@ proc insert_in_chain {after flops} {
 }
 
 insert_in_chain $fs_pending [list $request $clear_pending $clear]
-insert_in_chain $clamped [list $acknowledge $fs_close]
+insert_in_chain $clamped [list $flush $acknowledge $fs_close]
 
 file mkdir $reports
 set report [open $reports/scan_chains.rpt w]

@@ -122,7 +122,7 @@ diff -ruN a/rtl/reg_ring.sv b/rtl/reg_ring.sv
    input  logic        live,
    input  logic        pending,
    input  logic        handshake_idle,
-@@ -25,7 +27,11 @@
+@@ -25,7 +27,12 @@
    logic       shadow_valid;
    logic       clamped;
    logic       refused;
@@ -131,11 +131,12 @@ diff -ruN a/rtl/reg_ring.sv b/rtl/reg_ring.sv
 +  logic       fs_request_seen;
 +  logic       fs_arrival;
 +  logic       both_reset;
++  logic       fs_flush;
 +  logic       status_clear;
    logic       live_seen;
    logic       pending_seen;
    logic [7:0] status;
-@@ -50,8 +56,8 @@
+@@ -50,8 +57,8 @@
    // CORE STATUS
    sync_2ff u_fs_close_sync (
      .clk     (ring_clk),
@@ -146,7 +147,7 @@ diff -ruN a/rtl/reg_ring.sv b/rtl/reg_ring.sv
    );
  
    sync_2ff u_live_sync (
-@@ -66,7 +72,7 @@
+@@ -66,7 +73,7 @@
      .sync_out(pending_seen)
    );
  
@@ -155,7 +156,7 @@ diff -ruN a/rtl/reg_ring.sv b/rtl/reg_ring.sv
  
    // COMMANDS
    assign written_d1 = {chain[9][0], chain[8]};
-@@ -125,14 +131,36 @@
+@@ -125,14 +132,38 @@
      end
    end
  
@@ -176,13 +177,15 @@ diff -ruN a/rtl/reg_ring.sv b/rtl/reg_ring.sv
 +    end
 +  end
 +
-+  // The acknowledge follows the synchronized request. While both resets are asserted it is held up, which
-+  // takes the core's request down and flushes the crossing; neither reset alone touches it.
++  // The acknowledge follows the synchronized request. While both resets are asserted, and for one edge
++  // more, it is held up: that takes the core's request down, and a request that the synchronizer took
++  // before the acknowledge rose has passed it before the acknowledge falls. Neither reset alone touches it.
 +  assign both_reset = ring_reset & core_reset_seen;
 +  assign fs_arrival = fs_request_seen & ~fs_acknowledge;
 +
 +  always_ff @(posedge ring_clk) begin
-+    fs_acknowledge <= fs_request_seen | both_reset;
++    fs_flush <= both_reset;
++    fs_acknowledge <= fs_request_seen | both_reset | fs_flush;
 +  end
 +
 +  always_ff @(posedge ring_clk) begin
