@@ -155,3 +155,96 @@ Second review
        flip-flop has an asynchronous clear.
      - structure and crossings checks of sign-off (reset scheme); bench run
        ``test=reset_sweep``
+
+Review of the status crossing (release 1.1)
+-------------------------------------------
+
+Before the RTL patch of release 1.1, its requirements, the new specification
+text (sections Resets and Status crossing, and the interface's register ring)
+and the register-level design of the crossing went to a review that worked
+cases edge by edge. Its findings on the first revision are C1 to C6. The fixed
+revision went through a second review, whose findings are D1 and D2. The
+second review also ran the crossing's modules in a four-state simulation of
+its own, which is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The core cut its request when it saw both resets, while the ring
+       judged both resets on its own clock. A core reset of 4 ``clk`` cycles
+       inside a ring reset cut a request that the ring had already seen; the
+       core then took the stale acknowledge for its next request, whose error
+       was lost, and a later clear in the ring wiped the only arrival.
+     - serious
+     - The request has no reset and falls only at the acknowledge. The ring
+       holds the acknowledge up while it sees both resets, which takes the
+       request down, empties the crossing and sets the request at power-up.
+     - bench runs ``test=resets,seed=15`` and ``test=reset_sweep,seed=16``
+       (core reset of 4 cycles inside and at the end of a ring reset, in
+       each phase of the handshake)
+   * - C2
+     - ``fs_close`` cleared only by both resets together, where release 1.0
+       cleared it with ``rst_n``: an error before a core reset alone still
+       read 1 after it.
+     - moderate
+     - After a core reset the core sends a clear through the crossing ahead
+       of later errors, with a data bit held under the request, so ``rst_n``
+       still clears ``fs_close``, with the crossing's delay.
+     - bench run ``test=resets,seed=15`` (capture after ``rst_n`` alone, before
+       and after the clear arrives)
+   * - C3
+     - With both resets and ``rst_n`` released first, an error taken after
+       the core left its reset reads 1 after the ring reset, which the
+       interface's rows denied.
+     - minor
+     - The rows name that case.
+     - bench run ``test=reset_sweep,seed=16``
+   * - C4
+     - The interface stated ``fs_close`` rules that cannot be checked at the
+       ports (an error read by exactly one capture, with no lower bound).
+     - moderate
+     - The specification gives two rules checkable at the ports:
+       completeness within 13 R + 8 T and soundness with a lower bound of
+       3 R + T.
+     - the bench's status checker, in every run
+   * - C5
+     - The sections Stall distribution and Frame starts still described
+       release 1.0.
+     - minor
+     - Both sections updated.
+     - reading of the specification
+   * - C6
+     - The acknowledge's synchronizer and the new data bit had no bound in the
+       constraints, and the sign-off crossing list named a register that no
+       longer crosses.
+     - minor
+     - The patched constraints bound both, and the ECO's configuration lists
+       ``u_ctrl.fs_request``, ``u_ring.fs_acknowledge`` and, as qualified
+       data, ``u_ctrl.fs_clear``.
+     - sign-off's constrained, exceptions and crossings checks on the ECO
+   * - D1
+     - With the acknowledge forced for one edge only (the ring sees both
+       resets at a single edge), a request that the synchronizer took at
+       that edge arrived after the core had retired it. From then on every
+       acknowledge was one request late: one error was lost, another read
+       twice, and the ring read the next request's data bit.
+     - serious
+     - The acknowledge stays up one edge after the ring last sees both
+       resets (``u_ring.fs_flush``), so the synchronizer has passed such a
+       request before the acknowledge falls.
+     - bench run ``test=reset_sweep,seed=16`` (both resets seen at a single
+       ``ring_clk`` edge, the request rising in each ``clk`` cycle before it)
+   * - D2
+     - The interface still said that a capture reads every error that no
+       capture has read yet, which the ports cannot show.
+     - minor
+     - The interface states the specification's two rules for ``fs_close``,
+       whose event is the arrival in the ring.
+     - the bench's status checker, in every run

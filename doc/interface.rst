@@ -192,7 +192,7 @@ for address 0 first.
        otherwise the update is refused and ``refused`` is set
    * - ``ring_capture``
      - the chain takes the shadow at addresses 0 to 11 and the status byte at
-       address 12
+       address 12, and every sticky status bit that it took as 1 is cleared
 
 Every command acts on the values from before the edge. With ``ring_shift`` and
 ``ring_capture`` both high the capture wins. With ``ring_update`` and
@@ -203,8 +203,25 @@ old shadow. The chain resets to 0. The shadow is not reset.
    :file: ring_map.csv
    :header-rows: 1
 
-Core bits reach the ring through two-stage synchronizers, so they show in a
-capture 2 to 3 ``ring_clk`` cycles after they change.
+The core levels ``live`` and ``pending`` reach the ring through two-stage
+synchronizers, so they show in a capture 2 to 3 ``ring_clk`` cycles after they
+change. The sticky bits ``fs_close``, ``clamped`` and ``refused`` each mean at
+least one event since the capture or the reset that last cleared them. A
+capture takes a sticky bit's value from before its edge and clears it, and an
+event at that same edge shows in the next capture. For ``clamped`` and
+``refused`` the event is the update that sets them. For ``fs_close`` it is the
+arrival in the ring of a frame-start error, which follows the error by 3 to 14
+``ring_clk`` cycles, so at the ports two rules hold while both clocks run and
+no reset comes (specification, section Status crossing):
+
+- after a frame-start error, a capture no later than the first one 14
+  ``ring_clk`` cycles after it reads 1;
+- a capture reads 1 only if an error came between 14 ``ring_clk`` cycles
+  before the previous capture and 3 ``ring_clk`` cycles before itself.
+
+``rst_n`` clears ``fs_close`` through the same crossing, so a capture reads the
+clear up to 14 ``ring_clk`` cycles after the core reset ends. Release 1.0
+cleared no sticky bit at a capture.
 
 Where requests meet
 -------------------
@@ -231,8 +248,44 @@ Where requests meet
    * - a pending set at a frame start with two sets in flight
      - the set waits for a later frame start
    * - frame start in the transfer after a frame start
-     - not a frame start: its scale is ignored, ``llr*_fs`` low,
-       ``fs_close`` set
+     - not a frame start: its scale is ignored, ``llr*_fs`` low, and a
+       frame-start error is sent to ``fs_close``
+   * - ``ring_capture`` and a status event at the same ``ring_clk`` edge
+     - the capture reads the bit's old value and clears it, and the event
+       sets it again, so the next capture reads 1
+   * - ``ring_capture`` while a frame-start error is on its way to the ring
+     - a capture before the request arrives reads ``fs_close`` as it was; the
+       arrival sets it, and the next capture reads 1. Errors that come while a
+       request is under way go with the next request. The two capture rules
+       above hold for every sequence
+   * - frame-start errors at every second transfer, with captures at any
+       rate
+     - the errors merge into few requests; the two capture rules above hold,
+       so no error is lost, and a capture reads 1 only for a recent error
+   * - ``rst_n`` alone while an error is on its way
+     - a request already raised arrives; errors not yet in a request are
+       dropped; then the core's clear arrives and ``fs_close`` reads 0 until
+       a later error arrives
+   * - ``ring_rst_n`` alone while an error is on its way
+     - the crossing goes on; the error arrives during or after the ring
+       reset and is read by the first capture after its arrival
+   * - both resets together (at least 4 ``ring_clk`` cycles) while an error
+       is on its way
+     - the error is dropped, and ``fs_close`` reads 0 after the resets unless
+       an error was taken after the core left its reset
+   * - ``rst_n`` and ``ring_rst_n`` overlapping for less than 4 ``ring_clk``
+       cycles
+     - the ring sees both together at some edges or at none; errors taken
+       before the later reset may be dropped, errors taken after the core
+       reset are never lost, and ``fs_close`` may keep its value
+   * - ``ring_capture`` in the first ``ring_clk`` cycle after a reset
+     - after ``ring_rst_n`` alone: ``fs_close`` as it stands, ``clamped`` and
+       ``refused`` 0; after ``rst_n`` alone: all three as they stand (the
+       clear of ``fs_close`` arrives later); after both: ``clamped`` and
+       ``refused`` 0, and ``fs_close`` 0 unless an error was taken after the
+       core left its reset
+   * - ``ring_clk`` stopped
+     - the request waits, errors merge, and they arrive once the clock runs
    * - latency change with frames in flight
      - symbols whose old decision is due before the new frame start's LLR
        keep their outputs, later ones are dropped (valid low) at the next
@@ -248,4 +301,4 @@ Where requests meet
        applies again from the next edge. A sample offered at that edge is
        taken and dropped, because no set can be live so soon after a reset. If
        the source offers a frame start there and again at the next transfer,
-       the second is ignored and ``fs_close`` is set.
+       the second is ignored and counts as a frame-start error.

@@ -303,7 +303,8 @@ Frame starts
 A frame starts where a sample is taken with ``smp_fs`` and ``smp_valid`` both
 high, unless the transfer just before carried a frame start. Such a second
 frame start is taken as an ordinary sample (its scale is not used and its
-``llr*_fs`` is low), and the sticky status bit ``fs_close`` is set. Frames are
+``llr*_fs`` is low), and it is a frame-start error, which sets the sticky
+status bit ``fs_close`` (section Status crossing). Frames are
 therefore at least two transfers long. Only a taken frame start blocks the
 next transfer, so in three frame starts in a row the third is taken again.
 ``fs_close`` is set whether or not the core holds a set.
@@ -404,15 +405,20 @@ counts, the handshake, the stall copies and the ring registers.
    * - ``rst_n`` alone
      - 4 ``clk`` cycles
      - every pipeline valid, pointers, queues, drains, the pending and active
-       sets' valid bits, core status bits, the core side of the handshake
-     - the ring domain, the shadow and its valid flag
+       sets' valid bits, the core's levels ``live`` and ``pending``, the core
+       side of the handshake, the pending frame-start error, and
+       ``fs_close`` through the status crossing
+     - the ring domain, the shadow and its valid flag, a status request under
+       way
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - the byte chain, the ring status bits, the ring side of the handshake
-     - the shadow and its valid flag, the whole core
+     - the byte chain, ``clamped`` and ``refused``, the ring side of the
+       handshake
+     - the shadow and its valid flag, ``fs_close``, the status crossing, the
+       whole core
    * - both together
      - both low together for 4 ``ring_clk`` cycles, both clocks running
-     - all of the above and the shadow's valid flag
+     - all of the above, the shadow's valid flag and the status crossing
      -
 
 The core is in reset from the second ``clk`` edge after ``rst_n`` is sampled
@@ -434,9 +440,11 @@ transfer whatever the stall, because the stall copies were held at 0. The ring d
   asserted (``rst_n`` is synchronized into ``ring_clk`` for this), which is the
   case at power-up. A reset of either domain alone can therefore never clear
   it, and a random flag at power-up never reaches the core.
-- Status bits that the core sets stay in the core and reach the ring as
-  synchronized levels, sampled at ``ring_capture``. ``rst_n`` clears them and
-  ``ring_rst_n`` does not.
+- The core's levels ``live`` and ``pending`` reach the ring through
+  synchronizers and are sampled at ``ring_capture``. ``rst_n`` clears them
+  and ``ring_rst_n`` does not. Frame-start errors cross as events into the
+  sticky bit ``fs_close`` in the ring, and ``rst_n`` clears that bit through
+  the same crossing (section Status crossing).
 
 Ring crossing
 ~~~~~~~~~~~~~
@@ -449,6 +457,160 @@ and raises the acknowledge at once, so the handshake never waits for a frame
 start. A ``ring_update`` while the handshake is not idle is refused and sets
 the sticky status bit ``refused``. The handshake is idle again at most 8
 ``ring_clk`` cycles after an accepted update while ``clk`` runs.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+From release 1.1 the three sticky status bits clear when a ``ring_capture``
+reads them. ``clamped`` and ``refused`` are set and read in the ring.
+``fs_close`` is set in the core, so its events cross into the ring, where the
+sticky bit now lives. Each bit obeys one rule at every ``ring_clk`` edge
+outside its reset::
+
+    bit <= (bit & ~(ring_capture & ~ring_reset)) | event
+
+A capture takes the value from before the edge, and an event at the same edge
+shows in the next capture. Events merge, so a bit that reads 1 means at least
+one event since the capture that last cleared it. For ``fs_close`` the event
+is the arrival of a request in the ring, which follows the frame-start errors
+that it carries by the latencies below.
+
+The crossing reuses the four-phase scheme of the ring crossing in the other
+direction, with one data bit held under the request: 0 sets the ring's bit, 1
+clears it.
+
+.. list-table:: Status crossing registers
+   :header-rows: 1
+
+   * - register
+     - clock
+     - reset
+     - function
+   * - ``u_ctrl.fs_close``
+     - ``clk``
+     - 0 by the core reset
+     - at least one frame-start error waits to be sent (the name of the
+       sticky bit of release 1.0, kept by the ECO)
+   * - ``u_ctrl.fs_clear_pending``
+     - ``clk``
+     - 1 by the core reset
+     - a clear of the ring's bit waits to be sent
+   * - ``u_ctrl.fs_request``
+     - ``clk``
+     - none
+     - request, through ``u_ring.u_fs_close_sync`` into ``ring_clk``
+   * - ``u_ctrl.fs_clear``
+     - ``clk``
+     - none
+     - the request's data bit, loaded with the request
+   * - ``u_ctrl.u_fs_acknowledge_sync``
+     - ``clk``
+     - none
+     - synchronizer of ``u_ring.fs_acknowledge``
+   * - ``u_ring.fs_flush``
+     - ``ring_clk``
+     - none
+     - the ring saw both resets asserted at the edge before
+   * - ``u_ring.fs_acknowledge``
+     - ``ring_clk``
+     - held at 1 while both resets are asserted and for one edge after
+     - the synchronized request one edge later, and the acknowledge
+   * - ``u_ring.fs_close``
+     - ``ring_clk``
+     - 0 while both resets are asserted
+     - the status bit
+
+The core marks a frame-start error pending at the transfer that takes it, as
+release 1.0 set its sticky bit. When the handshake is idle (request low and
+the acknowledge seen low) and something waits, the core raises the request at
+the next ``clk`` edge and loads the data bit: a waiting clear goes first,
+otherwise the errors go, and the mark that was sent is cleared at that edge.
+An error at that same edge is marked again. The core drops the request once it
+sees the acknowledge, and the handshake is idle again when it sees the
+acknowledge low. The core side runs on the free-running ``clk``, so a stall
+does not hold it.
+
+In the ring, the synchronized request seen high while ``fs_acknowledge`` is
+still low is the arrival. ``fs_close`` then takes the inverse of the data bit,
+whatever a capture does at that edge. The data bit was loaded with the request
+and holds until the core sees the acknowledge, and the ring reads it two edges
+after its synchronizer first sees the request. ``fs_acknowledge`` follows the
+synchronized request, so each request arrives exactly once.
+
+The request has no reset. Only the acknowledge takes it down, so a reset of
+either domain never cuts a handshake, and the core never takes an old
+acknowledge for a new request. While the ring sees both resets asserted, and
+for one edge more, it holds ``fs_acknowledge`` at 1, which takes the request
+down, and it clears ``fs_close``. The extra edge matters where the ring sees
+both resets at a single edge: a request that its synchronizer took at that
+edge has passed the synchronizer before the acknowledge falls, so it never
+arrives after the core has retired it. This also gives the request a known
+value at power-up.
+
+Errors come at most at every second transfer, because a frame start right
+after a taken one is not taken. A handshake takes far longer, so the errors of
+one handshake's time merge into one pending mark, and every error arrives with
+the request that starts after it. With ``T`` the ``clk`` period and ``R`` the
+``ring_clk`` period, a synchronizer shows a level at the second or third
+receiving edge after it changes, which gives these bounds while both clocks
+run and no reset comes:
+
+.. list-table:: Status crossing latency
+   :header-rows: 1
+
+   * - from
+     - to
+     - at most
+   * - the request rises
+     - arrival
+     - 4 R
+   * - an error, handshake idle
+     - the first capture that can read it
+     - 5 R + T (50.9 ns)
+   * - an error, handshake busy
+     - the first capture that can read it
+     - 13 R + 8 T (137.3 ns)
+   * - the end of a core reset
+     - the first capture that reads the clear
+     - 13 R + 8 T (137.3 ns)
+
+An error that follows a core reset can wait for the clear and then for its own
+request, so its bound is 21 R + 12 T (221 ns). No capture reads an error
+earlier than 3 R + T after it: the request rises one ``clk`` edge after the
+error at the soonest, the synchronizer takes two more ``ring_clk`` edges, the
+arrival a third, and only the capture after the arrival reads it. Two rules
+follow that a testbench can check at the ports, with captures at c1 < c2:
+
+- Completeness: after an error at time t, some capture in the interval from t
+  to the first capture at or after t + 13 R + 8 T reads ``fs_close`` as 1.
+- Soundness: if the capture at c2 reads 1, an error came between
+  c1 - 13 R - 8 T and c2 - 3 R - T.
+
+Resets act on the status crossing as follows.
+
+- ``rst_n`` alone clears the pending mark and marks a clear, so errors that
+  had not raised the request are dropped. A request under way completes
+  during and after the reset, and then the clear is sent. ``fs_close`` reads
+  0 from the clear's arrival until a later error arrives, which keeps release
+  1.0's rule that ``rst_n`` clears it. A capture during the reset or before
+  the clear arrives reads the old value. The minimum length of 4 ``clk``
+  cycles covers it, because the ring needs to see nothing of the reset.
+- ``ring_rst_n`` alone touches neither ``fs_close`` nor the crossing, which
+  goes on through the reset. The chain captures nothing during it, so nothing
+  is cleared, and a capture in the first cycle after it reads ``fs_close`` as
+  it stands.
+- Both together, low for at least 4 ``ring_clk`` cycles, are seen by the ring
+  and clear ``fs_close`` and the crossing, so a random value at power-up
+  never shows. An error that the core takes after leaving its reset, while the
+  ring is still in its reset, arrives after the ring's reset and is read.
+- Resets that overlap for less than that are either seen together by the ring
+  or not. Either way errors before the later reset may be dropped and none
+  after the core reset is lost, because a request rises only after the
+  acknowledge is seen low, which the ring holds up for as long as it sees both.
+
+If ``ring_clk`` stops, the request waits and new errors merge into the pending
+mark, so nothing is lost, and they arrive once the clock runs. If ``clk``
+stops, an error already marked waits with it, and the ring side waits.
 
 Scan
 ~~~~
@@ -478,9 +640,10 @@ the clock gates of its region, not the flip-flops, so about 200 gates take the
 fanout that 8,000 flip-flops would otherwise put on the path.
 
 The registers that are clocked during a stall are the stall copies, the reset
-and crossing synchronizers, the core side of the ring handshake, the capture
-registers of the delay stages (in the cycle after a read) and the whole ring
-domain.
+and crossing synchronizers, the core side of the ring handshake, the core side
+of the status crossing (``u_ctrl.fs_close``, ``fs_clear_pending``,
+``fs_request``, ``fs_clear``), the capture registers of the delay stages (in
+the cycle after a read) and the whole ring domain.
 
 Vt
 ~~
