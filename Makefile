@@ -409,7 +409,7 @@ ci-early: early
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/early.log
 
 # Each group runs on its own, so that one failure does not hide the others.
-CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model
+CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model ci-eco
 ci:
 	@passed=0; failed=0; \
 	for group in $(CI_GROUPS); do \

@@ -16,8 +16,8 @@ ECO_FINAL     := $(ECO)/final
 ECO_SIGNOFF   := build/signoff/eco
 ECO_SIGNOFF_LOG := build/signoff/eco.log
 
-.PHONY: eco-src eco-synth eco-compare eco-layout eco-gds eco-signoff-run eco-equiv eco-reset-check eco-after \
-        eco-bench
+.PHONY: eco-src eco-synth eco-compare eco-layout eco-gds eco-signoff-run eco-equiv eco-scan eco-reset-check \
+        eco-after eco-bench ci-eco
 
 $(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
 $(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(ECO_SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
@@ -75,6 +75,10 @@ eco-signoff-run: $(ECO_FINAL)/$(DESIGN).gds $(ECO_NETLIST)
 eco-equiv: $(ECO_FINAL)/$(DESIGN).def
 	$(MAKE) --no-print-directory equiv RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v VERIFY=$(ECO)/verify
 
+eco-scan: $(ECO_FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
+	    SCAN_REPORT=$(ECO_PNR)/reports/scan_chains.rpt VERIFY=$(ECO)/verify
+
 eco-reset-check: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory reset-check RESET_FILES=$(ECO_SRC)/reset_x.f VERIFY=$(ECO)/verify
 
@@ -85,12 +89,17 @@ ECO_AFTER := SIGNED_DIR=$(ECO_FINAL) SIGNED_SDC=$(ECO_SDC) CONSTRAINTS=$(ECO_SRC
 eco-after: $(ECO_FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory eco-check $(ECO_AFTER)
 	$(MAKE) --no-print-directory clock-report $(ECO_AFTER)
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
-	    SCAN_REPORT=$(ECO_PNR)/reports/scan_chains.rpt VERIFY=$(ECO)/verify
+	$(MAKE) --no-print-directory eco-scan
 	$(MAKE) --no-print-directory eco-reset-check
+	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory check-final $(ECO_AFTER)
 	$(MAKE) --no-print-directory handoff $(ECO_AFTER)
 
 # The patched bench, coverage and mutants, from the sources alone.
 eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_ci
+
+# CI runs the patched bench, coverage and mutants, the ECO on a fresh layout of release 1.0, the proof of
+# the edited netlist and the scan shift and reset checks of release 1.1. The two whole sign-off runs and
+# the hand-off views stay in make signoff.
+ci-eco: eco-bench eco-equiv eco-scan eco-reset-check

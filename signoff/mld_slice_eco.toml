@@ -14,8 +14,6 @@ gds = "$eco/final/mld_slice.gds"
 [frozen]
 start = "build/flow/final/mld_slice.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "fill gives way to the new cells and is put back after routing"
 
 [[macro]]
 name = "fakeram_256x64"
