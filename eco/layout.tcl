@@ -346,7 +346,44 @@ proc insert_in_chain {after flops} {
     error "eco: $after_name is on no chain"
 }
 
-insert_in_chain $fs_pending [list $request $clear_pending $clear]
+# The core's chains must stay within one flop of each other, so each new core flop goes into the
+# shortest of them, in front of the flop that follows that chain's nearest member.
+proc nearest_member {index at} {
+    global chains
+    lassign $at x y
+    set members [lindex $chains $index 1]
+    set best ""
+    foreach name [lrange $members 0 end-1] {
+        lassign [[inst_named $name] getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $name
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+proc insert_balanced {inst at chain_count} {
+    global chains
+    set choice ""
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set length [llength [lindex $chains $index 1]]
+        lassign [nearest_member $index $at] name distance
+        set key [list $length $distance]
+        if {$choice eq "" || [lindex $key 0] < [lindex $best 0] ||
+            ([lindex $key 0] == [lindex $best 0] && [lindex $key 1] < [lindex $best 1])} {
+            set choice $name
+            set best $key
+        }
+    }
+    insert_in_chain [inst_named $choice] [list $inst]
+}
+
+set core_chains [expr {[llength $chains] - 1}]
+foreach inst [list $request $clear_pending $clear] {
+    insert_balanced $inst $core_at $core_chains
+}
 insert_in_chain $clamped [list $flush $acknowledge $fs_close]
 
 file mkdir $reports
@@ -385,6 +422,7 @@ set ::sdc_mode flow
 read_checked_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 estimate_parasitics -placement
+
 report_stage_timing eco_placed
 
 # ROUTING
@@ -393,14 +431,91 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
 }
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
+# HOLD
+# The flow repaired release 1.0 to the hold margin of the configuration. A data or scan input that the
+# ECO touched and that falls below it on the extracted wires gets a buffer in front of it, placed beside
+# it, and the nets of the buffers are routed again. Every other endpoint keeps release 1.0's repair.
+proc hold_slack {pin} {
+    set paths [find_timing_paths -to $pin -path_delay min]
+    if {[llength $paths] == 0} { return "" }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc extract_routed {prefix} {
+    global platform spef_prefix
+    set spef_prefix $prefix
+    source $::env(FLOW_SCRIPTS)/extract.tcl
+    read_spef -corner slow ${spef_prefix}_slow.spef
+    read_spef -corner fast ${spef_prefix}_fast.spef
+}
+
+set endpoints {}
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] ni {D SI} || ![regexp {^(SDFH|DFFHQN)} [[$inst getMaster] getName]]} continue
+        lappend endpoints "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+}
+# The pending mark moved to another clock, so its own inputs count as touched.
+foreach pin {D SI} { lappend endpoints "[$fs_pending getName]/$pin" }
+set endpoints [lsort -unique $endpoints]
+
+set hold_buffers {}
+foreach round {1 2 3} {
+    extract_routed $results/eco_round$round
+    set short {}
+    foreach pin $endpoints {
+        set slack [hold_slack [get_pins $pin]]
+        if {$slack ne "" && $slack < $hold_margin} { lappend short $pin $slack }
+    }
+    if {![llength $short]} break
+
+    global_route -start_incremental
+    set buffers {}
+    foreach {pin slack} $short {
+        puts [format "eco: hold %.1f ps at %s, round %d" $slack $pin $round]
+        lassign [split $pin /] inst_name pin_name
+        set inst [inst_named $inst_name]
+        set name hold_[llength $hold_buffers]
+        set buffered [gate BUFx2_ASAP7_75t_L $name [location $inst] [list A [pin_net $inst $pin_name]]]
+        hook $inst $pin_name $buffered
+        lappend hold_buffers $name
+        lappend buffers [$block findInst $prefix$name]
+    }
+    # Only the buffers may move: every other cell, the ECO's own included, is routed already.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    foreach inst $buffers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$net isSpecial]} continue
+            touch $net
+            set wire [$net getWire]
+            if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc_round$round.rpt
+}
+puts "eco: [llength $hold_buffers] hold buffers"
+
 puts "eco: [llength $added] cells added, [dict size $touched] nets routed again"
 set log [open $reports/eco_changes.txt w]
 foreach inst $added { puts $log "added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]" }
 dict for {name net} $touched { puts $log "rerouted $name" }
 close $log
 
-global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/eco_drc.rpt
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 
@@ -432,8 +547,5 @@ write_db $final/$design.odb
 write_def $final/$design.def
 write_verilog $final/$design.v
 
-set spef_prefix $results/eco_final
-source $::env(FLOW_SCRIPTS)/extract.tcl
-read_spef -corner slow ${spef_prefix}_slow.spef
-read_spef -corner fast ${spef_prefix}_fast.spef
+extract_routed $results/eco_final
 report_stage_timing eco_final
