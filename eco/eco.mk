@@ -17,7 +17,7 @@ ECO_SIGNOFF   := build/signoff/eco
 ECO_SIGNOFF_LOG := build/signoff/eco.log
 
 .PHONY: eco-src eco-synth eco-compare eco-layout eco-gds eco-signoff-run eco-equiv eco-scan eco-reset-check \
-        eco-after eco-bench ci-eco
+        eco-after eco-bench eco-lef-check ci-eco
 
 $(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
 $(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(ECO_SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
@@ -94,6 +94,15 @@ eco-after: $(ECO_FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory check-final $(ECO_AFTER)
 	$(MAKE) --no-print-directory handoff $(ECO_AFTER)
+	$(MAKE) --no-print-directory eco-lef-check
+
+# Pins and outline are frozen, so release 1.1's abstract must equal release 1.0's, built here from the
+# layout of release 1.0.
+HANDOFF_1_0 := build/handoff_1.0
+eco-lef-check:
+	$(MAKE) --no-print-directory $(HANDOFF_1_0)/$(DESIGN).lef HANDOFF=$(HANDOFF_1_0)
+	cmp $(HANDOFF_1_0)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
+	@echo "eco: the abstract of release 1.1 equals that of release 1.0"
 
 # The patched bench, coverage and mutants, from the sources alone.
 eco-bench: $(ECO_SRC)/design.json
