@@ -5,9 +5,12 @@ Integration notes
 places 64 copies, each with a level-1 soft decoder in its notch. These notes
 give what the top level must provide and what it can expect from the views.
 The ports, the transfer rule and the register map are in the interface
-specification. The layout of record is that of run r15, which release 1.0
-rebuilt and signed off in run r17, and every figure below names the run that
-made it.
+specification. The layout of record is release 1.1's: the layout of run r15,
+which release 1.0 signed off in run r17, with the ECO of the clearable status
+(run r18), rebuilt and signed off in run r19. The ECO kept every cell, pin and
+the outline of release 1.0, so the abstract is the same file, and the clock
+figures below, measured on release 1.0, are those of the clock report of r19
+to the 0.1 ps given. Every figure names the run that made it.
 
 Outline
 -------
@@ -144,13 +147,24 @@ with ``ring_capture`` followed by 13 shifts. The register map is delivered as
 ``ring_map.csv``, the same file that the interface specification shows as its
 table.
 
+From release 1.1 a capture also clears each sticky status bit that it reads
+as 1 (``fs_close``, ``clamped``, ``refused``), so a reading of 1 means at least
+one event since the previous capture, and the top level reads and clears them
+in service without a reset. A frame-start error reaches ``fs_close`` 3 to 14
+``ring_clk`` cycles after it happens, so a capture made for a given error must
+come at least 14 ``ring_clk`` cycles after it. ``rst_n`` still clears
+``fs_close``, through the same crossing, up to 14 ``ring_clk`` cycles after
+the core reset ends. Software written for release 1.0 that polls a sticky bit
+and expects it to stay at 1 must keep its own copy.
+
 Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
 a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
-M9 straps from the chip's micro-bumps, and the static IR drop of r15 (VDD
-2.14%, VSS 1.71%, limit 3% per rail) holds only for this bump pattern:
+M9 straps from the chip's micro-bumps, and the static IR drop of r19 (VDD
+2.14%, VSS 1.71%, limit 3% per rail, as in r15) holds only for this bump
+pattern:
 
 - a 40 um array with its first bump at (11.5, 12.0) um in the slice's
   coordinates, VDD and VSS alternating in a checkerboard, VDD at the first;
@@ -168,9 +182,31 @@ M9 straps from the chip's micro-bumps, and the static IR drop of r15 (VDD
    * - VSS
      - (51.5, 12), (131.5, 12), (11.5, 52), (91.5, 52), (171.5, 52), (51.5, 92)
 
-The bump at (91.5, 92) falls in the notch and is the decoder's. The
-workload power of r15 is 48.7 mW, of which the four SRAMs take 22.5 mW. The
-SRAM share is an estimate (2.5 mW each, as the specification takes it).
+The bump at (91.5, 92) falls in the notch and is the decoder's.
+
+Sign-off computes the workload power from the bench's workload run at
+1.1 GHz, and it counts each SRAM twice over: with the internal power of the
+SRAM's own Liberty view, and with the specification's 2.5 mW on top of that.
+The IR drop is taken with the same figures.
+
+.. list-table:: Workload power as sign-off computes it (r19)
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - logic, clock tree and registers, without the SRAMs
+     - 26.2
+   * - four SRAMs, their Liberty view
+     - 12.5
+   * - four SRAMs, the specification's 2.5 mW each
+     - 10.0
+   * - total
+     - 48.7
+
+Each SRAM thus enters the drop with about 5.6 mW, more than twice the
+specification's 2.5 mW, so the drop figures above bound the specification's
+case. Both SRAM figures are estimates: the macro has no power view of its own.
+Power by cell group is in the record of r19.
 
 Timing views
 ------------
@@ -310,8 +346,11 @@ the decoder as described above.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into ``build/handoff/`` from the final
-layout in ``build/flow/final/``, and ends with the hand-off check. It reads
+``make handoff`` builds the views into ``build/handoff/`` from the signed
+layout, and ends with the hand-off check. In ``make signoff`` that is release
+1.1's edited layout in ``build/eco/final/``, with the patched constraints and
+RTL of ``build/eco/src/``; alone, ``make handoff`` builds release 1.0's from
+``build/flow/final/``. It reads
 nothing from a sign-off run's folder. Its own files (the layout tool's
 abstract, the arrival measurements, logs and timing reports) go to
 ``build/handoff_work/``.
@@ -363,8 +402,11 @@ turned into an input, a port left out of the netlist, the parasitics of
 another design, an edited constraint, plain constraints that source the
 helper, a reason comment lost, a ring map without its status byte, one with a
 byte too many, and a renamed top cell. The check passed on the views of the
-layout of r15 (13 of 13), and the self-test was run on those of r11 (16 of 16
-damages failed as aimed).
+layout of r15 (13 of 13) and on release 1.1's in r19 (13 of 13), and the
+self-test was run on those of r11 (16 of 16 damages failed as aimed). In
+``make signoff`` the abstract of release 1.1 is also compared byte for byte
+with release 1.0's, built from the layout of release 1.0 into
+``build/handoff_1.0/``, and equals it.
 
 .. list-table:: Hand-off check, views of the layout of r15
    :header-rows: 1

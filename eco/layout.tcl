@@ -480,11 +480,14 @@ foreach round {1 2 3} {
         puts [format "eco: hold %.1f ps at %s, round %d" $slack $pin $round]
         lassign [split $pin /] inst_name pin_name
         set inst [inst_named $inst_name]
-        set name hold_[llength $hold_buffers]
-        set buffered [gate BUFx2_ASAP7_75t_L $name [location $inst] [list A [pin_net $inst $pin_name]]]
+        set name hold_${prefix}[llength $hold_buffers]
+        set buffer [add_cell BUFx2_ASAP7_75t_L $name [location $inst]]
+        hook $buffer A [pin_net $inst $pin_name]
+        set buffered [new_net ${name}_net]
+        hook $buffer Y $buffered
         hook $inst $pin_name $buffered
         lappend hold_buffers $name
-        lappend buffers [$block findInst $prefix$name]
+        lappend buffers $buffer
     }
     # Only the buffers may move: every other cell, the ECO's own included, is routed already.
     set held {}
