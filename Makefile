@@ -27,7 +27,7 @@ include tools/tools.mk
 include tools/verify.mk
 include tests/formal/formal.mk
 
-.PHONY: records records-selftest signoff-1.0 ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
+.PHONY: records records-selftest stall-report stall-report-selftest signoff-1.0 ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
         handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-run early ci-flow ci versions FORCE
@@ -326,6 +326,16 @@ hold-report: $(PNR_DIR)/$(HOLD_STAGE).odb
 	    HOLD_REPORT=$(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt)
 	cat $(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt
 
+# STALL PATH
+# The registered stall's setup at SS and hold at SS and FF, from the port to its copies and from the copies
+# to the enables, read from sign-off's timing tables.
+stall-report:
+	$(PYTHON) scripts/stall_paths.py --signoff $(SIGNOFF_DIR) --out $(SIGNED_PNR)/reports/stall_paths.rpt
+
+# Damaged copies of the tables (no paths from the port, a negative slack, an unreadable one) must fail.
+stall-report-selftest:
+	$(PYTHON) scripts/stall_paths.py --signoff $(SIGNOFF_DIR) --selftest
+
 # RUN RECORDS
 # Workload power by cell group and the worst paths of a sign-off run, for runs/.
 RECORD_DIR ?= build/records
@@ -389,6 +399,7 @@ signoff-1.0:
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory eco-check
 	$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory stall-report
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory check-final

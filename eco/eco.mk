@@ -89,6 +89,7 @@ ECO_AFTER := SIGNED_DIR=$(ECO_FINAL) SIGNED_SDC=$(ECO_SDC) CONSTRAINTS=$(ECO_SRC
 eco-after: $(ECO_FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory eco-check $(ECO_AFTER)
 	$(MAKE) --no-print-directory clock-report $(ECO_AFTER)
+	$(MAKE) --no-print-directory stall-report $(ECO_AFTER)
 	$(MAKE) --no-print-directory eco-scan
 	$(MAKE) --no-print-directory eco-reset-check
 	$(MAKE) --no-print-directory eco-equiv
