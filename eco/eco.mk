@@ -4,9 +4,9 @@
 # routed database of release 1.0.
 ECO           := build/eco
 ECO_SRC       := $(ECO)/src
-ECO_PATCHES   := eco/rtl.patch eco/constraints.patch eco/tb.patch
+ECO_PATCHES   := eco/rtl.patch eco/constraints.patch eco/tb.patch eco/formal.patch
 ECO_SOURCES   := $(RTL) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv)) $(sort $(wildcard constraints/*.sdc)) \
-                 design.json
+                 $(sort $(wildcard tests/formal/*)) design.json
 ECO_RTL       := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SDC       := $(ECO_SRC)/constraints/mld_slice.sdc
 ECO_SYNTH_DIR := $(ECO)/synth
@@ -17,7 +17,7 @@ ECO_SIGNOFF   := build/signoff/eco
 ECO_SIGNOFF_LOG := build/signoff/eco.log
 
 .PHONY: eco-src eco-synth eco-compare eco-layout eco-gds eco-signoff-run eco-equiv eco-scan eco-reset-check \
-        eco-after eco-bench eco-lef-check ci-eco
+        eco-after eco-bench eco-lef-check eco-formal-mutants eco-formal-mutants-selftest ci-eco
 
 $(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
 $(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(ECO_SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
@@ -30,7 +30,9 @@ $(eval $(call stamp_rule,eco_layout,$(ECO_LAYOUT_INPUTS),))
 eco-src: $(ECO_SRC)/design.json
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb constraints design.json $(ECO_SRC)/
+	cp -r tests/formal $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -i -E 's#"(rtl|tb|constraints)/#"$(ECO_SRC)/\1/#' $@
 	sed -e 's|^\.\./\.\./rtl/|$(CURDIR)/$(ECO_SRC)/rtl/|' -e 's|^\.\./\.\./tb/|$(CURDIR)/$(ECO_SRC)/tb/|' \
@@ -108,6 +110,17 @@ eco-lef-check:
 # The patched bench, coverage and mutants, from the sources alone.
 eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_ci
+
+# The bench leaves the three survivors of release 1.0's draw that the formal miters of tests/formal prove
+# (1.0's mutants 8, 91 and 94; 8, 92 and 95 in release 1.1's draw). The patch set gives the miters the
+# controller's new ports, and the proofs run on the patched RTL.
+ECO_FORMAL := FORMAL_SOURCES=$(ECO_SRC)/tests/formal FORMAL=$(ECO)/formal FORMAL_MUTANTS="8 91 94"
+
+eco-formal-mutants: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory formal-mutants $(ECO_FORMAL)
+
+eco-formal-mutants-selftest: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory formal-mutants-selftest $(ECO_FORMAL)
 
 # CI runs the patched bench, coverage and mutants, the ECO on a fresh layout of release 1.0, the proof of
 # the edited netlist and the scan shift and reset checks of release 1.1. The two whole sign-off runs and

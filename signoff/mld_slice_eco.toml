@@ -15,6 +15,13 @@ gds = "$eco/final/mld_slice.gds"
 start = "build/flow/final/mld_slice.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
 
+# The bench's twelve runs keep release 1.0's plusargs, and the status sequences of release 1.1 are added to
+# the runs ring, frames, resets and reset_sweep. These runs repeat them from other seeds.
+[[extra_bench]]
+top = "mld_slice_tb"
+files = ["$eco/src/tb/mld_model_pkg.sv", "$eco/src/tb/mld_slice_tb.sv"]
+plusargs = ["+test=ring +seed=31", "+test=frames +seed=32", "+test=resets +seed=33", "+test=reset_sweep +seed=34"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
