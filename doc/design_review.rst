@@ -186,9 +186,10 @@ its own, which is not part of the project.
      - The request has no reset and falls only at the acknowledge. The ring
        holds the acknowledge up while it sees both resets, which takes the
        request down, empties the crossing and sets the request at power-up.
-     - bench runs ``test=resets,seed=15`` and ``test=reset_sweep,seed=16``
-       (core reset of 4 cycles inside and at the end of a ring reset, in
-       each phase of the handshake)
+     - bench run ``test=reset_sweep,seed=16`` (core resets of 4 cycles
+       inside a ring reset and at its end, seen by the ring at one edge or
+       at none, and overlaps of 1 to 3 ``ring_clk`` cycles, with errors
+       before and after; 222 cases)
    * - C2
      - ``fs_close`` cleared only by both resets together, where release 1.0
        cleared it with ``rst_n``: an error before a core reset alone still
@@ -197,15 +198,18 @@ its own, which is not part of the project.
      - After a core reset the core sends a clear through the crossing ahead
        of later errors, with a data bit held under the request, so ``rst_n``
        still clears ``fs_close``, with the crossing's delay.
-     - bench run ``test=resets,seed=15`` (capture after ``rst_n`` alone, before
-       and after the clear arrives)
+     - bench run ``test=resets,seed=15`` (``rst_n`` alone with ``fs_close`` at
+       0 and at 1: a capture in the first ``ring_clk`` cycle reads the old
+       value, one 14 cycles later reads 0); a copy of the RTL without the
+       clear fails it
    * - C3
      - With both resets and ``rst_n`` released first, an error taken after
        the core left its reset reads 1 after the ring reset, which the
        interface's rows denied.
      - minor
      - The rows name that case.
-     - bench run ``test=reset_sweep,seed=16``
+     - bench run ``test=reset_sweep,seed=16`` (12 cases of the core released
+       first with an error while the ring is still in reset)
    * - C4
      - The interface stated ``fs_close`` rules that cannot be checked at the
        ports (an error read by exactly one capture, with no lower bound).
@@ -239,8 +243,11 @@ its own, which is not part of the project.
      - The acknowledge stays up one edge after the ring last sees both
        resets (``u_ring.fs_flush``), so the synchronizer has passed such a
        request before the acknowledge falls.
-     - bench run ``test=reset_sweep,seed=16`` (both resets seen at a single
-       ``ring_clk`` edge, the request rising in each ``clk`` cycle before it)
+     - bench run ``test=reset_sweep,seed=16`` (198 cases with both resets
+       seen at a single ``ring_clk`` edge, errors raising requests in each
+       ``clk`` cycle of the ring cycles before it and the first error after
+       the reset in each ``clk`` cycle after it); a copy of the RTL without
+       ``u_ring.fs_flush`` fails 13 of them
    * - D2
      - The interface still said that a capture reads every error that no
        capture has read yet, which the ports cannot show.
