@@ -9,19 +9,22 @@ BUILD     := build/flow
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR   := $(BUILD)/pnr
 FINAL_DIR := $(BUILD)/final
-ECO_DIR   := $(BUILD)/eco
+ECO_DIR   ?= build/eco/repair
 STAMPS    := $(BUILD)/stamps
 
 RTL       := $(sort $(wildcard rtl/*.sv))
 SDC       := constraints/mld_slice.sdc
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 
-# The steps after sign-off read the signed layout, which is release 1.1's edited one in make signoff.
-SIGNED_DIR  ?= $(FINAL_DIR)
-SIGNED_PNR  ?= $(PNR_DIR)
-SIGNED_SDC  ?= $(SDC)
-CONSTRAINTS ?= constraints
-RING_RTL    ?= rtl/reg_ring.sv
+# The steps after sign-off read the signed layout, its sign-off run and its sources: release 1.1's edited
+# layout, whose files eco/eco.mk names. make signoff-1.0 points them at release 1.0's.
+SIGNED_DIR  ?= $(ECO_FINAL)
+SIGNED_PNR  ?= $(ECO_PNR)
+SIGNED_SDC  ?= $(ECO_SDC)
+CONSTRAINTS ?= $(ECO_SRC)/constraints
+RING_RTL    ?= $(ECO_SRC)/rtl/reg_ring.sv
+SIGNOFF_DIR ?= $(ECO_SIGNOFF)
+SIGNOFF_1_0 := build/signoff/full
 
 include tools/tools.mk
 include tools/verify.mk
@@ -118,7 +121,6 @@ include eco/eco.mk
 # ECO
 # A round on the final layout with the parasitics that sign-off extracted from it; its result goes to
 # its own folder, and [files] names it once it holds changes.
-SIGNOFF_DIR ?= build/signoff/full
 eco: private PNR_DIR := $(SIGNED_PNR)
 eco: $(SIGNED_DIR)/$(DESIGN).def
 	$(call layout_stage,flow/eco.tcl,12_eco,FINAL_DIR=$(SIGNED_DIR) ECO_DIR=$(ECO_DIR) \
@@ -235,8 +237,8 @@ notch-trial: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/$(DESIGN)_raw.lef flow/not
 # layout as it stands and rebuild nothing.
 PARASITICS_DIR := $(BUILD)/parasitics
 PARASITICS_ENV := FINAL_DIR=$(FINAL_DIR) PARASITICS_SDC=constraints/mld_slice_func.sdc
-PARASITICS_COMPARE = $(PYTHON) scripts/compare_parasitics.py --signoff $(SIGNOFF_DIR)/parasitics/SS.spef \
-    --signoff-setup $(SIGNOFF_DIR)/timing/func/SS/sta.tsv --signoff-hold $(SIGNOFF_DIR)/timing/func/FF/sta.tsv
+PARASITICS_COMPARE = $(PYTHON) scripts/compare_parasitics.py --signoff $(SIGNOFF_1_0)/parasitics/SS.spef \
+    --signoff-setup $(SIGNOFF_1_0)/timing/func/SS/sta.tsv --signoff-hold $(SIGNOFF_1_0)/timing/func/FF/sta.tsv
 
 parasitics-compare: private PNR_DIR := $(PARASITICS_DIR)
 parasitics-compare:
@@ -393,21 +395,25 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-after
 
-# Release 1.0 alone, as it was signed off: its layout, sign-off and the steps after it.
+# Release 1.0 alone, as it was signed off: its layout, sign-off and the steps after it, with its views in
+# build/handoff_1.0.
+RELEASE_1_0 := SIGNED_DIR=$(FINAL_DIR) SIGNED_PNR=$(PNR_DIR) SIGNED_SDC=$(SDC) CONSTRAINTS=constraints \
+    RING_RTL=rtl/reg_ring.sv SIGNOFF_DIR=$(SIGNOFF_1_0) HANDOFF=build/handoff_1.0 ECO_DIR=$(BUILD)/eco
+
 signoff-1.0:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory eco-check
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory stall-report
+	$(MAKE) --no-print-directory eco-check $(RELEASE_1_0)
+	$(MAKE) --no-print-directory clock-report $(RELEASE_1_0)
+	$(MAKE) --no-print-directory stall-report $(RELEASE_1_0)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 	$(MAKE) --no-print-directory reset-check
-	$(MAKE) --no-print-directory check-final
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-final $(RELEASE_1_0)
+	$(MAKE) --no-print-directory handoff $(RELEASE_1_0)
 
 signoff-run: $(FINAL_DIR)/$(DESIGN).gds
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_1_0) > $(SIGNOFF_LOG) 2>&1; \
 	    status=$$?; tail -30 $(SIGNOFF_LOG); exit $$status
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)
 

@@ -103,7 +103,7 @@ eco-after: $(ECO_FINAL)/$(DESIGN).gds
 # layout of release 1.0.
 HANDOFF_1_0 := build/handoff_1.0
 eco-lef-check:
-	$(MAKE) --no-print-directory $(HANDOFF_1_0)/$(DESIGN).lef HANDOFF=$(HANDOFF_1_0)
+	$(MAKE) --no-print-directory $(HANDOFF_1_0)/$(DESIGN).lef $(RELEASE_1_0)
 	cmp $(HANDOFF_1_0)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
 	@echo "eco: the abstract of release 1.1 equals that of release 1.0"
 
