@@ -17,7 +17,7 @@ ECO_SIGNOFF   := build/signoff/eco
 ECO_SIGNOFF_LOG := build/signoff/eco.log
 
 .PHONY: eco-src eco-synth eco-compare eco-layout eco-gds eco-signoff-run eco-equiv eco-scan eco-reset-check \
-        eco-after eco-bench eco-lef-check eco-formal-mutants eco-formal-mutants-selftest ci-eco
+        eco-after eco-bench eco-lef-check eco-formal-mutants eco-formal-mutants-selftest eco-power-compare ci-eco
 
 $(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
 $(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(ECO_SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
@@ -121,6 +121,18 @@ eco-formal-mutants: $(ECO_SRC)/design.json
 
 eco-formal-mutants-selftest: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory formal-mutants-selftest $(ECO_FORMAL)
+
+# Release 1.0's layout judged by the ECO's power check, on the same workload window of the patched bench,
+# from a copy of the ECO's configuration pointed at release 1.0's files. Against the ECO's own figure it
+# gives what the edit alone costs, since the two benches drive different random data.
+ECO_POWER_1_0 := $(ECO)/power_1_0.toml
+
+eco-power-compare: $(ECO_SRC)/design.json $(FINAL_DIR)/$(DESIGN).gds
+	sed -e 's#"\$$eco/synth/#"$(SYNTH_DIR)/#' -e 's#"\$$eco/final/#"$(FINAL_DIR)/#' \
+	    -e 's#"\$$eco/src/constraints/#"constraints/#' signoff/$(DESIGN)_eco.toml > $(ECO_POWER_1_0)
+	! grep -q '"$$eco/\(synth\|final\|src/constraints\)' $(ECO_POWER_1_0)
+	signoff run $(ECO_POWER_1_0) --only power --out build/signoff/eco_power_1_0 > build/signoff/eco_power_1_0.log 2>&1; \
+	    status=$$?; grep '^figures' build/signoff/eco_power_1_0.log; exit $$status
 
 # CI runs the patched bench, coverage and mutants, the ECO on a fresh layout of release 1.0, the proof of
 # the edited netlist and the scan shift and reset checks of release 1.1. The two whole sign-off runs and
