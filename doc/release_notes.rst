@@ -24,7 +24,7 @@ frozen design of release 1.0 is unchanged, so ``make`` still rebuilds it and
 signs off release 1.1 against the same locked limits, with goals on the frozen
 figures.
 
-Release 1.1 is commit RELEASE_COMMIT (tag ``v1.1``). Its run r19 took a clean
+Release 1.1 is the commit tagged ``v1.1``. Its run r19 took a clean
 clone with an empty build folder through ``make signoff`` (release 1.0 and the
 ECO, both ``SIGNOFF PASS``, and every step after on the edited layout), the
 ECO's configuration with ``--release``, and ``make handoff``.
