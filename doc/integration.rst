@@ -163,8 +163,8 @@ Power
 The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
 a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
 M9 straps from the chip's micro-bumps, and the static IR drop of r19 (VDD
-2.14%, VSS 1.71%, limit 3% per rail, as in r15) holds only for this bump
-pattern:
+2.12%, VSS 1.69%, limit 3% per rail; release 1.0's in r15, 2.14% and 1.71%)
+holds only for this bump pattern:
 
 - a 40 um array with its first bump at (11.5, 12.0) um in the slice's
   coordinates, VDD and VSS alternating in a checkerboard, VDD at the first;
@@ -185,9 +185,9 @@ pattern:
 The bump at (91.5, 92) falls in the notch and is the decoder's.
 
 Sign-off computes the workload power from the bench's workload run at
-1.1 GHz, and it counts each SRAM twice over: with the internal power of the
-SRAM's own Liberty view, and with the specification's 2.5 mW on top of that.
-The IR drop is taken with the same figures.
+1.1 GHz, and it counts each SRAM twice over: with the power of the SRAM's
+own Liberty view (mostly internal power), and with the specification's 2.5 mW
+on top of that. The IR drop is taken with the same figures.
 
 .. list-table:: Workload power as sign-off computes it (r19)
    :header-rows: 1
@@ -195,13 +195,13 @@ The IR drop is taken with the same figures.
    * - part
      - mW
    * - logic, clock tree and registers, without the SRAMs
-     - 26.2
+     - 25.2
    * - four SRAMs, their Liberty view
      - 12.5
    * - four SRAMs, the specification's 2.5 mW each
      - 10.0
    * - total
-     - 48.7
+     - 47.8
 
 Each SRAM thus enters the drop with about 5.6 mW, more than twice the
 specification's 2.5 mW, so the drop figures above bound the specification's

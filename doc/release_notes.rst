@@ -17,17 +17,21 @@ The change is an ECO on the routed layout of release 1.0. The RTL, bench and
 constraint changes are the patch set in eco/, which ``make`` applies to a copy
 in ``build/eco/src/``, and ``eco/layout.tcl`` edits the database: it adds 47
 cells (eight flip-flops, 37 gates, two hold buffers), moves, resizes or removes
-none, stitches the five new scan flip-flops into the chains and routes 72 nets
+none, stitches the six new scan flip-flops into the chains and routes 72 nets
 again (run r18). The edited netlist is proved equal to the patched RTL. The
 frozen design of release 1.0 is unchanged, so ``make`` still rebuilds it and
 ``signoff/mld_slice.toml`` still signs it off; ``signoff/mld_slice_eco.toml``
 signs off release 1.1 against the same locked limits, with goals on the frozen
 figures.
 
-Release 1.1 is the commit tagged ``v1.1``. Its run r19 took a clean
-clone with an empty build folder through ``make signoff`` (release 1.0 and the
-ECO, both ``SIGNOFF PASS``, and every step after on the edited layout), the
-ECO's configuration with ``--release``, and ``make handoff``.
+Release 1.1 is the commit tagged ``v1.1``. Run r19 took a clean clone of
+commit 2c6184c, whose sources and configurations are the release's (the
+release commit adds documents, run records and pictures, and mends one comment
+of ``eco/layout.tcl``), with an empty
+build folder, through ``make signoff`` (release 1.0 and the ECO, both
+``SIGNOFF PASS``, and every step after on the edited layout), the ECO's
+configuration with ``--release``, and ``make handoff``. All passed, and both
+routed DEFs equal those of the runs before byte for byte.
 
 .. list-table:: Figures of record, release 1.0 (r17) and 1.1 (r19)
    :header-rows: 1
@@ -50,12 +54,16 @@ ECO's configuration with ``--release``, and ``make handoff``.
    * - wire length
      - 185,824 um
      - 186,241 um
-   * - workload power (TT); of it, logic without the SRAMs
+   * - workload power (TT), each on its release's bench; of it, logic without
+       the SRAMs
      - 48.72 mW; 26.19 mW
-     - 48.73 mW; 26.20 mW
+     - 47.78 mW; 25.24 mW
+   * - workload power (TT) on release 1.1's bench, the same window
+     - 47.77 mW
+     - 47.78 mW
    * - static IR drop, VDD and VSS
      - 2.14% and 1.71%
-     - 2.14% and 1.71%
+     - 2.12% and 1.69%
    * - latencies and throughput
      - 7, 5 and 5 cycles; 100%
      - 7, 5 and 5 cycles; 100%
@@ -69,9 +77,10 @@ and ``make signoff-1.0`` signs off and hands off release 1.0 alone.
 Fixed in release 1.1 besides the change:
 
 - The SRAM power was misstated as 2.5 mW each. Sign-off adds that figure to
-  each SRAM on top of its Liberty view's internal power (12.5 mW for the four
-  at the workload), so the SRAMs take 22.5 of the 48.7 mW; the README, the
-  integration notes and these notes now say so.
+  each SRAM on top of its Liberty view's own power (12.5 mW for the four at
+  the workload), so the SRAMs take 22.5 of the 48.7 mW of release 1.0, and
+  the logic alone 26.2 mW; the README, the integration notes and these notes
+  now say so.
 - The run records give the workload power by cell group and the five worst
   setup and hold paths of both releases (r19, ``make records``).
 - runs/floorplan-units.png is drawn from the layout that ``make signoff``
@@ -178,7 +187,7 @@ Known limitations of 1.0
 - Paths into and out of the SRAMs, their power and the IR drop that rests on
   it are estimates, because the macro has a typical-only timing view and no
   power view of its own. Sign-off adds the specification's 2.5 mW to each
-  SRAM on top of its Liberty view's internal power, so each SRAM enters the
+  SRAM on top of its Liberty view's power, so each SRAM enters the
   drop with about 5.6 mW, which bounds the specification's case. These notes
   said 2.5 mW each until release 1.1.
 - The placers of the layout tool take the slice as its bounding box, so a

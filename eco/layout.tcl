@@ -299,7 +299,7 @@ hook $refused_logic B2 [gate NOR2x1_ASAP7_75t_L refused_kept [location $refused]
     A [pin_net $refused QN] B $status_clear]]
 
 # SCAN
-# The three new scan flops go into the chains beside the logic they join: each takes the scan input of
+# The six new scan flops go into the chains beside the logic they join: each takes the scan input of
 # the flop it is put in front of, and feeds that flop.
 proc read_chains {file} {
     set chains {}

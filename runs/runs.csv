@@ -28,3 +28,7 @@ r15,b8f910b,global route,flow,19.7,0,15.0,0,,8365,,472 hold buffers more (1472 i
 r15,b8f910b,route,signoff,37.2,0,13.5,0,0,5492.1,34887,whole sign-off passes but record (cell area 3.8% under r11); SRAM leads 68 to 75 ps at SS
 r16,b8f910b,signoff,func,37.2,0,13.5,0,0,5492.1,34887,layout of r15 rebuilt from a clean clone; SIGNOFF PASS with --record; DEF equal to r15
 r17,b8f910b,release,func,37.2,0,13.5,0,0,5492.1,34887,release 1.0 (commit aacdafd) from a clean clone: make signoff; --release; make handoff; all pass; DEF equal to r15
+r18,b8f910b+eco,ECO,flow,34.7,0,13.8,,0,,,ECO on the layout of r15: 47 cells added and none moved; two hold buffers restore the flow's hold on extracted wires
+r18,b8f910b+eco,ECO,signoff,37.2,0,13.5,,0,5497.9,34934,whole sign-off of the ECO without the bench passes but goals and record; eco-after passes
+r19,b8f910b,route,signoff,37.2,0,13.5,0,0,5492.1,34887,release 1.0 rebuilt in make signoff from a clean clone of 2c6184c; SIGNOFF PASS; DEF equal to r15
+r19,b8f910b+eco,release,func,37.2,0,13.5,0,0,5497.9,34934,release 1.1: ECO SIGNOFF PASS in make signoff and with --release; every step after and make handoff pass
