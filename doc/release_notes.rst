@@ -24,14 +24,16 @@ frozen design of release 1.0 is unchanged, so ``make`` still rebuilds it and
 signs off release 1.1 against the same locked limits, with goals on the frozen
 figures.
 
-Release 1.1 is the commit tagged ``v1.1``. Run r19 took a clean clone of
+Release 1.1 is commit fb92b20 (tag ``v1.1``). Run r19 took a clean clone of
 commit 2c6184c, whose sources and configurations are the release's (the
 release commit adds documents, run records and pictures, and mends one comment
 of ``eco/layout.tcl``), with an empty
 build folder, through ``make signoff`` (release 1.0 and the ECO, both
 ``SIGNOFF PASS``, and every step after on the edited layout), the ECO's
 configuration with ``--release``, and ``make handoff``. All passed, and both
-routed DEFs equal those of the runs before byte for byte.
+routed DEFs equal those of the runs before byte for byte. Run r20 repeated the
+three steps on a clean clone of the release commit, in 19 min 23 s, 6 min 54 s
+and 3 s, with the same verdicts and the same DEFs.
 
 .. list-table:: Figures of record, release 1.0 (r17) and 1.1 (r19)
    :header-rows: 1

@@ -788,9 +788,13 @@ The reference model (tb/mld_model_pkg.sv) is a SystemVerilog package that
 works symbol by symbol, with the parameter sets, the frame rules and the drops
 above. The self-checking testbench drives random PAM-8 samples with noise,
 plays the two decoders with fixed latencies and random decisions, and compares
-every LLR with the model. The bench figures ``throughput_pct``,
-``latency_l1_cycles``, ``latency_l2_cycles`` and ``latency_l3_cycles`` are
-printed only by stall-free runs.
+every LLR with the model. From release 1.1 it also judges every status
+capture: ``clamped`` and ``refused`` against the model, and ``fs_close``
+against the two capture rules and the reset rules of section Status crossing.
+The bench figures ``throughput_pct``, ``latency_l1_cycles``,
+``latency_l2_cycles`` and ``latency_l3_cycles`` are printed only by stall-free
+runs. In release 1.1 the two workload runs also print ``workload_end_ns``,
+where the workload of release 1.0 ends, for the power window.
 
 RTL freeze
 ----------

@@ -32,3 +32,4 @@ r18,b8f910b+eco,ECO,flow,34.7,0,13.8,,0,,,ECO on the layout of r15: 47 cells add
 r18,b8f910b+eco,ECO,signoff,37.2,0,13.5,,0,5497.9,34934,whole sign-off of the ECO without the bench passes but goals and record; eco-after passes
 r19,b8f910b,route,signoff,37.2,0,13.5,0,0,5492.1,34887,release 1.0 rebuilt in make signoff from a clean clone of 2c6184c; SIGNOFF PASS; DEF equal to r15
 r19,b8f910b+eco,release,func,37.2,0,13.5,0,0,5497.9,34934,release 1.1: ECO SIGNOFF PASS in make signoff and with --release; every step after and make handoff pass
+r20,b8f910b+eco,release,func,37.2,0,13.5,0,0,5497.9,34934,release 1.1 (commit fb92b20) from a clean clone of its tag: make signoff; --release; make handoff; all pass; DEFs equal to r19
