@@ -17,8 +17,7 @@ edited layout the ECO check, clock and stall
 reports, scan shift, reset check, proof of the
 edited netlist, floorplan check, hand-off views
 and the abstract against 1.0's
-``signoff run signoff/mld_slice_eco.toml         6 min 35 s   ``SIGNOFF PASS``, nothing open
---release``
+the ECO's configuration, ``--release``           6 min 35 s   ``SIGNOFF PASS``, nothing open
 ``make handoff``                                 3 s          views up to date, check 13 of 13
 ================================================ ============ =========================================
 

@@ -11,8 +11,7 @@ step                                             wall time    verdict
 ================================================ ============ =========================================
 ``make signoff``                                 19 min 23 s  both ``SIGNOFF PASS``, every step after
                                                               passed
-``signoff run signoff/mld_slice_eco.toml         6 min 54 s   ``SIGNOFF PASS``, nothing open
---release``
+the ECO's configuration, ``--release``           6 min 54 s   ``SIGNOFF PASS``, nothing open
 ``make handoff``                                 3 s          views up to date, check 13 of 13
 ================================================ ============ =========================================
 
