@@ -446,10 +446,14 @@ G4 is what the proof written for G2 found.
        after the core reset, and at power-up with ``clk`` slower than
        ``ring_clk`` a stale request's acknowledge retires the core's first
        request before the ring samples it.
-     - minor
-     - Not fixed in release 2.0, which keeps release 1.1's RTL. The
-       specification now requires ``clk`` at least three times as fast as
-       ``ring_clk`` and running during the power-up reset (it is 11 times),
-       and the case is listed as open.
-     - the proof's assumptions (tests/formal/status_crossing.sv); README,
-       open items
+     - moderate
+     - Release 2.0 required ``clk`` at least three times as fast as
+       ``ring_clk`` and running during the power-up reset. Release 2.1 removes
+       both conditions: the ring's acknowledge follows the synchronized
+       request alone, so it never rises for a request that the ring has not
+       taken (specification, section Status crossing), made in metal from one
+       spare inverter.
+     - ``make eco-formal-status`` (proof over free clocks) and
+       ``make eco-formal-status-selftest`` (release 2.0's ring fails it);
+       bench runs ``short_overlap`` and ``slow_start``, which fail on release
+       2.0's RTL (``make eco-on-2.0``); all in CI

@@ -152,14 +152,17 @@ they lead the register mean, by 68.2 to 92.3 ps at SS, 49.7 to 67.0 ps at TT
 and 39.3 to 52.7 ps at FF (r23). The SRAMs' 50 ps hold time needs that lead,
 and the specification, section Floorplan and clocking, derives it.
 
-At power-up ``rst_n`` and ``ring_rst_n`` must both be low together for at
-least 4 ``ring_clk`` cycles with both clocks running. This is the only time
-the shadow's valid flag is cleared. Afterwards each reset may be used alone,
-``rst_n`` for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles. ``clk`` must run at least three times as fast as
-``ring_clk`` (it is 11 times at 1.1 GHz and 100 MHz) and must run during the
-power-up reset. Outside these conditions the status crossing can lose a
-frame-start error (specification, section Status crossing).
+At power-up ``rst_n`` and ``ring_rst_n`` must both be low together. ``clk``
+may be stopped or slow while they are, for instance while its PLL locks, but
+both must stay low until ``clk`` has made 4 edges and then for 4 more
+``ring_clk`` cycles. This is the only time the shadow's valid flag is cleared.
+Afterwards each reset may be used alone or with the other, in any order and
+overlap, ``rst_n`` for at least 4 ``clk`` cycles and ``ring_rst_n`` for at
+least 4 ``ring_clk`` cycles. From release 2.1 the slice makes no demand on the
+ratio of ``clk`` to ``ring_clk``, and the status crossing loses no frame-start
+error that the core takes after its reset (specification, section Status
+crossing). Release 2.0 required ``clk`` at least three times as fast as
+``ring_clk`` and running through the power-up reset.
 
 Programming
 -----------
@@ -536,8 +539,9 @@ What the top level checks itself
 - DRC of the merged top-level GDS at the notch edges, where the decoder's
   metal meets the slice's (0.049 um from the edge at the least, r23).
 - The clock tree is balanced to the mean arrivals above, at every corner it
-  signs off, and ``clk`` runs at least three times as fast as ``ring_clk``,
-  also during the power-up reset.
+  signs off.
+- The power-up reset holds both resets low until ``clk`` has made 4 edges and
+  then for 4 more ``ring_clk`` cycles.
 - Hold on the paths that the views model as ordinary checks (the crossings
   and the reset into ``ring_clk``) is met or covered by the top level's own
   exceptions, with their reasons.

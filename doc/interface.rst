@@ -223,6 +223,13 @@ no reset comes (specification, section Status crossing):
 clear up to 14 ``ring_clk`` cycles after the core reset ends. Release 1.0
 cleared no sticky bit at a capture.
 
+From release 2.1 no frame-start error that the core takes after its reset is
+lost, at any ratio of ``clk`` to ``ring_clk`` and with the two resets in any
+order and overlap, as long as each reset is as long as the specification's
+section Resets requires. After the power-up reset a capture reads ``fs_close``
+as 1 only after such an error. Errors taken before a core reset may be
+dropped.
+
 Where requests meet
 -------------------
 

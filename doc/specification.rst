@@ -417,7 +417,8 @@ counts, the handshake, the stall copies and the ring registers.
      - the shadow and its valid flag, ``fs_close``, the status crossing, the
        whole core
    * - both together
-     - both low together for 4 ``ring_clk`` cycles, both clocks running
+     - both low together until ``clk`` has made 4 edges, and then for 4 more
+       ``ring_clk`` cycles; ``clk`` may be stopped or slow before that
      - all of the above, the shadow's valid flag and the status crossing
      -
 
@@ -507,13 +508,9 @@ clears it.
      - ``clk``
      - none
      - synchronizer of ``u_ring.fs_acknowledge``
-   * - ``u_ring.fs_flush``
-     - ``ring_clk``
-     - none
-     - the ring saw both resets asserted at the edge before
    * - ``u_ring.fs_acknowledge``
      - ``ring_clk``
-     - held at 1 while both resets are asserted and for one edge after
+     - none
      - the synchronized request one edge later, and the acknowledge
    * - ``u_ring.fs_close``
      - ``ring_clk``
@@ -538,14 +535,11 @@ after its synchronizer first sees the request. ``fs_acknowledge`` follows the
 synchronized request, so each request arrives exactly once.
 
 The request has no reset. Only the acknowledge takes it down, so a reset of
-either domain never cuts a handshake, and the core never takes an old
-acknowledge for a new request. While the ring sees both resets asserted, and
-for one edge more, it holds ``fs_acknowledge`` at 1, which takes the request
-down, and it clears ``fs_close``. The extra edge matters where the ring sees
-both resets at a single edge: a request that its synchronizer took at that
-edge has passed the synchronizer before the acknowledge falls, so it never
-arrives after the core has retired it. This also gives the request a known
-value at power-up.
+either domain never cuts a handshake. ``fs_acknowledge`` follows the
+synchronized request and nothing else, so the acknowledge never rises for a
+request that the ring has not taken, and the core never retires a request
+before its arrival. While the ring sees both resets asserted it clears
+``fs_close``, and an arrival in that time is acknowledged but sets nothing.
 
 Errors come at most at every second transfer, because a frame start right
 after a taken one is not taken. A handshake takes far longer, so the errors of
@@ -586,44 +580,56 @@ follow that a testbench can check at the ports, with captures at c1 < c2:
 - Soundness: if the capture at c2 reads 1, an error came between
   c1 - 13 R - 8 T and c2 - 3 R - T.
 
-Resets act on the status crossing as follows.
+Resets act on the status crossing as follows, at any ratio of ``clk`` to
+``ring_clk``.
 
 - ``rst_n`` alone clears the pending mark and marks a clear, so errors that
   had not raised the request are dropped. A request under way completes
   during and after the reset, and then the clear is sent. ``fs_close`` reads
   0 from the clear's arrival until a later error arrives, which keeps release
   1.0's rule that ``rst_n`` clears it. A capture during the reset or before
-  the clear arrives reads the old value. The minimum length of 4 ``clk``
-  cycles covers it, because the ring needs to see nothing of the reset.
+  the clear arrives reads the old value. ``clk`` must make 4 edges while
+  ``rst_n`` is low, and the ring needs to see nothing of the reset.
 - ``ring_rst_n`` alone touches neither ``fs_close`` nor the crossing, which
   goes on through the reset. The chain captures nothing during it, so nothing
   is cleared, and a capture in the first cycle after it reads ``fs_close`` as
   it stands.
-- Both together, low for at least 4 ``ring_clk`` cycles, are seen by the ring
-  and clear ``fs_close`` and the crossing, so a random value at power-up
-  never shows. An error that the core takes after leaving its reset, while the
-  ring is still in its reset, arrives after the ring's reset and is read.
-- Resets that overlap for less than that are either seen together by the ring
-  or not. Either way errors before the later reset may be dropped and none
-  after the core reset is lost, because a request rises only after the
-  acknowledge is seen low, which the ring holds up for as long as it sees both.
+- Both together, seen by the ring, clear ``fs_close``. Errors taken before
+  the core reset may be dropped. An error that the core takes after leaving
+  its reset is never lost, whatever the order, overlap and length of the two
+  resets and the ratio of the clocks, and even if the ring still sees both
+  resets when the core leaves its own.
+- At power-up both clocks may start in any state, and ``clk`` may be stopped
+  or slow while both resets are low. The core's first two edges can then
+  raise a request from a random state. Both resets must stay low until
+  ``clk`` has made 4 edges and then for 4 more ``ring_clk`` cycles, so that
+  such a request has arrived and been dropped while the ring sees both
+  resets, and a capture after the power-up reset reads ``fs_close`` as 1 only
+  after an error that the core took out of its reset.
+
+The bound on errors taken after the core reset follows from the order of the
+handshake. The core's first request after its reset is the clear, and an
+error goes only in a later request, which the core raises after it has seen
+the clear's acknowledge. The ring sees ``rst_n`` high by its third edge after
+``rst_n`` rises, so it clears ``fs_close`` for the last time at that edge or
+earlier. The clear arrives at that third edge at the soonest, and the error's
+request cannot arrive before the clear's acknowledge has risen and fallen
+again. A clear that arrives while the ring still sees both resets is
+acknowledged as usual.
 
 If ``ring_clk`` stops, the request waits and new errors merge into the pending
 mark, so nothing is lost, and they arrive once the clock runs. If ``clk``
 stops, an error already marked waits with it, and the ring side waits.
 
-These rules hold for clocks near their nominal ratio. A proof over both clocks
-(section Verification) found two cases where an error taken after the core
-reset is lost, both outside it. With ``clk`` at two edges per ``ring_clk``
-cycle, a reset overlap shorter than 4 ``ring_clk`` cycles loses such an error;
-at three edges and more it does not. At power-up, if ``clk`` runs slower than
-``ring_clk`` while both resets are asserted, the core's reset synchronizer
-starts at a random value, a stale request can arrive after the ring has let
-its acknowledge fall, and its acknowledge pulse retires the core's first
-request before the ring samples it. The slice is therefore specified for
-``clk`` at least three times as fast as ``ring_clk`` (it is 11 times at
-1.1 GHz and 100 MHz), with ``clk`` running during the power-up reset. A design
-change that removes both conditions is left for a later release.
+Release 2.0 held ``fs_acknowledge`` at 1 while the ring saw both resets and
+for one edge more (register ``u_ring.fs_flush``). That hold could retire a
+request that the ring never took: with ``clk`` at two edges per ``ring_clk``
+cycle and a short overlap of the resets, or with ``clk`` slower than
+``ring_clk`` during the power-up reset, an error taken after the core reset
+was lost, and release 2.0 was specified for ``clk`` at least three times as
+fast as ``ring_clk`` and running during the power-up reset. Release 2.1 drops
+the hold and both conditions. The ECO leaves ``u_ring.fs_flush`` in place on
+the ring's scan chain, where it drives nothing.
 
 Scan
 ~~~~
@@ -854,9 +860,39 @@ layout's constraint check allows by name.
 A new register is made from a spare SDFHx1 by moving its clock from the tie to
 a leaf net of the clock gate that serves its neighbours (or to an ungated
 leaf, with the stall and enable held by the cluster's AOI22 in front of D). It
-has QN only, so a NAND2 or an inverter of the cluster gives Q. Its SE and SI
-stay tied, so it joins no chain, and the scan shift check is run again on the
-changed netlist.
+has QN only, so a NAND2 or an inverter of the cluster gives Q. Because the
+block has full scan, it joins the nearest chain in metal: its SE goes to that
+chain's enable, its SI to the scan input of the flop that it is put in front
+of, and its QN to that flop's SI. The chain is one longer and inverts once
+more, which the scan shift check follows from the chain report, and that check
+is run again on the changed netlist. A synchronizer's first stage never joins
+a chain.
+
+Release 2.1 used one spare. Its change (section Status crossing) makes the
+ring's acknowledge take the synchronized request alone, and the synchronizer's
+second stage gives that request inverted, on QN. One inverter between that QN
+and the acknowledge's D is all that the change needs: no register, so no chain
+or clock changes. The ECO picks the free inverter nearest to the two flops.
+
+.. list-table:: Release 2.1 on the spares
+   :header-rows: 1
+
+   * - function
+     - spare
+     - joins
+     - distance
+   * - the request, true, into the acknowledge
+     - ``spare_05_INVx2_0`` (cluster 5, at 31.86, 43.34 um)
+     - A to ``u_ring.u_fs_close_sync.stage2``/QN, Y to
+       ``u_ring.fs_acknowledge``/D
+     - 13.0 um and 15.2 um
+
+Clusters 5 and 4 are in reach, 15.7 and 16.8 um from the acknowledge, with two
+inverters each, and 311 spares stay free. The gates of release 2.0's hold
+(an AND3 and its inverter) and the flop ``u_ring.fs_flush`` stay in place and
+drive nothing. Rewiring that AND3 would have needed no spare, but it would
+change an existing gate, where the spare leaves every gate of release 2.0 as
+it was and moves only the acknowledge's D.
 
 Decoupling
 ~~~~~~~~~~
@@ -985,14 +1021,31 @@ where the workload of release 1.0 ends, for the power window.
 The bench sees the ports alone, and an error lost at the ``clk`` edge that
 raises a status request looks there the same as one merged into it, since
 that request sets the ring's bit anyway. A formal proof over both clocks
-(``make formal-status``, tests/formal/status_crossing.sv) follows one chosen
-error from its pending mark to the arrival that sets the ring's bit, by
-k-induction, with a cover that reaches an error at the very edge that raises
-a request. It assumes that both clocks run, that ``clk`` has at least two
-edges in every ``ring_clk`` cycle, and that every overlap of the two resets
-that the ring sees lasts 4 ``ring_clk`` cycles. Its self-test runs the same
-property on a copy of the controller that clears such an error, and must fail
-(``make formal-status-selftest``).
+(tests/formal/status_crossing.sv) follows one chosen error from its pending
+mark to the arrival that sets the ring's bit. From release 2.1 it runs on the
+patched RTL (``make eco-formal-status``) by property-directed reachability,
+with free clocks that may stop or run at any rate and with resets in any order
+and overlap. It assumes only the reset lengths of section Status crossing:
+each reset low for 4 edges of its own clock, and at power-up both low until
+``clk`` has made 4 edges and then for 4 more ``ring_clk`` cycles. It also
+proves that after the power-up reset the ring's bit reads 1 only after an
+error that the core took out of its reset. Covers reach an error at the very
+edge that raises a request, and the chosen error's arrival after ``clk`` ran
+slower than ``ring_clk``, after ``clk`` stood still in the power-up reset and
+after a short overlap of the resets. Three self-tests must fail
+(``make eco-formal-status-selftest``): the property on a copy of the
+controller that clears such an error, the property on release 2.0's ring,
+which shows the cases that release 2.0 lost, and the property without the
+power-up rule, which shows that the rule is needed. Release 2.0's own proof
+(``make formal-status``) assumed both clocks running, at least two ``clk``
+edges in every ``ring_clk`` cycle and every overlap that the ring sees 4
+``ring_clk`` cycles long.
+
+Release 2.1 adds two bench runs for those cases. ``short_overlap`` runs
+``ring_clk`` at two ``clk`` edges a cycle and overlaps the resets briefly,
+and ``slow_start`` holds ``clk`` stopped and then slower than ``ring_clk``
+through a reset of both domains. Both fail on release 2.0's RTL
+(``make eco-on-2.0``) and pass on release 2.1's.
 
 RTL freeze
 ----------
