@@ -439,7 +439,8 @@ ci-flow: place timing check-floorplan check-floorplan-selftest check-place-selft
 # SIGN-OFF
 # From a clean checkout: release 1.1's routed layout for the frozen abstract, the layout from synthesis to
 # GDS, the whole sign-off run, then on the signed layout the ECO stage on sign-off's parasitics, our own
-# checks and the hand-off views. The first step that fails stops it.
+# checks and the hand-off views. Release 2.1's edit of that layout follows, with its own sign-off run and
+# the same steps after it. The first step that fails stops it.
 SIGNOFF_LOG := build/signoff/full.log
 
 signoff:
@@ -455,6 +456,8 @@ signoff:
 	$(MAKE) --no-print-directory check-final
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory lef-check
+	$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory eco-after
 
 signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_1_1_DEF)
 	mkdir -p $(dir $(SIGNOFF_LOG))
@@ -474,7 +477,7 @@ ci-early: early
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/early.log
 
 # Each group runs on its own, so that one failure does not hide the others.
-CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model ci-formal-status
+CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model ci-formal-status ci-eco
 ci:
 	@passed=0; failed=0; \
 	for group in $(CI_GROUPS); do \
@@ -486,3 +489,6 @@ ci:
 
 versions:
 	@$(TOOL_VERSIONS); $(OPENROAD) -version
+
+# Release 2.1, a metal-only ECO on the layout above.
+include eco/eco.mk

@@ -279,6 +279,7 @@ def classify(design, masters):
         "loose": loose,
         "contested": contested,
         "stall": stall,
+        "used_spares": used_spares(design, masters),
     }
 
 
@@ -295,6 +296,15 @@ def pin_groups(design):
     if empty:
         raise Failure("no pin in group: " + ", ".join(empty))
     return group_of
+
+
+def used_spares(design, masters):
+    """Spare cells, ties aside, whose output drives a net."""
+    driven = {cell for connections in design["nets"] for cell, pin in connections
+              if cell in design["components"]
+              and pin in masters[design["components"][cell]["master"]]["outputs"]}
+    return sorted(name for name in driven if re.match(r"spare_\d+_", clean(name))
+                  and not design["components"][name]["master"].startswith("TIELO"))
 
 
 def cell_box(comp, masters, dbu):
@@ -368,6 +378,7 @@ def print_summary(rows, srams, other_kinds, units, masters, path):
           f"({units['contested']} of them reached from two units at once, given to the majority), "
           f"the rest from their drivers; {len(units['loose'])} reach no unit")
     print(f"stall copies: {', '.join(sorted(clean(name) for name in units['stall']))}")
+    print(f"spare cells in use: {', '.join(clean(name) for name in units['used_spares']) or 'none'}")
 
 
 # REGIONS
@@ -491,6 +502,13 @@ def draw(design, masters, units, group_of, rows, srams, png, width, source):
         box = db.Box(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring)
         top.shapes(line_layer).insert(frame(box, 0.3))
 
+    # Spares in use
+    ring = round(2.4 * dbu)
+    for name in units["used_spares"]:
+        centre = cell_box(design["components"][name], masters, dbu).center()
+        box = db.Box(centre.x - ring, centre.y - ring, centre.x + ring, centre.y + ring)
+        top.shapes(line_layer).insert(frame(box, 0.6))
+
     # Pins
     reach = round(2.4 * dbu)
     half = round(0.22 * dbu)
@@ -546,6 +564,12 @@ def draw(design, masters, units, group_of, rows, srams, png, width, source):
     top.shapes(line_layer).insert(frame(db.Box(round(left), round(y - swatch / 2), round(left) + swatch,
                                                round(y + swatch / 2)), 0.3))
     write(text_layer, "stall copies (boxed)", left + swatch + 1.2 * dbu, y, size)
+    used = units["used_spares"]
+    if used:
+        y -= pitch
+        top.shapes(line_layer).insert(frame(db.Box(round(left), round(y - swatch / 2), round(left) + swatch,
+                                                   round(y + swatch / 2)), 0.6))
+        write(text_layer, f"spare cells in use (boxed): {len(used)}", left + swatch + 1.2 * dbu, y, size)
     legend_bottom = legend_top - (len(unit_entries) + 2) * pitch
     write(note_layer, f"drawn from {source} by scripts/unit_picture.py", die_box.left, legend_bottom, size)
 

@@ -1,0 +1,151 @@
+# RELEASE 2.1: STATUS CROSSING AT ANY CLOCK RATIO
+# The patches apply to a copy of release 2.0's RTL, bench and proofs under build/eco/src. The patched RTL is
+# synthesized for the equivalence checks, and eco/layout.tcl reconnects a spare cell on release 2.0's
+# routed layout as make builds it. The constraints are release 2.0's.
+ECO             := build/eco
+ECO_SRC         := $(ECO)/src
+ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES     := $(RTL) $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv)) $(sort $(wildcard tests/formal/*)) \
+                   tests/reset_x/files.f design.json
+ECO_RTL         := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_SYNTH_DIR   := $(ECO)/synth
+ECO_NETLIST     := $(ECO_SYNTH_DIR)/$(DESIGN).v
+ECO_PNR         := $(ECO)/pnr
+ECO_FINAL       := $(ECO)/final
+ECO_HANDOFF     := build/handoff_2.1
+ECO_SIGNOFF     := build/signoff/eco
+ECO_SIGNOFF_LOG := build/signoff/eco.log
+RELEASE_2_0_DEF := $(FINAL_DIR)/$(DESIGN).def
+RELEASE_2_0_CHAINS := $(PNR_DIR)/reports/scan_chains.rpt
+
+.PHONY: eco-src eco-synth eco-layout eco-gds eco-signoff-run eco-equiv eco-scan eco-reset-check eco-after \
+        eco-lef-check eco-bench eco-formal-status eco-formal-status-selftest eco-formal-mutants eco-on-2.0 ci-eco
+
+$(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
+$(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+ECO_LAYOUT_INPUTS := $(RELEASE_2_0_DEF) $(RELEASE_2_0_CHAINS) eco/layout.tcl eco/read_def.tcl eco/finish.tcl \
+    scripts/splice_def.py flow/load.tcl flow/config.tcl flow/checks.tcl flow/extract.tcl $(SDC) $(LAYOUT_OPTIONS)
+$(eval $(call stamp_rule,eco_layout,$(ECO_LAYOUT_INPUTS),))
+
+# PATCHED SOURCES
+# The copy's design.json names the copy's files, which sign-off reads from the project's root.
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb design.json $(ECO_SRC)/
+	cp -r tests/formal $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -i -E 's#"(rtl|tb)/#"$(ECO_SRC)/\1/#' $@
+	sed -e 's|^\.\./\.\./rtl/|$(CURDIR)/$(ECO_SRC)/rtl/|' -e 's|^\.\./\.\./tb/|$(CURDIR)/$(ECO_SRC)/tb/|' \
+	    -e 's|^\.\./\.\./|$(CURDIR)/|' tests/reset_x/files.f > $(ECO_SRC)/reset_x.f
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+	@test -f $@
+
+# SYNTHESIS OF THE PATCHED RTL
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): private RTL := $(ECO_RTL)
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha
+	$(call synthesize,$(ECO_SYNTH_DIR),$(SDC))
+
+# LAYOUT
+# The edit and the routing of the touched nets, the splice of their wires into the edited DEF with every
+# other net held as release 2.0 wrote it, and a last session that checks and times the result. No register
+# is added, so the chains are release 2.0's.
+eco-layout: $(ECO_FINAL)/$(DESIGN).def
+$(ECO_FINAL)/$(DESIGN).def: private PNR_DIR := $(ECO_PNR)
+$(ECO_FINAL)/$(DESIGN).def: $(STAMPS)/eco_layout.sha
+	rm -rf $(ECO_PNR) $(ECO_FINAL)
+	$(call layout_stage,eco/layout.tcl,eco_layout,FLOW_SCRIPTS=flow ECO_START=$(FINAL_DIR)/$(DESIGN))
+	$(PYTHON) scripts/splice_def.py --start $(RELEASE_2_0_DEF) --base $(ECO_PNR)/eco_edit.def \
+	    --routed $(ECO_PNR)/eco_route.def --nets $(ECO_PNR)/reports/eco_nets.rpt \
+	    --tech $(KIT_LEF)/asap7_tech_1x_201209.lef --out $(ECO_PNR)/eco_spliced.def \
+	    --report $(ECO_PNR)/reports/eco_splice.rpt
+	$(call layout_stage,eco/read_def.tcl,eco_read_def,ECO_DEF=$(ECO_PNR)/eco_spliced.def)
+	$(call layout_stage,eco/finish.tcl,eco_finish,FLOW_SCRIPTS=flow ECO_DEF=$(ECO_PNR)/eco_spliced.def \
+	    ECO_FINAL=$(ECO_FINAL))
+	cp $(RELEASE_2_0_CHAINS) $(ECO_PNR)/reports/scan_chains.rpt
+	grep -h '^eco: ' $(ECO_PNR)/logs/eco_layout.log
+	cat $(ECO_PNR)/reports/eco_spares.rpt $(ECO_PNR)/reports/eco_splice.rpt
+
+eco-gds: $(ECO_FINAL)/$(DESIGN).gds
+$(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --platform $(FLOW_HOME)/platforms/asap7 --def $< \
+	    --out $@ > $(ECO_PNR)/logs/gds.log 2>&1 || { tail -20 $(ECO_PNR)/logs/gds.log; exit 1; }
+
+# SIGN-OFF
+eco-signoff-run: $(ECO_FINAL)/$(DESIGN).gds $(ECO_NETLIST) $(RELEASE_2_0_DEF)
+	mkdir -p $(dir $(ECO_SIGNOFF_LOG))
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) > $(ECO_SIGNOFF_LOG) 2>&1; \
+	    status=$$?; tail -30 $(ECO_SIGNOFF_LOG); exit $$status
+	grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG)
+
+# The edited netlist against the patched RTL, by the same equivalence target as release 2.0's.
+eco-equiv: $(ECO_FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory equiv RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v VERIFY=$(ECO)/verify
+
+eco-scan: $(ECO_FINAL)/$(DESIGN).def
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
+	    SCAN_REPORT=$(ECO_PNR)/reports/scan_chains.rpt VERIFY=$(ECO)/verify
+
+eco-reset-check: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory reset-check RESET_FILES=$(ECO_SRC)/reset_x.f VERIFY=$(ECO)/verify
+
+# The steps after sign-off, on the edited layout and its sign-off run, with release 2.1's hand-off views
+# in a folder of their own.
+ECO_AFTER := SIGNED_DIR=$(ECO_FINAL) SIGNED_PNR=$(ECO_PNR) SIGNOFF_DIR=$(ECO_SIGNOFF) ECO_DIR=$(ECO)/repair \
+    RING_RTL=$(ECO_SRC)/rtl/reg_ring.sv HANDOFF=$(ECO_HANDOFF)
+
+eco-after: $(ECO_FINAL)/$(DESIGN).gds
+	$(MAKE) --no-print-directory eco-check $(ECO_AFTER)
+	$(MAKE) --no-print-directory clock-report $(ECO_AFTER)
+	$(MAKE) --no-print-directory stall-report $(ECO_AFTER)
+	$(MAKE) --no-print-directory hold-report PNR_DIR=$(ECO_PNR) HOLD_STAGE=eco_spliced
+	$(MAKE) --no-print-directory eco-scan
+	$(MAKE) --no-print-directory eco-reset-check
+	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory check-final $(ECO_AFTER)
+	$(MAKE) --no-print-directory handoff $(ECO_AFTER)
+	$(MAKE) --no-print-directory eco-lef-check
+
+# Pins and outline are frozen, so release 2.1's abstract must equal release 2.0's.
+eco-lef-check:
+	cmp $(HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).lef
+	@echo "eco: the abstract of release 2.1 equals that of release 2.0"
+
+# BENCH AND PROOFS
+# The patched bench, coverage and mutants, from the sources alone.
+eco-bench: $(ECO_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_ci
+
+# The proof over both clocks on the patched RTL, and its self-tests: the controller that loses an error at
+# a sending edge, and release 2.0's ring.
+ECO_FORMAL := FORMAL_SOURCES=$(ECO_SRC)/tests/formal FORMAL=$(ECO)/formal \
+    FORMAL_STATUS_SELFTEST="status_crossing:selftest status_crossing:release20 status_crossing:powerup"
+
+eco-formal-status: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory formal-status $(ECO_FORMAL)
+
+eco-formal-status-selftest: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory formal-status-selftest $(ECO_FORMAL)
+
+# The survivors of the mutant draw, proved on the patched RTL as on release 2.0's.
+eco-formal-mutants: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory formal-mutants FORMAL_SOURCES=$(ECO_SRC)/tests/formal FORMAL=$(ECO)/formal
+
+# The two runs that release 2.1 adds for the cases that release 2.0 lost must fail on release 2.0's RTL.
+# The patched bench makes them alone there, from a copy of the design file that names release 2.0's RTL.
+ECO_ON_2_0 := $(ECO)/on_2.0
+
+eco-on-2.0: $(ECO_SRC)/design.json scripts/bench_on_release.py
+	rm -rf $(ECO_ON_2_0) && mkdir -p $(ECO_ON_2_0)
+	$(PYTHON) scripts/bench_on_release.py prepare --design $(ECO_SRC)/design.json --config signoff/$(DESIGN)_eco.toml \
+	    --rtl rtl --run "+test=short_overlap +seed=41" --run "+test=slow_start +seed=42" --out $(ECO_ON_2_0)
+	signoff run $(ECO_ON_2_0)/config.toml --only design,bench --out $(ECO_ON_2_0)/signoff > $(ECO_ON_2_0).log 2>&1; \
+	    tail -1 $(ECO_ON_2_0).log
+	$(PYTHON) scripts/bench_on_release.py verdict --report $(ECO_ON_2_0)/signoff/report.json \
+	    --fail short_overlap --fail slow_start
+
+# CI runs the patched bench, coverage and mutants, the proof and its self-tests, the two runs on release
+# 2.0's RTL, the ECO stage on a fresh layout of release 2.0 and the proof and scan shift of its netlist.
+ci-eco: eco-bench eco-formal-status eco-formal-status-selftest eco-on-2.0 eco-layout eco-equiv eco-scan
