@@ -457,3 +457,101 @@ G4 is what the proof written for G2 found.
        ``make eco-formal-status-selftest`` (release 2.0's ring fails it);
        bench runs ``short_overlap`` and ``slow_start``, which fail on release
        2.0's RTL (``make eco-on-2.0``); all in CI
+
+Review of release 2.1's status crossing
+---------------------------------------
+
+Release 2.1's change was reviewed before the patch, against the requirements
+and the change's text alone (the specification's sections Resets, Ring
+crossing, Status crossing and Verification, the interface's register ring and
+the RTL difference). Every order and overlap of the resets was worked, with
+``clk`` stopping and starting, ``ring_clk`` stopping, ratios from a quarter to
+eleven and beyond, an error at the edge that raises a request, and captures
+in the first cycle after each reset. The review used the two-clock proof with
+synchronizers that may take a change one edge late, a proof of the shadow
+handshake, and simulations of both crossings. It found H1 to H7. H1 and H2 are
+fixed by a longer power-up reset, which the patched proofs assume; H3 and H4
+are weaknesses of the shadow handshake from release 1.0, which release 2.1
+does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - With the power-up reset as first written for release 2.1 (4 ``clk``
+       edges, then 4 ``ring_clk`` edges) and a synchronizer that takes a
+       change at its third edge, a stale acknowledge from the random
+       power-up state retires the core's clear, and one handshake out of
+       step the first error after the reset is lost.
+     - moderate
+     - The power-up reset is two rounds of 4 ``clk`` edges and 4 ``ring_clk``
+       edges (specification, section Status crossing). The proof models
+       synchronizers that resolve late and proves the crossing at that length.
+     - ``make eco-formal-status``; its self-test with one round must fail
+       (``make eco-formal-status-selftest``)
+   * - H2
+     - The same power-up case in the shadow handshake: the request
+       synchronizer shows the random power-up request after the core leaves
+       its reset, and the core copies a set that the ring never took, with
+       random priors and unclamped latencies.
+     - moderate
+     - The same two-round power-up reset.
+     - the shadow handshake's proof (tests/formal/ring_crossing.sv) in
+       ``make eco-formal-status``, and its one-round self-test
+   * - H3
+     - A ring reset alone during a transfer clears the ring's request while
+       the core's synchronizer still holds it. At ``clk`` half as fast as
+       ``ring_clk`` or slower, the update after the reset is accepted and then
+       retired by the old acknowledge, so the core keeps the old set; with
+       ``clk`` stopped during the ring reset, the core can copy the shadow
+       within a cycle of the ring writing it.
+     - moderate
+     - Not fixed: the shadow handshake is release 1.0's, and a fix changes
+       its reset rule, which needs its own review, proof and ECO. The
+       specification (section Ring crossing) and the integration notes now
+       require a reset of one domain alone to start only while the handshake
+       is idle.
+     - open (README); the usage rule is in the integration notes
+   * - H4
+     - A core reset alone during a transfer clears the core's acknowledge, so
+       the ring reports idle while the request is still in the core's
+       synchronizer; at two to three ``clk`` edges a ``ring_clk`` cycle the
+       core can copy the shadow as the ring writes a new set.
+     - moderate
+     - Not fixed, for the reason of H3, and covered by the same usage rule.
+     - open (README)
+   * - H5
+     - The status handshake's registers have no reset, so in a four-state
+       simulation that starts them unknown they stay unknown, and
+       ``fs_close`` reads X after the first error. Release 2.0's hold forced
+       them to known values.
+     - moderate
+     - Not fixed in the RTL: a reset on them would let a reset cut a status
+       handshake, the cause of G4. The integration notes say to start them at
+       0 or at random in a four-state simulation.
+     - open (README); the bench (Verilator) and sign-off's netlist runs start
+       them at known or random values
+   * - H6
+     - The interface gave the status latency as 3 to 14 ``ring_clk`` cycles,
+       which holds only for ``clk`` well above ``ring_clk``; at a ratio of a
+       half the first capture reading 1 came 15.9 cycles after the error.
+     - minor
+     - The interface gives the bounds as 3 R + T and 13 R + 8 T, as the
+       specification does.
+     - the bench's status checker, which judges every capture by these
+       bounds, also in run ``short_overlap``
+   * - H7
+     - The interface said that an error on its way when both resets come is
+       dropped, but with a slow ``clk`` its request can rise before the core
+       enters its reset and arrive after the ring has left its own.
+     - minor
+     - The interface's rows on both resets and on a capture right after them
+       now allow that arrival.
+     - the proof's property that the bit reads 1 only after an error, and
+       the bench's soundness rule

@@ -154,15 +154,32 @@ and the specification, section Floorplan and clocking, derives it.
 
 At power-up ``rst_n`` and ``ring_rst_n`` must both be low together. ``clk``
 may be stopped or slow while they are, for instance while its PLL locks, but
-both must stay low until ``clk`` has made 4 edges and then for 4 more
-``ring_clk`` cycles. This is the only time the shadow's valid flag is cleared.
-Afterwards each reset may be used alone or with the other, in any order and
-overlap, ``rst_n`` for at least 4 ``clk`` cycles and ``ring_rst_n`` for at
-least 4 ``ring_clk`` cycles. From release 2.1 the slice makes no demand on the
-ratio of ``clk`` to ``ring_clk``, and the status crossing loses no frame-start
-error that the core takes after its reset (specification, section Status
-crossing). Release 2.0 required ``clk`` at least three times as fast as
-``ring_clk`` and running through the power-up reset.
+both must stay low for two rounds of 4 ``clk`` edges followed by 4
+``ring_clk`` edges, counted in that order. With both clocks running and
+``clk`` at its 1.1 GHz, 10 ``ring_clk`` cycles after ``clk`` starts are
+enough. This is the only time the shadow's valid flag is cleared. Afterwards
+each reset may be used alone or with the other, in any order and overlap,
+``rst_n`` for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles. From release 2.1 the status crossing loses no frame-start
+error that the core takes after its reset, at any ratio of ``clk`` to
+``ring_clk`` (specification, section Status crossing). Release 2.0 required
+``clk`` at least three times as fast as ``ring_clk`` and running through the
+power-up reset.
+
+A reset of one domain alone must start only while the ring's transfer
+handshake is idle: at least 8 ``ring_clk`` cycles and 8 ``clk`` cycles after
+an accepted ``ring_update`` or after the end of a core reset. A reset that
+cuts a transfer can lose the update or let the core copy a set while the
+ring writes it (specification, section Ring crossing). This condition holds
+for every release so far.
+
+The status crossing's handshake registers (``u_ctrl.fs_request``,
+``u_ctrl.fs_clear`` and the two acknowledge registers) have no reset, so that
+no reset cuts a status handshake. In hardware they settle during the power-up
+reset. A four-state simulation that starts them unknown keeps them unknown,
+and the status bit ``fs_close`` then reads X after the first error; start
+them at 0 or at random, as the block's bench and sign-off's netlist runs
+do.
 
 Programming
 -----------
@@ -530,6 +547,32 @@ resets), uses the new static drop (section Power), allows the spare
 flip-flops in its unclocked-register check, and reads the new views for
 timing, extraction and simulation.
 
+Release 2.1 for the top level
+-----------------------------
+
+Release 2.1 changes the status crossing in metal only, on release 2.0's
+routed layout. Nothing changes at the abstract: the LEF is release 2.0's file
+byte for byte, and so are the ports, pins, pin order, outline and notch. The
+ring register map and the constraints are unchanged.
+
+For the top level, the crossing's conditions are gone. ``clk`` may run at any
+ratio to ``ring_clk`` as far as the status crossing goes, and it may be
+stopped or slow during the power-up reset, for instance while its PLL locks.
+Both resets must then stay low for two rounds of 4 ``clk`` edges and 4
+``ring_clk`` edges (section Clocks and resets). The ring's transfer handshake
+keeps its condition of every release: a reset of one domain alone only while
+it is idle.
+
+The other views are new because the layout changed on M1 to M3 in four nets
+around one spare inverter near the ring:
+
+- the GDS;
+- the netlist, in which ``spare_05_INVx2_0`` drives ``u_ring.fs_acknowledge``;
+- the parasitics of the four nets;
+- the Liberty views of both modes and corners, written again from the edited
+  layout; the crossing lies inside the block, so their arcs stay release
+  2.0's (``make eco-handoff`` checks them as for release 2.0).
+
 What the top level checks itself
 --------------------------------
 
@@ -540,8 +583,9 @@ What the top level checks itself
   metal meets the slice's (0.049 um from the edge at the least, r23).
 - The clock tree is balanced to the mean arrivals above, at every corner it
   signs off.
-- The power-up reset holds both resets low until ``clk`` has made 4 edges and
-  then for 4 more ``ring_clk`` cycles.
+- The power-up reset holds both resets low for two rounds of 4 ``clk`` edges
+  and 4 ``ring_clk`` edges, and a reset of one domain alone starts only while
+  the ring's transfer handshake is idle.
 - Hold on the paths that the views model as ordinary checks (the crossings
   and the reset into ``ring_clk``) is met or covered by the top level's own
   exceptions, with their reasons.

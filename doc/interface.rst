@@ -210,18 +210,20 @@ least one event since the capture or the reset that last cleared them. A
 capture takes a sticky bit's value from before its edge and clears it, and an
 event at that same edge shows in the next capture. For ``clamped`` and
 ``refused`` the event is the update that sets them. For ``fs_close`` it is the
-arrival in the ring of a frame-start error, which follows the error by 3 to 14
-``ring_clk`` cycles, so at the ports two rules hold while both clocks run and
-no reset comes (specification, section Status crossing):
+arrival in the ring of a frame-start error. With ``R`` the ``ring_clk``
+period and ``T`` the ``clk`` period, the arrival follows the error by at least
+3 R + T and at most 13 R + 8 T (3 to 14 ``ring_clk`` cycles at 1.1 GHz and
+100 MHz), so at the ports two rules hold while both clocks run and no reset
+comes (specification, section Status crossing):
 
-- after a frame-start error, a capture no later than the first one 14
-  ``ring_clk`` cycles after it reads 1;
-- a capture reads 1 only if an error came between 14 ``ring_clk`` cycles
-  before the previous capture and 3 ``ring_clk`` cycles before itself.
+- after a frame-start error, a capture no later than the first one
+  13 R + 8 T after it reads 1;
+- a capture reads 1 only if an error came between 13 R + 8 T before the
+  previous capture and 3 R + T before itself.
 
 ``rst_n`` clears ``fs_close`` through the same crossing, so a capture reads the
-clear up to 14 ``ring_clk`` cycles after the core reset ends. Release 1.0
-cleared no sticky bit at a capture.
+clear up to 13 R + 8 T after the core reset ends. Release 1.0 cleared no
+sticky bit at a capture.
 
 From release 2.1 no frame-start error that the core takes after its reset is
 lost, at any ratio of ``clk`` to ``ring_clk`` and with the two resets in any
@@ -276,10 +278,12 @@ Where requests meet
    * - ``ring_rst_n`` alone while an error is on its way
      - the crossing goes on; the error arrives during or after the ring
        reset and is read by the first capture after its arrival
-   * - both resets together (at least 4 ``ring_clk`` cycles) while an error
-       is on its way
-     - the error is dropped, and ``fs_close`` reads 0 after the resets unless
-       an error was taken after the core left its reset
+   * - both resets together, at the lengths of the specification's section
+       Resets, while an error is on its way
+     - the error is dropped, or, where ``clk`` is slow, it can still raise
+       its request before the core enters its reset and arrive after the ring
+       has left its own; ``fs_close`` reads 0 after the resets unless an error
+       arrived after the ring left its reset
    * - ``rst_n`` and ``ring_rst_n`` overlapping for less than 4 ``ring_clk``
        cycles
      - the ring sees both together at some edges or at none; errors taken
@@ -289,8 +293,9 @@ Where requests meet
      - after ``ring_rst_n`` alone: ``fs_close`` as it stands, ``clamped`` and
        ``refused`` 0; after ``rst_n`` alone: all three as they stand (the
        clear of ``fs_close`` arrives later); after both: ``clamped`` and
-       ``refused`` 0, and ``fs_close`` 0 unless an error was taken after the
-       core left its reset
+       ``refused`` 0, and ``fs_close`` 0 unless an error arrived after the
+       ring left its reset (one taken after the core left its reset, or, with
+       a slow ``clk``, one taken just before the core entered it)
    * - ``ring_clk`` stopped
      - the request waits, errors merge, and they arrive once the clock runs
    * - latency change with frames in flight

@@ -417,8 +417,9 @@ counts, the handshake, the stall copies and the ring registers.
      - the shadow and its valid flag, ``fs_close``, the status crossing, the
        whole core
    * - both together
-     - both low together until ``clk`` has made 4 edges, and then for 4 more
-       ``ring_clk`` cycles; ``clk`` may be stopped or slow before that
+     - at power-up, low together for two rounds of 4 ``clk`` edges followed
+       by 4 ``ring_clk`` edges, while ``clk`` may be stopped or slow; later,
+       each reset at its own length and in any overlap
      - all of the above, the shadow's valid flag and the status crossing
      -
 
@@ -458,6 +459,25 @@ and raises the acknowledge at once, so the handshake never waits for a frame
 start. A ``ring_update`` while the handshake is not idle is refused and sets
 the sticky status bit ``refused``. The handshake is idle again at most 8
 ``ring_clk`` cycles after an accepted update while ``clk`` runs.
+
+The power-up reset of section Status crossing, two rounds of 4 ``clk`` edges
+and 4 ``ring_clk`` edges, also keeps this crossing from copying a set that the
+ring never took: with one round, a request synchronizer that resolves late
+can still show the random power-up request when the core leaves its reset.
+
+A reset of one domain alone while a transfer is under way cuts this
+handshake, because the ring's request and the core's acknowledge are reset
+while the other side's synchronizer still holds them. The ring can then
+report idle while the core has not finished. With ``clk`` at half the rate of
+``ring_clk`` or slower, a ring reset alone can lose the update that follows
+it; with ``clk`` stopped during a ring reset, or at two to three ``clk``
+edges a ``ring_clk`` cycle with a core reset alone, the core can copy the
+shadow in the same cycle that the ring writes it. Neither happens while the
+crossing is idle, so a reset of one domain alone must start only after the
+handshake has gone idle: at least 8 ``ring_clk`` cycles and 8 ``clk`` cycles
+after an accepted ``ring_update`` or after the end of a core reset, which
+starts a transfer of its own. This condition dates from release 1.0 and is
+left for a later release (design review, rows H3 and H4).
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -599,13 +619,17 @@ Resets act on the status crossing as follows, at any ratio of ``clk`` to
   its reset is never lost, whatever the order, overlap and length of the two
   resets and the ratio of the clocks, and even if the ring still sees both
   resets when the core leaves its own.
-- At power-up both clocks may start in any state, and ``clk`` may be stopped
-  or slow while both resets are low. The core's first two edges can then
-  raise a request from a random state. Both resets must stay low until
-  ``clk`` has made 4 edges and then for 4 more ``ring_clk`` cycles, so that
-  such a request has arrived and been dropped while the ring sees both
-  resets, and a capture after the power-up reset reads ``fs_close`` as 1 only
-  after an error that the core took out of its reset.
+- At power-up every register starts in any state, and ``clk`` may be
+  stopped or slow while both resets are low. The core's first two edges can
+  then raise a request, and the synchronizers can hold stale levels, so a
+  stale acknowledge can still be on its way when the core leaves its reset.
+  Both resets must therefore stay low for two rounds of 4 ``clk`` edges
+  followed by 4 ``ring_clk`` edges (counted in that order, each round after
+  the one before). One round is not enough once a synchronizer takes a
+  change at its third edge rather than its second: a stale acknowledge then
+  retires the core's clear and, one handshake out of step, the first error.
+  After two rounds a capture reads ``fs_close`` as 1 only after an error
+  that the core took out of its reset, and no such error is lost.
 
 The bound on errors taken after the core reset follows from the order of the
 handshake. The core's first request after its reset is the clear, and an
@@ -1024,22 +1048,26 @@ that request sets the ring's bit anyway. A formal proof over both clocks
 (tests/formal/status_crossing.sv) follows one chosen error from its pending
 mark to the arrival that sets the ring's bit. From release 2.1 it runs on the
 patched RTL (``make eco-formal-status``) by property-directed reachability,
-with free clocks that may stop or run at any rate and with resets in any order
-and overlap. It assumes only the reset lengths of section Status crossing:
-each reset low for 4 edges of its own clock, and at power-up both low until
-``clk`` has made 4 edges and then for 4 more ``ring_clk`` cycles. It also
-proves that after the power-up reset the ring's bit reads 1 only after an
-error that the core took out of its reset. Covers reach an error at the very
-edge that raises a request, and the chosen error's arrival after ``clk`` ran
-slower than ``ring_clk``, after ``clk`` stood still in the power-up reset and
-after a short overlap of the resets. Three self-tests must fail
-(``make eco-formal-status-selftest``): the property on a copy of the
-controller that clears such an error, the property on release 2.0's ring,
-which shows the cases that release 2.0 lost, and the property without the
-power-up rule, which shows that the rule is needed. Release 2.0's own proof
-(``make formal-status``) assumed both clocks running, at least two ``clk``
-edges in every ``ring_clk`` cycle and every overlap that the ring sees 4
-``ring_clk`` cycles long.
+with free clocks that may stop or run at any rate, with resets in any order
+and overlap, and with synchronizers whose first stage may take a change one
+edge late, so that each shows a level at its second or third edge. It assumes
+only the reset lengths of section Status crossing: each reset low for 4 edges
+of its own clock, and at power-up both low for two rounds of 4 ``clk`` edges
+and 4 ``ring_clk`` edges. It proves that the chosen error reaches the ring's
+bit, that no request that carries it is retired before it arrives, and that
+after the power-up reset the bit reads 1 only after an error that the core
+took out of its reset. Covers reach an error at the very edge that raises a
+request, and the chosen error's arrival after ``clk`` ran slower than
+``ring_clk``, after ``clk`` stood still in the power-up reset and after a
+short overlap of the resets. A second proof (tests/formal/ring_crossing.sv)
+shows that after the power-up reset the core copies only a set that the ring
+took. Four self-tests must fail (``make eco-formal-status-selftest``): the
+status property on a copy of the controller that clears such an error, on
+release 2.0's ring, which shows the cases that release 2.0 lost, and with one
+round of the power-up reset, and the copy property with one round. Release
+2.0's own proof (``make formal-status``) assumed both clocks running, at least
+two ``clk`` edges in every ``ring_clk`` cycle, every overlap that the ring
+sees 4 ``ring_clk`` cycles long, and synchronizers that always take two edges.
 
 Release 2.1 adds two bench runs for those cases. ``short_overlap`` runs
 ``ring_clk`` at two ``clk`` edges a cycle and overlaps the resets briefly,

@@ -19,7 +19,7 @@ RELEASE_2_0_DEF := $(FINAL_DIR)/$(DESIGN).def
 RELEASE_2_0_CHAINS := $(PNR_DIR)/reports/scan_chains.rpt
 
 .PHONY: eco-src eco-synth eco-layout eco-gds eco-signoff-run eco-equiv eco-scan eco-reset-check eco-after \
-        eco-lef-check eco-bench eco-formal-status eco-formal-status-selftest eco-formal-mutants eco-on-2.0 ci-eco
+        eco-lef-check eco-handoff eco-parasitics-compare eco-bench eco-formal-status eco-formal-status-selftest eco-formal-mutants eco-on-2.0 ci-eco
 
 $(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
 $(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
@@ -108,20 +108,32 @@ eco-after: $(ECO_FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory handoff $(ECO_AFTER)
 	$(MAKE) --no-print-directory eco-lef-check
 
+# Release 2.1's hand-off views alone.
+eco-handoff: $(ECO_FINAL)/$(DESIGN).gds
+	$(MAKE) --no-print-directory handoff $(ECO_AFTER)
+
 # Pins and outline are frozen, so release 2.1's abstract must equal release 2.0's.
 eco-lef-check:
 	cmp $(HANDOFF)/$(DESIGN).lef $(ECO_HANDOFF)/$(DESIGN).lef
 	@echo "eco: the abstract of release 2.1 equals that of release 2.0"
+
+# The flow's extraction of the edited layout against sign-off's, as for release 2.0's layout.
+eco-parasitics-compare:
+	$(MAKE) --no-print-directory parasitics-compare FINAL_DIR=$(ECO_FINAL) SIGNOFF_DIR=$(ECO_SIGNOFF) \
+	    PARASITICS_DIR=$(ECO)/parasitics
 
 # BENCH AND PROOFS
 # The patched bench, coverage and mutants, from the sources alone.
 eco-bench: $(ECO_SRC)/design.json
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_ci
 
-# The proof over both clocks on the patched RTL, and its self-tests: the controller that loses an error at
-# a sending edge, and release 2.0's ring.
+# The proofs over both clocks on the patched RTL, with synchronizers that may resolve late: the status
+# crossing, and the shadow handshake from a random power-up state. Their self-tests must fail: the
+# controller that loses an error at a sending edge, release 2.0's ring, and one round of the power-up reset
+# for each crossing.
 ECO_FORMAL := FORMAL_SOURCES=$(ECO_SRC)/tests/formal FORMAL=$(ECO)/formal \
-    FORMAL_STATUS_SELFTEST="status_crossing:selftest status_crossing:release20 status_crossing:powerup"
+    FORMAL_STATUS="status_crossing:prove status_crossing:cover ring_crossing:prove ring_crossing:cover" \
+    FORMAL_STATUS_SELFTEST="status_crossing:selftest status_crossing:release20 status_crossing:powerup ring_crossing:powerup"
 
 eco-formal-status: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory formal-status $(ECO_FORMAL)

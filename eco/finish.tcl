@@ -31,3 +31,10 @@ read_spef -corner fast ${spef_prefix}_fast.spef
 report_stage_timing eco21
 report_design_area > $reports/eco_area.rpt
 report_cell_usage > $reports/eco_cells.rpt
+
+# The crossing's own path, from the request's synchronizer through the spare to the acknowledge.
+set crossing_report $reports/eco_crossing_paths.rpt
+report_checks -through [get_nets eco21_fs_request_seen] -path_delay max -corner slow -format full_clock_expanded \
+    > $crossing_report
+report_checks -through [get_nets eco21_fs_request_seen] -path_delay min -corner fast -format full_clock_expanded \
+    >> $crossing_report

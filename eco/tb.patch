@@ -1,6 +1,25 @@
 --- a/tb/mld_slice_tb.sv
 +++ b/tb/mld_slice_tb.sv
-@@ -44,6 +44,8 @@
+@@ -35,6 +35,18 @@
+   logic [8:0]           scan_out;
+ 
+   mld_slice dut (.*);
++`ifdef BENCH_DUMP
++  bit dump_on = 1'b0;
++  always @(posedge clk or posedge ring_clk) begin
++    if (dump_on)
++      $display("DUMP %0.3f %s rst_n %b ring_rst_n %b | core_reset %b req %b clr %b pend %b close %b ack_seen %b err %b | ring_reset %b crs %b req_seen %b ack %b flush %b fs_close %b cap %b",
++               $realtime, clk && ring_clk ? "CR" : clk ? "C " : " R", rst_n, ring_rst_n,
++               dut.u_ctrl.core_reset, dut.u_ctrl.fs_request, dut.u_ctrl.fs_clear, dut.u_ctrl.fs_clear_pending,
++               dut.u_ctrl.fs_close, dut.u_ctrl.fs_acknowledge_seen, dut.u_ctrl.fs_error,
++               dut.u_ring.ring_reset, dut.u_ring.core_reset_seen, dut.u_ring.fs_request_seen,
++               dut.u_ring.fs_acknowledge, dut.u_ring.fs_flush, dut.u_ring.fs_close, ring_capture);
++  end
++`endif
+ 
+   // RUN CONTROL
+   string   test_name = "workload500";
+@@ -44,6 +56,8 @@
    real     clock_low_ns;
    real     ring_phase_ns = 3.217;
    real     ring_period_ns = 10.0;
@@ -9,7 +28,7 @@
    real     watchdog_ns = 60000.0;
    int      errors = 0;
    int      mismatch_limit = 20;
-@@ -2167,6 +2169,304 @@
+@@ -2167,6 +2181,383 @@
      drain(300);
    endtask
  
@@ -248,6 +267,76 @@
 +    end
 +  endtask
 +
++  // rst_n high around ring_clk edge at, between two clk edges, seen by the ring alone
++  task automatic ring_only_release(realtime at);
++    wait_until(at - period_ns / 8.0);
++    rst_n = 1'b1;
++    wait_until(at + period_ns / 8.0);
++    rst_n = 1'b0;
++  endtask
++
++  // Both resets low from r0 - lead ring cycles; rst_n high for the ring alone
++  // at ring_clk edges r0 .. r0 + glitches - 1; ring_rst_n high at edge
++  // ring_high alone (none if negative) and low up to edge ring_end; rst_n
++  // released before edge release.
++  task automatic glitch_case(int lead, int glitches, int ring_high, int ring_end, int release_edge, int post_clk, int count,
++                             int spacing, int capture_gap);
++    realtime r0;
++    realtime core_free;
++    realtime ring_free;
++    realtime taken;
++    status_settle();
++`ifdef BENCH_DUMP
++    dump_on = $test$plusargs("dump");
++`endif
++    @(posedge ring_clk);
++    r0 = ring_rise_at + (lead + 2) * ring_period_ns;
++    @(negedge ring_clk);
++    ring_rst_n = 1'b0;
++    core_rst_request = 1'b1;
++    ring_free = r0 + (ring_end + 2) * ring_period_ns;
++    core_free = r0 + release_edge * ring_period_ns + 1.75 * period_ns;
++    fork
++      for (int g = 0; g < glitches; g++) ring_only_release(r0 + g * ring_period_ns);
++      if (ring_high >= 0) begin
++        wait_until(r0 + (ring_high - 0.5) * ring_period_ns);
++        ring_rst_n = 1'b1;
++        wait_until(r0 + (ring_high + 0.5) * ring_period_ns);
++        ring_rst_n = 1'b0;
++      end
++      begin
++        wait_until(r0 + (ring_end - 0.5) * ring_period_ns);
++        ring_rst_n = 1'b1;
++      end
++      begin
++        wait_until(r0 + (release_edge - 1) * ring_period_ns + 0.5 * period_ns);
++        core_rst_request = 1'b0;
++      end
++      errors_after_core_reset(core_free, post_clk, count, spacing, ring_free, taken);
++    join
++    $display("NOTE glitch case lead %0d glitches %0d ring high %0d end %0d release %0d post %0d count %0d spacing %0d: first error %0.3f",
++             lead, glitches, ring_high, ring_end, release_edge, post_clk, count, spacing, taken);
++  endtask
++
++  task automatic glitch_one();
++    int g;
++    int h;
++    int e;
++    int r;
++    int post;
++    int count;
++    int spacing;
++    g = 2; h = 3; e = 10; r = 4; post = 2; count = 3; spacing = 2;
++    void'($value$plusargs("g_g=%d", g));
++    void'($value$plusargs("g_h=%d", h));
++    void'($value$plusargs("g_e=%d", e));
++    void'($value$plusargs("g_r=%d", r));
++    void'($value$plusargs("g_post=%d", post));
++    void'($value$plusargs("g_count=%d", count));
++    void'($value$plusargs("g_spacing=%d", spacing));
++    glitch_case(6, g, h, e, r, post, count, spacing, 0);
++  endtask
++
 +  task automatic no_set_start();
 +    stalls(0, 0);
 +    traffic(0, 10, 40);
@@ -271,6 +360,15 @@
 +      int fuzz_cases = 0;
 +      void'($value$plusargs("fuzz=%d", fuzz_cases));
 +      if (fuzz_cases > 0) fuzz_burst(fuzz_cases);
++    end
++    if ($test$plusargs("glitch_one")) glitch_one();
++    if ($test$plusargs("glitch")) begin
++      for (int glitches = 0; glitches <= 2; glitches++)
++        for (int ring_high = -1; ring_high <= 5; ring_high++)
++          for (int release_edge = 2; release_edge <= 6; release_edge++)
++            for (int post = 0; post <= 4; post++)
++              for (int count = 1; count <= 3; count += 2)
++                if (ring_high != 0) glitch_case(6, glitches, ring_high, 10, release_edge, post, count, 2 + 2 * (post % 2), 0);
 +    end
 +    if ($test$plusargs("explore")) begin
 +      int lengths [3] = '{4, 5, 7};
@@ -314,7 +412,7 @@
    // RESULT
    task automatic finish_run();
      flush_notes();
-@@ -2236,6 +2536,13 @@
+@@ -2236,6 +2627,13 @@
        self.srandom(seed);
      end
      ring_m = new();
@@ -328,8 +426,11 @@
      fs_check = new(ring_period_ns, period_ns);
      begin
        core_model first = new();
-@@ -2260,12 +2567,25 @@
+@@ -2258,14 +2656,28 @@
+       "reset_sweep": watchdog_ns = 400000.0;
+       default: watchdog_ns = 60000.0;
      endcase
++    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
  
      // split into whole picoseconds so that the period is exact
 -    clock_high_ns = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
@@ -357,7 +458,7 @@
        end
        // ring_stop_ns holds ring_clk low for that long after the current cycle
        begin
-@@ -2316,6 +2636,8 @@
+@@ -2316,6 +2728,8 @@
        "latency": test_latency();
        "restore": test_restore();
        "mixed": test_mixed();
