@@ -18,13 +18,13 @@ ECO_SIGNOFF_LOG := build/signoff/eco.log
 RELEASE_2_0_DEF := $(FINAL_DIR)/$(DESIGN).def
 RELEASE_2_0_CHAINS := $(PNR_DIR)/reports/scan_chains.rpt
 
-.PHONY: eco-src eco-synth eco-layout eco-gds eco-signoff-run eco-equiv eco-scan eco-reset-check eco-after \
-        eco-lef-check eco-handoff eco-parasitics-compare eco-bench eco-formal-status eco-formal-status-selftest eco-formal-mutants eco-on-2.0 ci-eco
+.PHONY: eco-src eco-synth eco-layout eco-gds eco-signoff-run eco-scan eco-reset-check eco-after \
+        eco-lef-check eco-handoff eco-def-check-selftest eco-parasitics-compare eco-bench eco-formal-status eco-formal-status-selftest eco-formal-mutants eco-on-2.0 ci-eco
 
 $(eval $(call stamp_rule,eco_src,$(ECO_SOURCES) $(ECO_PATCHES) eco/eco.mk,))
 $(eval $(call stamp_rule,eco_synth,$(ECO_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
-ECO_LAYOUT_INPUTS := $(RELEASE_2_0_DEF) $(RELEASE_2_0_CHAINS) eco/layout.tcl eco/read_def.tcl eco/finish.tcl \
-    scripts/splice_def.py flow/load.tcl flow/config.tcl flow/checks.tcl flow/extract.tcl $(SDC) $(LAYOUT_OPTIONS)
+ECO_LAYOUT_INPUTS := $(RELEASE_2_0_DEF) $(RELEASE_2_0_CHAINS) eco/layout.tcl eco/finish.tcl \
+    scripts/check_eco_def.py flow/load.tcl flow/config.tcl flow/checks.tcl flow/extract.tcl $(SDC) $(LAYOUT_OPTIONS)
 $(eval $(call stamp_rule,eco_layout,$(ECO_LAYOUT_INPUTS),))
 
 # PATCHED SOURCES
@@ -49,24 +49,28 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha
 	$(call synthesize,$(ECO_SYNTH_DIR),$(SDC))
 
 # LAYOUT
-# The edit and the routing of the touched nets, the splice of their wires into the edited DEF with every
-# other net held as release 2.0 wrote it, and a last session that checks and times the result. No register
-# is added, so the chains are release 2.0's.
+# The edit and the routing of the touched nets with every other net held, a last session that checks and
+# times the result, and the comparison of its DEF with release 2.0's. No register is added, so the chains
+# are release 2.0's.
+ECO_NEW_LAYERS := M1 M2 M3 VIA12 VIA23
+
 eco-layout: $(ECO_FINAL)/$(DESIGN).def
 $(ECO_FINAL)/$(DESIGN).def: private PNR_DIR := $(ECO_PNR)
 $(ECO_FINAL)/$(DESIGN).def: $(STAMPS)/eco_layout.sha
 	rm -rf $(ECO_PNR) $(ECO_FINAL)
 	$(call layout_stage,eco/layout.tcl,eco_layout,FLOW_SCRIPTS=flow ECO_START=$(FINAL_DIR)/$(DESIGN))
-	$(PYTHON) scripts/splice_def.py --start $(RELEASE_2_0_DEF) --base $(ECO_PNR)/eco_edit.def \
-	    --routed $(ECO_PNR)/eco_route.def --nets $(ECO_PNR)/reports/eco_nets.rpt \
-	    --tech $(KIT_LEF)/asap7_tech_1x_201209.lef --out $(ECO_PNR)/eco_spliced.def \
-	    --report $(ECO_PNR)/reports/eco_splice.rpt
-	$(call layout_stage,eco/read_def.tcl,eco_read_def,ECO_DEF=$(ECO_PNR)/eco_spliced.def)
-	$(call layout_stage,eco/finish.tcl,eco_finish,FLOW_SCRIPTS=flow ECO_DEF=$(ECO_PNR)/eco_spliced.def \
-	    ECO_FINAL=$(ECO_FINAL))
+	$(call layout_stage,eco/finish.tcl,eco_finish,FLOW_SCRIPTS=flow ECO_FINAL=$(ECO_FINAL))
+	$(PYTHON) scripts/check_eco_def.py --start $(RELEASE_2_0_DEF) --final $(ECO_FINAL)/$(DESIGN).def \
+	    --nets $(ECO_PNR)/reports/eco_nets.rpt --layers "$(ECO_NEW_LAYERS)" --report $(ECO_PNR)/reports/eco_def.rpt
 	cp $(RELEASE_2_0_CHAINS) $(ECO_PNR)/reports/scan_chains.rpt
 	grep -h '^eco: ' $(ECO_PNR)/logs/eco_layout.log
-	cat $(ECO_PNR)/reports/eco_spares.rpt $(ECO_PNR)/reports/eco_splice.rpt
+	cat $(ECO_PNR)/reports/eco_spares.rpt
+
+# The comparison with release 2.0's DEF must fail on damaged copies: a held wire moved, a cell moved, a new
+# wire on a held layer.
+eco-def-check-selftest: $(ECO_FINAL)/$(DESIGN).def
+	$(PYTHON) scripts/check_eco_def.py --start $(RELEASE_2_0_DEF) --final $(ECO_FINAL)/$(DESIGN).def \
+	    --nets $(ECO_PNR)/reports/eco_nets.rpt --layers "$(ECO_NEW_LAYERS)" --selftest
 
 eco-gds: $(ECO_FINAL)/$(DESIGN).gds
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def scripts/merge_gds.py
@@ -79,10 +83,6 @@ eco-signoff-run: $(ECO_FINAL)/$(DESIGN).gds $(ECO_NETLIST) $(RELEASE_2_0_DEF)
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF) > $(ECO_SIGNOFF_LOG) 2>&1; \
 	    status=$$?; tail -30 $(ECO_SIGNOFF_LOG); exit $$status
 	grep -q '^SIGNOFF PASS' $(ECO_SIGNOFF_LOG)
-
-# The edited netlist against the patched RTL, by the same equivalence target as release 2.0's.
-eco-equiv: $(ECO_FINAL)/$(DESIGN).def
-	$(MAKE) --no-print-directory equiv RTL="$(ECO_RTL)" EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v VERIFY=$(ECO)/verify
 
 eco-scan: $(ECO_FINAL)/$(DESIGN).def
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
@@ -100,10 +100,9 @@ eco-after: $(ECO_FINAL)/$(DESIGN).gds
 	$(MAKE) --no-print-directory eco-check $(ECO_AFTER)
 	$(MAKE) --no-print-directory clock-report $(ECO_AFTER)
 	$(MAKE) --no-print-directory stall-report $(ECO_AFTER)
-	$(MAKE) --no-print-directory hold-report PNR_DIR=$(ECO_PNR) HOLD_STAGE=eco_spliced
+	$(MAKE) --no-print-directory hold-report PNR_DIR=$(ECO_PNR) HOLD_STAGE=eco_routed
 	$(MAKE) --no-print-directory eco-scan
 	$(MAKE) --no-print-directory eco-reset-check
-	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory check-final $(ECO_AFTER)
 	$(MAKE) --no-print-directory handoff $(ECO_AFTER)
 	$(MAKE) --no-print-directory eco-lef-check
@@ -158,6 +157,8 @@ eco-on-2.0: $(ECO_SRC)/design.json scripts/bench_on_release.py
 	$(PYTHON) scripts/bench_on_release.py verdict --report $(ECO_ON_2_0)/signoff/report.json \
 	    --fail short_overlap --fail slow_start
 
-# CI runs the patched bench, coverage and mutants, the proof and its self-tests, the two runs on release
-# 2.0's RTL, the ECO stage on a fresh layout of release 2.0 and the proof and scan shift of its netlist.
-ci-eco: eco-bench eco-formal-status eco-formal-status-selftest eco-on-2.0 eco-layout eco-equiv eco-scan
+# CI runs the patched bench, coverage and mutants, the proofs and their self-tests, the two runs on release
+# 2.0's RTL, and the ECO stage on a fresh layout of release 2.0 with its DEF check and self-test and the
+# scan shift of its netlist. The
+# edited netlist's equivalence is sign-off's, in make signoff.
+ci-eco: eco-bench eco-formal-status eco-formal-status-selftest eco-on-2.0 eco-layout eco-def-check-selftest eco-scan

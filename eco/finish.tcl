@@ -1,4 +1,4 @@
-set from_stage eco_spliced
+set from_stage eco_routed
 set with_corners 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/checks.tcl
@@ -18,9 +18,8 @@ check_supplies
 check_legal
 
 # FINAL LAYOUT
-# The DEF is the spliced file itself, so that every held net stays as release 2.0 wrote it.
 write_db $final/$design.odb
-file copy -force $::env(ECO_DEF) $final/$design.def
+write_def $final/$design.def
 write_verilog $final/$design.v
 
 # TIMING ON EXTRACTED WIRES

@@ -145,7 +145,7 @@ close $report
 puts "eco: [$spare getName] joins [$request_sync getName]/QN to [$acknowledge getName]/D"
 
 # WIRES OF THE TOUCHED NETS
-# Their old wires go, and the database without them is the base that the new wires are spliced into.
+# Their old wires go.
 foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
@@ -153,18 +153,17 @@ foreach net [dict values $touched] {
 set report [open $reports/eco_nets.rpt w]
 foreach name [lsort [dict keys $touched]] { puts $report $name }
 close $report
-write_def $results/eco_edit.def
-write_db $results/eco_edit.odb
 
 # HELD NETS
-# Every other routed net becomes a supply-like net whose shapes are fixed special wires, so that the
-# router routes the touched nets around them and moves nothing else. Only the touched nets' new wires
-# leave this session.
-set held 0
+# The router moves neighbouring wires to make room, whatever their wire type, so for the routing every
+# other net becomes a supply-like net: its shapes are copied as fixed special wires, and its own wire is
+# detached and kept. After routing the copies go and every wire is attached again as it was.
+set held {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} {
+        lappend held [list $net "" ""]
         $net setSpecial
         continue
     }
@@ -185,11 +184,11 @@ foreach net [$block getNets] {
             odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
     }
-    odb::dbWire_destroy $wire
+    $wire detach
     $net setSpecial
-    incr held
+    lappend held [list $net $wire $special]
 }
-puts "eco: $held routed nets held as fixed wires"
+puts "eco: [llength $held] nets held"
 
 # ROUTE
 # The touched nets are short and local, so they keep to M2 and M3. Pins on M1 are reached by vias.
@@ -197,4 +196,13 @@ set_routing_layers -signal M2-M3
 global_route -allow_congestion
 detailed_route -bottom_routing_layer M2 -top_routing_layer M3 -droute_end_iter 32 \
     -output_drc $reports/eco_route_drc.rpt -verbose 1
-write_def $results/eco_route.def
+
+# RELEASE
+foreach entry $held {
+    lassign $entry net wire special
+    if {$special ne ""} { odb::dbSWire_destroy $special }
+    $net clearSpecial
+    if {$wire ne ""} { $wire attach $net }
+}
+write_db $results/eco_routed.odb
+write_def $results/eco_routed.def
