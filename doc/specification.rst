@@ -1070,10 +1070,18 @@ two ``clk`` edges in every ``ring_clk`` cycle, every overlap that the ring
 sees 4 ``ring_clk`` cycles long, and synchronizers that always take two edges.
 
 Release 2.1 adds two bench runs for those cases. ``short_overlap`` runs
-``ring_clk`` at two ``clk`` edges a cycle and overlaps the resets briefly,
-and ``slow_start`` holds ``clk`` stopped and then slower than ``ring_clk``
-through a reset of both domains. Both fail on release 2.0's RTL
-(``make eco-on-2.0``) and pass on release 2.1's.
+``ring_clk`` at two ``clk`` edges a cycle and overlaps the resets briefly, in
+both orders and at every ``clk`` offset, with errors in the first cycles after
+the core reset; it also gives two core resets a few edges apart under a short
+ring reset, with ``ring_clk`` held for two cycles. ``slow_start`` holds ``clk``
+stopped through the power-up reset and then runs it slower than ``ring_clk``,
+repeats that in later resets of both domains, and also releases and applies
+the ring reset again while ``clk`` is held. At the ports release 2.0 loses an
+error only in the last kind of case of each run: where ``clk`` and
+``ring_clk`` both run, a request that the hold retired early is still sampled
+once and sets the bit late. Both runs fail on release 2.0's RTL with four lost
+errors each (``make eco-on-2.0``) and pass on release 2.1's, from the seeds in
+the sign-off configuration and from random and all-ones start states.
 
 RTL freeze
 ----------

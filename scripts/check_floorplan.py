@@ -411,16 +411,28 @@ def check_spares(design, masters, config):
                   and not comp.startswith(f"spare_{match.group(1)}_")]
         if len(ties) != 1 or others:
             raise Failure(f"net {net} is driven by {ties or 'no tie'} and reaches {others or 'only its spares'}")
+    # A spare is in use once a metal change connects its output: it must then be that net's only driver and
+    # take at least one input from the logic. A free spare has its output open and every input tied.
+    def drivers(net):
+        return [f"{comp}/{pin}" for comp, pin in design["nets"][net]["pins"] if comp in design["components"]
+                and masters[design["components"][comp]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
+
+    in_use = []
     for index, cluster in sorted(clusters.items()):
         for name, comp in cluster["cells"].items():
-            for pin, info in masters[comp["master"]]["pins"].items():
-                if info["use"] in ("POWER", "GROUND"):
-                    continue
-                net = pin_net.get((name, pin))
-                if info["direction"] == "OUTPUT":
-                    if net is not None:
-                        raise Failure(f"output {name}/{pin} is on net {net}")
-                    continue
+            pins = {pin: info for pin, info in masters[comp["master"]]["pins"].items()
+                    if info["use"] not in ("POWER", "GROUND")}
+            outputs = [pin_net.get((name, pin)) for pin, info in pins.items() if info["direction"] == "OUTPUT"]
+            inputs = {pin: pin_net.get((name, pin)) for pin, info in pins.items() if info["direction"] != "OUTPUT"}
+            if any(net is not None for net in outputs):
+                for net in outputs:
+                    if net is not None and len(drivers(net)) != 1:
+                        raise Failure(f"spare {name} drives {net}, which has drivers {drivers(net)}")
+                if all(SPARE_NET.fullmatch(net or "") for net in inputs.values()):
+                    raise Failure(f"spare {name} drives a net but every input is tied")
+                in_use.append(name.replace("\\", ""))
+                continue
+            for pin, net in inputs.items():
                 match = SPARE_NET.fullmatch(net or "")
                 if not match or match.group(1) != index:
                     raise Failure(f"input {name}/{pin} is on {net or 'no net'}, not a spare_{index}_low net")
@@ -461,7 +473,7 @@ def check_spares(design, masters, config):
     regions = ", ".join(f"{where} {per_region[where]}" for where in REGIONS)
     text = (f"{len(clusters)} clusters (grid {grid}; {regions}), {cells} spare cells, {ties} ties, {area:.1f} um2;"
             f" farthest register {farthest[1]} at {farthest[0]:.2f} um from cluster {farthest[2]}"
-            f" (at most {SPARE_REACH})")
+            f" (at most {SPARE_REACH}); in use: {', '.join(in_use) or 'none'}")
     if farthest[0] > SPARE_REACH:
         raise Failure(text)
     return text
