@@ -17,3 +17,21 @@ mld_slice,setup_slack_ns,0.041547
 mld_slice,synth_cells,31559
 mld_slice,timed_endpoints,28753
 mld_slice,wire_length_um,188027
+mld_slice_eco,bench_latency_l1_cycles,7
+mld_slice_eco,bench_latency_l2_cycles,5
+mld_slice_eco,bench_latency_l3_cycles,5
+mld_slice_eco,bench_throughput_pct,100
+mld_slice_eco,bench_workload_end_ns,4955.87
+mld_slice_eco,cell_area_um2,5541.54
+mld_slice_eco,core_area_um2,20306.6
+mld_slice_eco,die_area_um2,20944.3
+mld_slice_eco,excepted_endpoints,370
+mld_slice_eco,exceptions,14
+mld_slice_eco,hold_slack_ns,0.012523
+mld_slice_eco,max_delays_ns,10.909
+mld_slice_eco,period_ns,0.909
+mld_slice_eco,power_mw,47.5682
+mld_slice_eco,setup_slack_ns,0.041547
+mld_slice_eco,synth_cells,32051
+mld_slice_eco,timed_endpoints,28753
+mld_slice_eco,wire_length_um,188054
