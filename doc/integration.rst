@@ -570,8 +570,10 @@ around one spare inverter near the ring:
 - the netlist, in which ``spare_05_INVx2_0`` drives ``u_ring.fs_acknowledge``;
 - the parasitics of the four nets;
 - the Liberty views of both modes and corners, written again from the edited
-  layout; the crossing lies inside the block, so their arcs stay release
-  2.0's (``make eco-handoff`` checks them as for release 2.0).
+  layout. The crossing lies inside the block, so only the arcs of the ring
+  ports move, by at most 1.65 ps, because the new wires load the ``ring_clk``
+  tree by their coupling: its mean arrival at SS goes from 59.3 to 59.4 ps in
+  the plain constraints. Every ``clk`` arc is release 2.0's (run r25).
 
 What the top level checks itself
 --------------------------------

@@ -1,6 +1,122 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 corrects the status crossing as a metal-only ECO on release 2.0's
+routed layout. The ring's acknowledge of a status request now follows the
+synchronized request alone, so it never rises for a request that the ring has
+not taken, and no frame-start error that the core takes after its reset is
+lost at any ratio of ``clk`` to ``ring_clk``, with the resets in any order and
+overlap (specification, section Status crossing). Release 2.0 needed ``clk``
+at least three times as fast as ``ring_clk`` and running through the power-up
+reset (design review, finding G4); release 2.1 needs neither, and the
+power-up reset is now two rounds of 4 ``clk`` edges and 4 ``ring_clk`` edges.
+
+rtl/, tb/, the constraints and the flow stay release 2.0's, so ``make``
+still builds release 2.0's database. The RTL, bench and proof changes are a
+patch set in eco/ that make applies to a copy (``make eco-src``), and the ECO
+is a layout stage on release 2.0's routed database (``make eco-layout``),
+signed off by its own configuration, signoff/mld_slice_eco.toml, which holds
+ports, pins, pin order, outline, the base layers and every layer from V3 up to
+release 2.0's layout. ``make signoff`` builds and signs off both releases.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL (eco/rtl.patch): in the ring, ``fs_acknowledge`` takes the
+  synchronized request, and the hold of release 2.0 and its register
+  ``fs_flush`` are gone.
+- Layout: one spare inverter (``spare_05_INVx2_0``) joins the request
+  synchronizer's inverted output to the acknowledge's D. Four nets are routed
+  again, on M2 and M3 with vias to M1: the synchronizer's output, the new
+  net, the old D net (now driving nothing) and the spare's tie. Every other
+  net keeps its wire, and no cell is added, removed, moved or resized. The
+  masks that change are M1 (the enclosures of the new V1 cuts), V1, M2, V2
+  and M3. Release 2.0's hold logic (an AND3 and an inverter) and the flop
+  ``u_ring.fs_flush`` stay in place and drive nothing; the flop stays on the
+  ring's scan chain.
+- Proofs (eco/formal.patch): the status crossing's proof runs on free clocks
+  with synchronizers that may resolve one edge late and with resets in any
+  order and overlap, and a second proof covers the shadow handshake from a
+  random power-up state. Their self-tests include release 2.0's ring and a
+  power-up reset of one round, which must fail.
+- Bench (eco/tb.patch): runs ``short_overlap`` and ``slow_start``, which fail
+  on release 2.0's RTL (``make eco-on-2.0``) and pass on release 2.1's.
+- The review of the change before the patch (design review, H1 to H7)
+  lengthened the power-up reset, corrected the interface's latency bounds and
+  reset rows, and stated the shadow handshake's reset rule of every release.
+
+What stays
+~~~~~~~~~~
+
+- The abstract: release 2.1's LEF equals release 2.0's byte for byte
+  (``make eco-lef-check``), and so do ports, pins, pin order and outline.
+- The ring register map and the constraints.
+- Every timing figure of sign-off, the hold buffers, the chains and the
+  power and drop figures, to the figures' last digit (table below).
+
+Figures against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both columns are from run r25, sign-off's figures unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0 (r25)
+     - 2.1 (r25)
+   * - setup slack, func/SS and shift/SS
+     - +41.5 and +769.5 ps
+     - +41.5 and +769.5 ps
+   * - hold slack, func/FF
+     - +12.5 ps
+     - +12.5 ps
+   * - the crossing's own path into ``u_ring.fs_acknowledge``
+     - setup +9,669.5 ps (SS), hold +30.5 ps (FF)
+     - setup +9,839.1 ps (SS), hold +33.2 ps (FF)
+   * - stall path, port to copies and from the copies
+     - +271.5 / +14.0 / +40.2 ps and +479.4 / +20.5 ps
+     - the same
+   * - cells added, removed, moved, resized
+     - (a new layout)
+     - 0, 0, 0, 0
+   * - nets routed again, and their layers
+     - (a new layout)
+     - 4, on M1 (via enclosures), M2 and M3
+   * - wire length and wire capacitance
+     - 188,027 um, 26.5168 pF
+     - 188,054 um, 26.5218 pF
+   * - spare cells in use
+     - none of 312
+     - ``spare_05_INVx2_0``; 311 free
+   * - scan chains
+     - 9, longest 838
+     - 9, longest 838
+   * - power, workload
+     - 47.568 mW
+     - 47.568 mW
+   * - static IR drop, VDD and VSS
+     - 2.05% and 1.74%
+     - 2.05% and 1.74%
+   * - ``clk`` port skew from the mean, func/SS
+     - 19.1 ps
+     - 19.1 ps
+
+Known limitations of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The shadow handshake of the ring crossing can be cut by a reset of one
+  domain alone during a transfer (design review, H3 and H4), so such a reset
+  must start only while the handshake is idle. The handshake is unchanged
+  since release 1.0.
+- The status handshake's registers have no reset, so a four-state simulation
+  must start them known (design review, H5).
+- The limitations of release 2.0 below stand, but for the status crossing's
+  clock conditions.
+
 Release 2.0
 -----------
 

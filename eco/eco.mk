@@ -118,8 +118,8 @@ eco-lef-check:
 
 # The flow's extraction of the edited layout against sign-off's, as for release 2.0's layout.
 eco-parasitics-compare:
-	$(MAKE) --no-print-directory parasitics-compare FINAL_DIR=$(ECO_FINAL) SIGNOFF_DIR=$(ECO_SIGNOFF) \
-	    PARASITICS_DIR=$(ECO)/parasitics
+	$(MAKE) --no-print-directory parasitics-compare SIGNOFF_DIR=$(ECO_SIGNOFF) PARASITICS_DIR=$(ECO)/parasitics \
+	    PARASITICS_ENV="FINAL_DIR=$(ECO_FINAL) PARASITICS_SDC=constraints/mld_slice_func.sdc"
 
 # BENCH AND PROOFS
 # The patched bench, coverage and mutants, from the sources alone.

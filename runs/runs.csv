@@ -39,3 +39,5 @@ r22,fb92b20 folded,route,signoff,41.5,0,8.1,,0,5541.3,35364,pins from release 1.
 r22,fb92b20 folded,release,signoff,41.5,0,12.5,1,0,5541.5,35367,layout of record: routed hold stage and decaps by local current; SIGNOFF PASS with --record; every step after passes
 r23,0a012ca,release,func,41.5,0,12.5,1,0,5541.5,35367,release 2.0 sources from a clean clone: make signoff; --release; make handoff; all pass; DEF equal to r22
 r24,c63a67e,release,func,41.5,0,12.5,1,0,5541.5,35367,release 2.0 (commit c63a67e) from a clean clone of its tag: make signoff; --release; make handoff; all pass; DEF equal to r23
+r25,633e2a7,release,func,41.5,0,12.5,1,0,5541.5,35367,release 2.0 and 2.1 from a clean clone: make signoff; 2.0 all pass; 2.1 fails record only (no row yet); eco-handoff passes
+r25,633e2a7 + eco,eco,signoff,41.5,0,12.5,,0,5541.5,35367,release 2.1 ECO in the working checkout: one spare inverter; 4 nets rerouted on M1-M3; --record SIGNOFF PASS; every step after passes
