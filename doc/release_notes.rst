@@ -325,8 +325,11 @@ Known limitations of 2.0
 Building releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each earlier release is built from its own commit, with that commit's
-Makefile and sign-off configurations:
+Release 2.0 needs no commit of its own: the checkout of release 2.1 builds
+and signs it off first, into ``build/flow/`` and ``build/signoff/full/``, and
+``make signoff-run`` with the steps after it serve release 2.0 alone. Each
+earlier release is built from its own commit, with that commit's Makefile
+and sign-off configurations:
 
 .. list-table::
    :header-rows: 1

@@ -1095,5 +1095,8 @@ users: the sticky status bits clear when a capture reads them (section Status
 crossing). It was made as a functional ECO on release 1.0's routed layout,
 with the RTL change as a patch applied to a copy. Release 2.0 folds that patch
 into the sources of record, so the RTL of release 2.0 is release 1.1's, and
-no other RTL change came with it. The outline, pins and pin order stay those
-frozen at RTL freeze.
+no other RTL change came with it. Release 2.1 changes the ring's acknowledge
+of the status crossing for finding G4 of the design review, again as a patch
+applied to a copy and as a metal-only ECO on release 2.0's routed layout, so
+rtl/ stays release 2.0's. The outline, pins and pin order stay those frozen at
+RTL freeze.
