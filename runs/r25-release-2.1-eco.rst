@@ -146,4 +146,6 @@ Not done
 
 The shadow handshake's cuts H3 and H4 are not fixed, and the four-state simulation of the status
 handshake stays unknown without a start value (H5). The old bench runs keep one round of the power-up
-reset, which serves in simulation, where a synchronizer always takes two edges.
+reset, which serves in simulation, where a synchronizer always takes two edges. The specification's
+latency bounds hold for steady clocks; ``slow_start`` changes the speed of ``clk`` within a handshake, and
+its captures pass the bench's checker there too, which the specification does not bound.
