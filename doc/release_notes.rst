@@ -21,6 +21,10 @@ is a layout stage on release 2.0's routed database (``make eco-layout``),
 signed off by its own configuration, signoff/mld_slice_eco.toml, which holds
 ports, pins, pin order, outline, the base layers and every layer from V3 up to
 release 2.0's layout. ``make signoff`` builds and signs off both releases.
+Release 2.1 is commit e9e19b1 (tag ``v2.1``); run r26 took a clean clone of
+it with an empty build folder and passed ``make signoff`` (``SIGNOFF PASS``
+for both releases, every step after each), ``--release`` on release 2.1 and
+``make eco-handoff``. Run r25, on the release's sources, gives the figures.
 
 What changed
 ~~~~~~~~~~~~
