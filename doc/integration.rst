@@ -550,7 +550,8 @@ timing, extraction and simulation.
 Release 2.1 for the top level
 -----------------------------
 
-Release 2.1 changes the status crossing in metal only, on release 2.0's
+Release 2.1 (commit e9e19b1, tag ``v2.1``, signed off in run r26 from a
+clean clone) changes the status crossing in metal only, on release 2.0's
 routed layout. Nothing changes at the abstract: the LEF is release 2.0's file
 byte for byte, and so are the ports, pins, pin order, outline and notch. The
 ring register map and the constraints are unchanged.
