@@ -27,9 +27,12 @@ SIGNOFF_DIR ?= build/signoff/full
 include tools/tools.mk
 include tools/verify.mk
 include tests/formal/formal.mk
+include tests/ring_sim/ring_sim.mk
+include tests/selftests.mk
+include scripts/power.mk
 include scripts/decap.mk
 
-.PHONY: ci-formal-status route_hold pin-table region-trials release-1.1 lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
+.PHONY: route_hold pin-table region-trials release-2.2 bench lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
         handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-run early ci-flow ci versions FORCE
@@ -120,25 +123,45 @@ $(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sha
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(FLOW_HOME)/platforms/asap7 --def $(FINAL_DIR)/$(DESIGN).def \
 	    --out $@ > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 
-# RELEASE 1.1
-# Release 2.0 keeps release 1.1's abstract, and sign-off holds its pins and outline to release 1.1's routed
-# layout. That layout is built from release 1.1's commit (tag v1.1) in a folder of its own, by its own
-# Makefile, up to the edited layout and its abstract, without its sign-off run.
-RELEASE_1_1     := fb92b20febecfab772ac8be5795518f687942301
-RELEASE_1_1_DIR := build/release_1.1
-RELEASE_1_1_DEF := $(RELEASE_1_1_DIR)/build/eco/final/$(DESIGN).def
-RELEASE_1_1_LEF := $(RELEASE_1_1_DIR)/build/handoff/$(DESIGN).lef
+# RELEASE 2.2
+# Release 3.0 keeps release 2.2's abstract, and sign-off holds its pins and outline to release 2.2's routed
+# layout. That layout is built from release 2.2's commit (tag v2.2) in a folder of its own, by its own
+# Makefile, which lays out release 2.0 and edits it twice, up to release 2.2's routed layout and its abstract,
+# without their sign-off runs.
+RELEASE_2_2     := 8a06dc5623ebf90d0712c80f75f93806c0aa88c7
+RELEASE_2_2_DIR := build/release_2.2
+RELEASE_2_2_DEF := $(RELEASE_2_2_DIR)/build/eco22/final/$(DESIGN).def
+RELEASE_2_2_LEF := $(RELEASE_2_2_DIR)/build/handoff_2.2/$(DESIGN).lef
 
-release-1.1: $(RELEASE_1_1_LEF)
-$(RELEASE_1_1_DEF):
-	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)
-	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
-	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory eco-layout > $(RELEASE_1_1_DIR).log 2>&1 \
-	    || { tail -20 $(RELEASE_1_1_DIR).log; exit 1; }
+release-2.2: $(RELEASE_2_2_LEF)
+$(RELEASE_2_2_DEF):
+	rm -rf $(RELEASE_2_2_DIR) && mkdir -p $(RELEASE_2_2_DIR)
+	git archive $(RELEASE_2_2) | tar -x -C $(RELEASE_2_2_DIR)
+	$(MAKE) -C $(RELEASE_2_2_DIR) --no-print-directory eco22-layout > $(RELEASE_2_2_DIR).log 2>&1 \
+	    || { tail -20 $(RELEASE_2_2_DIR).log; exit 1; }
 
-$(RELEASE_1_1_LEF): $(RELEASE_1_1_DEF)
-	$(MAKE) -C $(RELEASE_1_1_DIR) --no-print-directory build/handoff/$(DESIGN).lef >> $(RELEASE_1_1_DIR).log 2>&1 \
-	    || { tail -20 $(RELEASE_1_1_DIR).log; exit 1; }
+$(RELEASE_2_2_LEF): $(RELEASE_2_2_DEF)
+	$(MAKE) -C $(RELEASE_2_2_DIR) --no-print-directory build/handoff_2.2/$(DESIGN).lef SIGNED_DIR=build/eco22/final \
+	    SIGNED_PNR=build/eco22/pnr HANDOFF=build/handoff_2.2 >> $(RELEASE_2_2_DIR).log 2>&1 \
+	    || { tail -20 $(RELEASE_2_2_DIR).log; exit 1; }
+
+# BENCH OF RECORD
+# Release 2.2's bench: tb/ with release 2.1's and release 2.2's patches applied in that order, in a copy under
+# build/bench, and a copy of the design file that names the copy's bench and model.
+BENCH         := build/bench
+BENCH_PATCHES := eco/tb.patch eco/2.2/tb.patch
+BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv)) design.json $(BENCH_PATCHES)
+
+$(eval $(call stamp_rule,bench,$(BENCH_SOURCES),))
+
+bench: $(BENCH)/design.json
+$(BENCH)/design.json: $(STAMPS)/bench.sha
+	rm -rf $(BENCH) && mkdir -p $(BENCH)
+	cp -r tb $(BENCH)/
+	rm -f $(BENCH)/tb/pending
+	for patch in $(BENCH_PATCHES); do patch -s -p1 -d $(BENCH) --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -E 's#"tb/(mld_model_pkg|mld_slice_tb)\.sv"#"$(BENCH)/tb/\1.sv"#' design.json > $@
+	test $$(grep -c '"$(BENCH)/tb/' $@) = 3
 
 # ECO
 # A round on the final layout with the parasitics that sign-off extracted from it; its result goes to
@@ -242,14 +265,14 @@ handoff-check:
 handoff-check-selftest:
 	$(HANDOFF_CHECK) --selftest
 
-# The pin table of the floorplan, written from release 1.1's routed layout.
-pin-table: $(RELEASE_1_1_DEF) scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py --def $(RELEASE_1_1_DEF) --source "release 1.1's routed layout" --out flow/pins.tcl
+# The pin table of the floorplan, written from release 2.2's routed layout.
+pin-table: $(RELEASE_2_2_DEF) scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $(RELEASE_2_2_DEF) --source "release 2.2's routed layout" --out flow/pins.tcl
 
-# The abstract of release 2.0 must equal release 1.1's.
-lef-check: $(HANDOFF)/$(DESIGN).lef $(RELEASE_1_1_LEF)
-	cmp $(RELEASE_1_1_LEF) $(HANDOFF)/$(DESIGN).lef
-	@echo "lef-check: the abstract equals that of release 1.1"
+# The abstract of release 3.0 must equal release 2.2's.
+lef-check: $(HANDOFF)/$(DESIGN).lef $(RELEASE_2_2_LEF)
+	cmp $(RELEASE_2_2_LEF) $(HANDOFF)/$(DESIGN).lef
+	@echo "lef-check: the abstract equals that of release 2.2"
 
 # The delivered abstract and, as the case that must block, the layout tool's own, each read into a top
 # block of its own with one slice, nets through the notch, cells and a memory placed in it.
@@ -430,22 +453,21 @@ check-final-selftest: $(SIGNED_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
 	$(PYTHON) scripts/check_floorplan.py --selftest --def $(SIGNED_DIR)/$(DESIGN).def \
 	    --floorplan-def $(PNR_DIR)/2_floorplan.def --flow flow
 
-early: $(PNR_DIR)/7_place.odb
+early: $(PNR_DIR)/7_place.odb $(BENCH)/design.json
 	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/early > $(BUILD)/early.log 2>&1; \
 	    status=$$?; cat $(BUILD)/early.log; exit $$status
 
 ci-flow: place timing check-floorplan check-floorplan-selftest check-place-selftest
 
 # SIGN-OFF
-# From a clean checkout: release 1.1's routed layout for the frozen abstract, the layout from synthesis to
-# GDS, the whole sign-off run, then on the signed layout the ECO stage on sign-off's parasitics, our own
-# checks and the hand-off views. Release 2.1's edit of that layout follows, and release 2.2's edit of
-# release 2.1's, each with its own sign-off run and the same steps after it. The first step that fails
-# stops it.
+# From a clean checkout: release 2.2's routed layout for the frozen abstract, the layout from synthesis to GDS,
+# the whole sign-off run, then on the signed layout the ECO stage on sign-off's parasitics, our own checks,
+# the hand-off views and the abstract against release 2.2's. The first step that fails stops it.
 SIGNOFF_LOG := build/signoff/full.log
 
 signoff:
-	$(MAKE) --no-print-directory release-1.1
+	$(MAKE) --no-print-directory release-2.2
+	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory eco-check
@@ -457,30 +479,30 @@ signoff:
 	$(MAKE) --no-print-directory check-final
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory lef-check
-	$(MAKE) --no-print-directory eco-signoff-run
-	$(MAKE) --no-print-directory eco-after
-	$(MAKE) --no-print-directory eco22-signoff-run
-	$(MAKE) --no-print-directory eco22-after
 
-signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_1_1_DEF)
+signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_2_2_DEF) $(BENCH)/design.json
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	    status=$$?; tail -30 $(SIGNOFF_LOG); exit $$status
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)
 
 # The bench, coverage and mutants need only the sources; the early run holds the placed design's
-# constraints and taps to the limits.
-ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+# constraints and taps to the limits. A check that fails fails here, whatever the list of open items says.
+CI_SIGNOFF_LOG := build/signoff/ci.log
 
-# The status crossing's proof over both clocks and its self-test, about a minute together.
-ci-formal-status: formal-status formal-status-selftest
+ci-signoff: $(BENCH)/design.json
+	mkdir -p $(dir $(CI_SIGNOFF_LOG))
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci \
+	    > $(CI_SIGNOFF_LOG) 2>&1; status=$$?; cat $(CI_SIGNOFF_LOG); exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(CI_SIGNOFF_LOG)
+	! grep -Eq '^(FAIL|OPEN) ' $(CI_SIGNOFF_LOG)
 
 ci-early: early
 	grep -q '^SIGNOFF PARTIAL' $(BUILD)/early.log
+	! grep -Eq '^(FAIL|OPEN) ' $(BUILD)/early.log
 
 # Each group runs on its own, so that one failure does not hide the others.
-CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model ci-formal-status ci-eco ci-eco22
+CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model ci-formal ci-ring-sim
 ci:
 	@passed=0; failed=0; \
 	for group in $(CI_GROUPS); do \
@@ -493,6 +515,3 @@ ci:
 versions:
 	@$(TOOL_VERSIONS); $(OPENROAD) -version
 
-# Releases 2.1 and 2.2, metal-only ECOs on the layout above and on release 2.1's.
-include eco/eco.mk
-include eco/2.2/eco.mk

@@ -1,7 +1,6 @@
 // Four-phase handshake that carries the shadow set from the ring to the core.
 module cdc_handshake (
   input  logic ring_clk,
-  input  logic ring_reset,
   input  logic start,       // ring: begin a transfer of the shadow
   output logic idle,        // ring: no transfer under way
   output logic want_seen,   // ring: the core asks for the shadow
@@ -29,10 +28,11 @@ module cdc_handshake (
     .sync_out(want_seen)
   );
 
+  // Neither reset touches the request or the acknowledge. Only the acknowledge takes the request down and
+  // the acknowledge follows the synchronized request, so a reset of either domain, alone or with the other,
+  // never cuts a transfer.
   always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      request <= 1'b0;
-    end else if (start) begin
+    if (start) begin
       request <= 1'b1;
     end else if (acknowledge_seen) begin
       request <= 1'b0;
@@ -51,11 +51,7 @@ module cdc_handshake (
   assign copy = request_seen & ~acknowledge & ~core_reset;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_seen;
-    end
+    acknowledge <= request_seen;
   end
 
   // The core asks for the shadow after every reset until a transfer has landed.

@@ -516,7 +516,6 @@ module mld_slice #(
   // RING
   cdc_handshake u_handshake (
     .ring_clk  (ring_clk),
-    .ring_reset(ring_reset),
     .start     (start),
     .idle      (handshake_idle),
     .want_seen (want_seen),

@@ -198,7 +198,7 @@ module pipe_ctrl (
   // A frame-start error waits in fs_close until a four-phase request carries it to the ring, and after a
   // core reset a request that clears the ring's bit goes first. The side runs on the free clock so that a
   // stall cannot hold an error back. The request has no reset: only the acknowledge takes it down, so a
-  // reset never cuts a handshake, and the ring holds the acknowledge up while both resets are asserted.
+  // reset never cuts a handshake.
   assign fs_error = smp_fs & smp_valid & frame_start & accept & ~stall_copy_l1;
   assign fs_send = (fs_close | fs_clear_pending) & ~fs_request & ~fs_acknowledge_seen & ~core_reset;
 

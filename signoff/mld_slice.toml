@@ -1,7 +1,8 @@
 include = "signoff/mld_slice.limits.toml"
-design = "design.json"
+design = "build/bench/design.json"
 
-# A trial layout is judged from its own build folder with -D flow=build/NAME.
+# Release 3.0. The bench of record is release 2.2's, tb/ with eco/tb.patch and eco/2.2/tb.patch applied by make
+# into build/bench. A trial layout is judged from its own build folder with -D flow=build/NAME.
 [vars]
 flow = "build/flow"
 
@@ -10,17 +11,52 @@ synth = "$flow/synth/mld_slice.v"
 def = "$flow/final/mld_slice.def"
 gds = "$flow/final/mld_slice.gds"
 
-# Release 2.0 is a new layout on release 1.1's abstract. make builds release 1.1's routed layout from its
-# commit into build/release_1.1, without its sign-off run.
+# Release 3.0 is a new layout on release 2.2's abstract. make builds release 2.2's routed layout from its
+# commit into build/release_2.2, without its sign-off run.
 [frozen]
-start = "build/release_1.1/build/eco/final/mld_slice.def"
+start = "build/release_2.2/build/eco22/final/mld_slice.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# The status sequences of the runs ring, frames, resets and reset_sweep, repeated from other seeds.
+# GOALS OF RELEASE 3.0
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
+[[goal]]
+figure = "bench_min_latency_l1_cycles"
+min = 7
+
+[[goal]]
+figure = "bench_max_latency_l1_cycles"
+max = 7
+
+[[goal]]
+figure = "bench_min_latency_l2_cycles"
+min = 5
+
+[[goal]]
+figure = "bench_max_latency_l2_cycles"
+max = 5
+
+[[goal]]
+figure = "bench_min_latency_l3_cycles"
+min = 5
+
+[[goal]]
+figure = "bench_max_latency_l3_cycles"
+max = 5
+
+# The status sequences of the runs ring, frames, resets and reset_sweep, repeated from other seeds, the two
+# runs of the cases that release 2.0 lost (a short overlap of the resets with ring_clk at two clk edges, and
+# clk stopped and then slower than ring_clk through a reset of both domains), and the three runs of the cases
+# that release 2.1 lost: each reset alone at every edge of a shadow transfer at six clock ratios, and clk
+# stopped across a ring reset.
 [[extra_bench]]
 top = "mld_slice_tb"
-files = ["tb/mld_model_pkg.sv", "tb/mld_slice_tb.sv"]
-plusargs = ["+test=ring +seed=31", "+test=frames +seed=32", "+test=resets +seed=33", "+test=reset_sweep +seed=34"]
+files = ["build/bench/tb/mld_model_pkg.sv", "build/bench/tb/mld_slice_tb.sv"]
+plusargs = ["+test=ring +seed=31", "+test=frames +seed=32", "+test=resets +seed=33", "+test=reset_sweep +seed=34",
+            "+test=short_overlap +seed=41", "+test=slow_start +seed=42", "+test=ring_reset_sweep +seed=51",
+            "+test=core_reset_sweep +seed=52", "+test=clk_stop_sweep +seed=53"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -64,16 +100,16 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset_ring_sync.u_sync.stage1"]
 modes = ["func"]
-reason = "the core reset also clears the shadow's valid flag and the status crossing, through its own synchronizer into ring_clk"
+reason = "the core reset also clears the shadow's valid flag and the ring's status bit while the ring sees both resets, through its own synchronizer into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow_priors", "u_ring.shadow_d1", "u_ring.shadow_d2"]
 to = ["u_bias.pending_priors", "u_bias.pending_d1", "u_bias.pending_d2"]
-reason = "the shadow holds still from the request to the end of the acknowledge, and the core copies it only once the synchronized request is seen"
+reason = "the shadow holds still from the request until the acknowledge is seen low again, and the core copies it only once the synchronized request is seen; neither reset touches the request or the acknowledge, so no reset of either domain lets the ring write the shadow while the core may copy it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ctrl.fs_clear"]
 to = ["u_ring.fs_close"]
-reason = "the status request's data bit is loaded with the request and holds until the acknowledge is seen, and the ring reads it only at the arrival, two edges after its synchronizer first sees the request"
+reason = "the status request's data bit is loaded with the request and holds until the acknowledge is seen, and the ring reads it only at the arrival, two edges after its synchronizer first sees the request; the acknowledge follows the synchronized request alone, so it never rises for a request that the ring has not read"

@@ -85,13 +85,14 @@ module control_part #(
   end
 
   // HANDSHAKE
-  // The ring side runs on clk here. Its start and reset are free, so the request can rise and fall at any edge.
+  // The ring side runs on clk here. Its start is free, so a transfer can begin at any idle edge; from release
+  // 2.2 no reset takes the request down, and ring_reset drives nothing.
   if (MUTANT == 109) begin : g_handshake
-    cdc_handshake_mutant u_handshake (.ring_clk(clk), .ring_reset(ring_reset), .start(start), .idle(idle),
-                                      .want_seen(want_seen), .clk(clk), .core_reset(core_reset), .copy(copy));
+    cdc_handshake_mutant u_handshake (.ring_clk(clk), .start(start), .idle(idle), .want_seen(want_seen), .clk(clk),
+                                      .core_reset(core_reset), .copy(copy));
   end else begin : g_handshake
-    cdc_handshake u_handshake (.ring_clk(clk), .ring_reset(ring_reset), .start(start), .idle(idle),
-                               .want_seen(want_seen), .clk(clk), .core_reset(core_reset), .copy(copy));
+    cdc_handshake u_handshake (.ring_clk(clk), .start(start), .idle(idle), .want_seen(want_seen), .clk(clk),
+                               .core_reset(core_reset), .copy(copy));
   end
 
   // STAGE 1

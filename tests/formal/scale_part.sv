@@ -91,8 +91,9 @@ module scale_part #(
   bias_unit u_bias (.*, .scan_en(1'b0), .level2_scale(stage1_scale));
 
   // HANDSHAKE
-  cdc_handshake u_handshake (.ring_clk(clk), .ring_reset(ring_reset), .start(start), .idle(idle),
-                             .want_seen(want_seen), .clk(clk), .core_reset(core_reset), .copy(copy));
+  // From release 2.2 no reset takes the request down, and ring_reset drives nothing.
+  cdc_handshake u_handshake (.ring_clk(clk), .start(start), .idle(idle), .want_seen(want_seen), .clk(clk),
+                             .core_reset(core_reset), .copy(copy));
 
   // SCALE PORT REGISTER
   // These registers and their gates repeat the slice, which holds them outside the controller.
