@@ -693,3 +693,117 @@ text, its proof and the notes.
      - minor
      - The integration notes ask for the two-round power-up reset after scan.
      - read
+
+Review of release 3.0's clock-gate enables
+------------------------------------------
+
+Release 3.0 qualifies the enable of every data-path clock gate with the valid
+bit that travels beside the data it loads. The change was reviewed before the
+RTL work, against the requirements and the change's text alone (its table of
+registers and qualifiers, the enables formed in the controller, and the gates
+left as they were). Stalls starting and ending at every stage, the SRAM
+phases and capture registers, the scale change at a frame start, two-cycle
+frames, masked words after a reset or a latency change, the first edge after
+each reset, scan shift and capture, the stall path and the crossings were
+worked. The review also applied the table to a copy of the RTL and ran the
+bench and the four-state reset check on it. It found no fault in the function
+and K3 and K6 to K11 in the text, the harnesses and the measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - None found in the loads and holds: each qualifier loads at the same
+       gated edge as the register it describes, a stall freezes both, the
+       frame-start symbol has valid high at every stage output so it keeps
+       its own scale at every level, and masked words load the data but not
+       the control bits. A copy with the level-2 candidates' qualifier one
+       stage early fails four runs, ``workload500`` with only six mismatches at
+       the ends of its stream.
+     - none
+     -
+     - every run of the bench of record on release 3.0's RTL (run r31)
+   * - K2
+     - None found in four states: the only new enable that can be unknown
+       after reset is the delay stage's data gate, whose data is masked.
+     - none
+     - The reset check also looks for an unknown ``llr*_data`` bit while its
+       valid is high.
+     - ``make reset-check``
+   * - K3
+     - The change's text said that scan shift and capture clock every
+       flip-flop. In capture each gate follows its functional enable, as the
+       stall enables did before.
+     - minor
+     - Section Scan says so. No design change.
+     - ``make scan-shift``
+   * - K4
+     - None found on the stall path: the copies now reach the gates through
+       one AND with the qualifier, inside the margin of release 2.2's path,
+       with no exception.
+     - none
+     - Section Stall distribution says that each copy drives the AND gates
+       of its level.
+     - ``make stall-report`` at SS and FF
+   * - K5
+     - None found in the crossings: the folded RTL equals release 2.2's
+       patched RTL and the change touches no crossing register.
+     - none
+     -
+     - ``make formal-status``, ``make formal-status-selftest``,
+       ``make ring-sim``, ``make ring-sim-on-2.1``
+   * - K6
+     - None found in the enable timing: ``smp_valid`` has about 470 ps to
+       its gate, the delay stage's enable is the cone that already feeds its
+       control bits, and the qualifiers fan out as the stall copies did.
+     - none
+     -
+     - sign-off's timing of release 3.0, clock-gating checks included
+   * - K7
+     - One gate for each stage of the carry chain and for each lane's LLR
+       apart from its candidates would add about 208 short paths between
+       gated branches, each needing hold buffers, and 24 more gates.
+     - minor
+     - Two stages that shared a gate keep it, opened by the OR of their
+       valid bits. A register then holds the right symbol whenever the next
+       stage's valid is high, so the change stays exact.
+     - ``make hold-report`` before and after; the bench as in K1
+   * - K8
+     - The gain was to be judged at global route, where release 2.2 has no
+       figure, against sign-off's 47.57 mW, which is not the same measure.
+     - minor
+     - Both releases are estimated at the same stage by the same script,
+       and the 45.0 mW target is judged on sign-off's figure alone, with the
+       same workload run, window, corner and SRAM terms. The gain rests on
+       the bench driving random samples while valid is low.
+     - runs r31 and r32
+   * - K9
+     - Three formal harnesses copy the lanes' and the scale registers' gates
+       with the stall enable, so they would stop elaborating or go on proving
+       release 2.2's wiring.
+     - minor
+     - The harnesses take the controller's enables and the new gates.
+     - ``make formal-mutants`` on release 3.0's RTL
+   * - K10
+     - A mutant that sets a new qualifier to 1 gives that register release
+       2.2's gate, which the held bench cannot tell apart.
+     - minor
+     - Such a survivor is proved by a miter that compares every valid and
+       frame-start output and each LLR while its valid is high, with a
+       self-test that compares the LLRs while valid is low and must fail.
+     - ``make formal-mutants`` and its self-tests
+   * - K11
+     - The change's text counted the stages off by one in its prose, gave
+       stage 1's output data as 64 bits (it is 56), put the worst setup path
+       in a level-2 lane (it is in a level-3 lane), and called the decision
+       ports' valid unknown (it is known one transfer ahead).
+     - minor
+     - Corrected in section Power. The decision ports stay on the stall
+       enable by choice, for 0.1 mW at most.
+     - read

@@ -738,7 +738,9 @@ Full scan uses eight chains on ``clk`` and one on ``ring_clk``
 The synchronizer flip-flops stay off the chains, and ``test_mode`` bypasses
 the reset synchronizers. Scan flip-flops (SDFH, QN only) are swapped in after
 the floorplan and stitched by placement, so the RTL ties ``scan_out`` low.
-Clock gates are ICG cells behind a wrapper, with SE on ``scan_en``.
+Clock gates are ICG cells behind a wrapper, with SE on ``scan_en``, so shift
+clocks every flip-flop. In capture each gate follows its functional enable, so
+a data register loads only when its valid bit or the stall allows it.
 
 The chains are ordered by clock group before placement fixes the tree. The
 flops behind one clock gate (or behind none) follow one another in a
@@ -755,7 +757,9 @@ The stall port register is replicated four times, each copy fed from the port
 and placed beside the south-edge pin: one for each of the three regions and
 one for the controller and the SRAM enables. Each copy drives the enables of
 the clock gates of its region, not the flip-flops, so about 200 gates take the
-fanout that 8,000 flip-flops would otherwise put on the path.
+fanout that 8,000 flip-flops would otherwise put on the path. From release 3.0
+the data-path gates take the copy of their level through one AND with the
+valid bit of their data, formed in the controller (section Power).
 
 The registers that are clocked during a stall are the stall copies, the reset
 and crossing synchronizers, the core side of the ring handshake, the core side
@@ -1143,6 +1147,284 @@ of its own rail beneath it, which at the strap pitch of 10.8 um are two
 straps, and the static drop is taken with three feed points along each of
 them. With the first bump at (11.5, 12.0) um, the L holds six bumps of each
 rail, one for every 2,500 um2 of core.
+
+Power
+-----
+
+Power is sign-off's figure for the workload: the bench's ``workload500`` run
+on the final netlist, activity counted from 20 ns to the bench's
+``workload_end_ns``, func mode at the typical corner with extracted
+parasitics, and each SRAM at its Liberty view's power plus the 2.5 mW of the
+sign-off limits. In this run the bench drives 4,000 transfers without gaps and
+then stops while the delay stages drain, so each level's output valid is high
+in 73.7% of the window, and the bench drives random samples while
+``smp_valid`` is low. ``make power-budget`` (scripts/power_budget.py) splits a
+sign-off run's figure by cell group, unit, clock-tree level, clock gate,
+register and long net.
+
+Budget of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 signs off at 47.57 mW a slice, 3.04 W for the chip's 64 slices
+(run r28). The SRAMs take 22.54 mW of it (12.54 from their views and 10.00
+added) and the logic 25.03 mW, of which leakage is 0.07 mW.
+
+.. list-table:: Release 2.2, logic by group (mW, release 2.2's sign-off run)
+   :header-rows: 1
+
+   * - group
+     - cells
+     - dynamic
+     - leakage
+     - total
+   * - flip-flops
+     - 6,911
+     - 11.69
+     - 0.02
+     - 11.71
+   * - clock buffers
+     - 423
+     - 4.52
+     - 0.00
+     - 4.53
+   * - clock gates
+     - 129
+     - 0.34
+     - 0.00
+     - 0.34
+   * - combinational cells
+     - 26,051
+     - 8.05
+     - 0.04
+     - 8.10
+   * - hold buffers
+     - 1,436
+     - 0.36
+     - 0.00
+     - 0.36
+   * - logic
+     -
+     - 24.96
+     - 0.07
+     - 25.03
+
+.. list-table:: Release 2.2, logic by unit (mW; combinational cells go to the unit whose registers they feed)
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - combinational and hold
+     - clock tree serving it
+     - total with its clock tree
+   * - level-1 lanes
+     - 3.30
+     - 3.07
+     - 1.10
+     - 7.55
+   * - level-2 lanes
+     - 3.85
+     - 2.55
+     - 1.35
+     - 7.84
+   * - level-3 lanes
+     - 1.70
+     - 1.82
+     - 0.58
+     - 4.17
+   * - port and transport registers
+     - 1.66
+     - 0.57
+     - 0.68
+     - 2.95
+   * - delay stage 1 and stage 2 logic
+     - 0.94
+     - 0.41
+     - 0.43
+     - 1.80
+   * - controller and stall copies
+     - 0.20
+     - 0.03
+     - 0.19
+     - 0.43
+   * - bias unit and queues, ring and crossings
+     - 0.05
+     - 0.01
+     - 0.12
+     - 0.19
+
+The lanes' totals include their clock gates (0.24 mW), and the clock tree's
+power is split over the units by the clock pins it drives. The ``clk`` tree
+has 414 buffers and 129 gates over at most six levels to the flip-flops, and
+its two leaf levels take 4.08 of its 4.85 mW. Every leaf buffer is a BUFx12 or
+BUFx12f and drives about 18 clock pins.
+
+The budget shows where the clock power goes. Every unit gates its registers,
+but every gate of the lanes, the port registers and the transport registers
+had the registered stall alone as its enable, so in the workload these gates
+were open in every cycle. In the 26.3% of the window in which a level carries
+no valid sample, its lanes and transport registers were clocked and loaded
+random data. The bias unit's and the queues' gates are open in 1% of the
+cycles, and the delay stages' in 43%.
+
+Target of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps the function, the cycle timing at the ports, the clock, the
+limits and the abstract of release 2.2, and brings the workload's figure to
+45.0 mW or less, which is the logic at 22.46 mW or less, 10.3% under release
+2.2's. The SRAM terms stay as they are.
+
+.. list-table:: Release 3.0 target by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - release 2.2
+     - target
+     - measure
+   * - lanes of the three levels
+     - 19.56
+     - 15.0
+     - enables qualified by valid
+   * - port and transport registers
+     - 2.95
+     - 2.4
+     - enables qualified by valid
+   * - delay stage logic, controller, bias unit, ring
+     - 2.42
+     - 2.4
+     - none
+   * - SRAM clock taps and the ``ring_clk`` tree
+     - 0.09
+     - 0.1
+     - none
+   * - logic
+     - 25.03
+     - 20.0 (at most 22.46)
+     -
+
+.. list-table:: Release 3.0 target by group (mW)
+   :header-rows: 1
+
+   * - group
+     - release 2.2
+     - target
+   * - flip-flops
+     - 11.71
+     - 9.3
+   * - clock buffers and gates
+     - 4.86
+     - 4.0
+   * - combinational cells
+     - 8.10
+     - 6.3
+   * - hold buffers
+     - 0.36
+     - 0.4
+   * - logic
+     - 25.03
+     - 20.0
+
+Measures
+~~~~~~~~
+
+Each measure was chosen from the budget with its expected gain and judged at
+global route with the workload's activity (``make power-estimate``) before it
+was kept. The records give each trial's figures.
+
+- Data-path enables qualified by valid (kept). Each data register of the
+  lanes, the port registers, the carry chain, the transport registers and the
+  delay stages' output data loads only at a transfer that brings it valid
+  data, by the valid bit that the controller already pipelines beside the
+  data. Expected gain about a quarter of the lanes' and transport registers'
+  flip-flop, combinational and leaf-clock power, 4 to 5 mW.
+- Smaller leaf buffers in the clock tree (judged in run r31). Every leaf
+  buffer is a BUFx12 for about 18 clock pins.
+- A narrower pipeline cut was weighed and not tried. Merging a level-2 lane's
+  132-bit metric register with its minima and moving a register to the 6-bit
+  sample would save about 1,000 flip-flops, but the product-to-metric path is
+  already the slice's worst setup path (+41.5 ps, in a level-3 lane), and the
+  merged stage would add a 17-bit compare and select to it.
+- Sizing and Vt: leakage is 0.07 mW of the logic at the typical corner, so
+  Vt gains nothing, and the hold buffers take 0.36 mW.
+
+Enables by valid
+~~~~~~~~~~~~~~~~
+
+Each enable is ``~stall_copy & v``, formed in the controller, where ``v`` is
+the valid bit of the data at the register's input. Two stages that share a
+gate keep it and open it on the OR of their valid bits, so a register holds
+the right symbol whenever the stage after it has valid data, and no new paths
+between gated branches appear. The stall still reaches every gate from its
+copy in one cycle with no exception.
+
+.. list-table:: Data registers and the valid bit that opens their gate
+   :header-rows: 1
+
+   * - registers
+     - loaded from
+     - opened by
+   * - ``sample_port``
+     - ``smp_data``
+     - ``smp_valid`` (port)
+   * - level-1 lane product
+     - ``sample_port``
+     - ``sample_valid``
+   * - level-1 lane metrics
+     - product
+     - ``level1_valid[2]``
+   * - level-1 lane minima and LLR
+     - metrics, minima
+     - ``level1_valid[3]`` or ``[4]``
+   * - ``level1_repeat``, ``llr1_data``
+     - lane LLR, ``level1_repeat``
+     - ``level1_valid[5]``, ``[6]``
+   * - delay stage output data and shared field
+     - selected half
+     - bit 0 of the half, its valid bit before the mask
+   * - ``stage1_sample``, ``stage1_scale``
+     - stage 1
+     - ``stage1_returned[0]``
+   * - ``carry_sample``, ``carry_scale`` (three hops)
+     - ``stage1_sample``
+     - ``level2_valid[0]``, ``[1]`` or ``[2]``
+   * - level-2 lane product, metrics, minima
+     - ``stage1_sample``, product, metrics
+     - ``level2_valid[0]``, ``[1]``, ``[2]``
+   * - level-2 lane candidates and LLR
+     - minima, candidates
+     - ``level2_valid[3]`` or ``level2_late_valid[4]``
+   * - ``level2_repeat``, ``llr2_data``
+     - lane LLR, ``level2_repeat``
+     - ``level2_late_valid[5]``, ``[6]``
+   * - ``transport_sample``, ``transport_level1_bits``, ``transport_scale``
+     - stage 2
+     - ``stage2_returned[0]``
+   * - ``stage2_sample``, ``stage2_level1_bits``
+     - transport registers
+     - ``transport_valid``
+   * - level-3 lane product, metrics
+     - ``stage2_sample``, product
+     - ``level3_valid[0]``, ``[1]``
+   * - level-3 lane candidates and LLR
+     - metrics, candidates
+     - ``level3_valid[2]`` or ``[3]``
+   * - ``level3_repeat``, ``llr3_data``
+     - lane LLR, ``level3_repeat``
+     - ``level3_valid[4]``, ``[5]``
+
+The valid indices count as the controller's pipelines do: level 1 from the
+port register (the product is stage 2), level 2 from the copy of stage 1's
+output (stage 0) and level 3 from the transport register. Stage 1's output
+data is 56 bits (48 sample bits and the scale), stage 2's 56 bits with a
+9-bit shared field (scale and new-set flag), which loads only with the half
+that carries the frame start.
+
+Left on the stall enable: the decision port and repeater registers (their
+symbol's valid is known one transfer ahead, but they hold 32 bits and would
+save 0.1 mW at most), the delay stages' write assembly, which writes a word
+with its control bits every second cycle, the capture registers, which must
+take every read, the scale port register, which loads at a taken frame start,
+and every control register.
 
 Verification
 ------------
