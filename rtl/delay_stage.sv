@@ -31,6 +31,7 @@ module delay_stage #(
   logic                   capture_b_clk;
   logic                   select_clk;
   logic                   output_clk;
+  logic                   data_clk;
   logic [HALF_WIDTH-1:0]  assembly_low;
   logic [HALF_WIDTH-1:0]  assembly_high;
   logic [127:0]           write_word;
@@ -183,7 +184,16 @@ module delay_stage #(
     .gated_clk(output_clk)
   );
 
-  always_ff @(posedge output_clk) begin
+  // Bit 0 of a half is its valid bit. The data and the shared field load only with a valid half, and the
+  // control bits at every transfer.
+  clock_gate u_data_gate (
+    .clk      (clk),
+    .enable   (~read_stall & selected_half[0]),
+    .scan_en  (scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     output_data <= selected_half[HALF_WIDTH-1:CONTROL_WIDTH];
   end
 
@@ -198,7 +208,7 @@ module delay_stage #(
   assign half_out = {output_data, output_control};
 
   if (SHARED_WIDTH > 0) begin : g_shared_out
-    always_ff @(posedge output_clk) begin
+    always_ff @(posedge data_clk) begin
       shared_out <= selected_word[WORD_WIDTH-1:2*HALF_WIDTH];
     end
   end else begin : g_no_shared_out

@@ -1,7 +1,7 @@
 // Soft demapper lane for the first bit of a PAM-8 sample.
 module l1_lane (
   input  logic         clk,
-  input  logic         stall,
+  input  logic [2:0]   load,  // gate enables: product, metrics, minima and LLR
   input  logic         scan_en,
   input  logic [5:0]   sample,
   input  logic [7:0]   scale,
@@ -41,21 +41,21 @@ module l1_lane (
   // CLOCK GATES
   clock_gate u_product_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (load[0]),
     .scan_en  (scan_en),
     .gated_clk(product_clk)
   );
 
   clock_gate u_metric_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (load[1]),
     .scan_en  (scan_en),
     .gated_clk(metric_clk)
   );
 
   clock_gate u_decide_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (load[2]),
     .scan_en  (scan_en),
     .gated_clk(decide_clk)
   );

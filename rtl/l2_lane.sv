@@ -1,7 +1,7 @@
 // Soft demapper lane for the second bit of a PAM-8 sample, chosen by the decoded first bit.
 module l2_lane (
   input  logic         clk,
-  input  logic         stall,
+  input  logic [3:0]   load,  // gate enables: product, metrics, minima, candidates and LLR
   input  logic         scan_en,
   input  logic [5:0]   sample,
   input  logic [7:0]   scale,
@@ -44,28 +44,28 @@ module l2_lane (
   // CLOCK GATES
   clock_gate u_product_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (load[0]),
     .scan_en  (scan_en),
     .gated_clk(product_clk)
   );
 
   clock_gate u_metric_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (load[1]),
     .scan_en  (scan_en),
     .gated_clk(metric_clk)
   );
 
   clock_gate u_minimum_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (load[2]),
     .scan_en  (scan_en),
     .gated_clk(minimum_clk)
   );
 
   clock_gate u_decide_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (load[3]),
     .scan_en  (scan_en),
     .gated_clk(decide_clk)
   );

@@ -44,6 +44,16 @@ module mld_slice #(
   logic               stall_l2;
   logic               stall_l3;
   logic               stall_ctrl;
+  logic               sample_load;
+  logic [2:0]         level1_lane_load;
+  logic [1:0]         level1_out_load;
+  logic               stage1_out_load;
+  logic               carry_load;
+  logic [3:0]         level2_lane_load;
+  logic [1:0]         level2_out_load;
+  logic [1:0]         stage2_out_load;
+  logic [2:0]         level3_lane_load;
+  logic [1:0]         level3_out_load;
 
   logic               sample_clk;
   logic               scale_clk;
@@ -205,6 +215,16 @@ module mld_slice #(
     .llr2_fs                (llr2_fs),
     .llr3_valid             (llr3_valid),
     .llr3_fs                (llr3_fs),
+    .sample_load            (sample_load),
+    .level1_lane_load       (level1_lane_load),
+    .level1_out_load        (level1_out_load),
+    .stage1_out_load        (stage1_out_load),
+    .carry_load             (carry_load),
+    .level2_lane_load       (level2_lane_load),
+    .level2_out_load        (level2_out_load),
+    .stage2_out_load        (stage2_out_load),
+    .level3_lane_load       (level3_lane_load),
+    .level3_out_load        (level3_out_load),
     .phase                  (phase),
     .word_count             (word_count),
     .address1               (address1),
@@ -260,7 +280,7 @@ module mld_slice #(
   // LEVEL 1 REGISTERS
   clock_gate u_sample_gate (
     .clk      (clk),
-    .enable   (~stall_l1),
+    .enable   (sample_load),
     .scan_en  (scan_en),
     .gated_clk(sample_clk)
   );
@@ -274,14 +294,14 @@ module mld_slice #(
 
   clock_gate u_level1_repeat_gate (
     .clk      (clk),
-    .enable   (~stall_l1),
+    .enable   (level1_out_load[0]),
     .scan_en  (scan_en),
     .gated_clk(level1_repeat_clk)
   );
 
   clock_gate u_level1_output_gate (
     .clk      (clk),
-    .enable   (~stall_l1),
+    .enable   (level1_out_load[1]),
     .scan_en  (scan_en),
     .gated_clk(level1_output_clk)
   );
@@ -330,14 +350,14 @@ module mld_slice #(
   // LEVEL 2 REGISTERS
   clock_gate u_stage1_repeat_gate (
     .clk      (clk),
-    .enable   (~stall_l2),
+    .enable   (stage1_out_load),
     .scan_en  (scan_en),
     .gated_clk(stage1_repeat_clk)
   );
 
   clock_gate u_carry_gate (
     .clk      (clk),
-    .enable   (~stall_l2),
+    .enable   (carry_load),
     .scan_en  (scan_en),
     .gated_clk(carry_clk)
   );
@@ -351,14 +371,14 @@ module mld_slice #(
 
   clock_gate u_level2_repeat_gate (
     .clk      (clk),
-    .enable   (~stall_l3),
+    .enable   (level2_out_load[0]),
     .scan_en  (scan_en),
     .gated_clk(level2_repeat_clk)
   );
 
   clock_gate u_level2_output_gate (
     .clk      (clk),
-    .enable   (~stall_l3),
+    .enable   (level2_out_load[1]),
     .scan_en  (scan_en),
     .gated_clk(level2_output_clk)
   );
@@ -368,7 +388,8 @@ module mld_slice #(
     stage1_scale <= stage1_returned[HALF1-1:SAMPLES+3];
   end
 
-  // The sample waits three transfers for its level-1 decision before it goes into stage 2.
+  // The sample waits three transfers for its level-1 decision before it goes into stage 2. The chain moves
+  // while any of its hops holds valid data, so every valid sample takes each hop.
   always_ff @(posedge carry_clk) begin
     carry_sample[0] <= stage1_sample;
     carry_scale[0] <= stage1_scale;
@@ -418,14 +439,14 @@ module mld_slice #(
   // LEVEL 3 REGISTERS
   clock_gate u_transport_gate (
     .clk      (clk),
-    .enable   (~stall_l3),
+    .enable   (stage2_out_load[0]),
     .scan_en  (scan_en),
     .gated_clk(transport_clk)
   );
 
   clock_gate u_stage2_repeat_gate (
     .clk      (clk),
-    .enable   (~stall_l3),
+    .enable   (stage2_out_load[1]),
     .scan_en  (scan_en),
     .gated_clk(stage2_repeat_clk)
   );
@@ -439,14 +460,14 @@ module mld_slice #(
 
   clock_gate u_level3_repeat_gate (
     .clk      (clk),
-    .enable   (~stall_l3),
+    .enable   (level3_out_load[0]),
     .scan_en  (scan_en),
     .gated_clk(level3_repeat_clk)
   );
 
   clock_gate u_level3_output_gate (
     .clk      (clk),
-    .enable   (~stall_l3),
+    .enable   (level3_out_load[1]),
     .scan_en  (scan_en),
     .gated_clk(level3_output_clk)
   );
@@ -481,7 +502,7 @@ module mld_slice #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     l1_lane u_level1 (
       .clk    (clk),
-      .stall  (stall_l1),
+      .load   (level1_lane_load),
       .scan_en(scan_en),
       .sample (sample_port[6*lane +: 6]),
       .scale  (level1_scale),
@@ -491,7 +512,7 @@ module mld_slice #(
 
     l2_lane u_level2 (
       .clk     (clk),
-      .stall   (stall_l2),
+      .load    (level2_lane_load),
       .scan_en (scan_en),
       .sample  (stage1_sample[6*lane +: 6]),
       .scale   (stage1_scale),
@@ -502,7 +523,7 @@ module mld_slice #(
 
     l3_lane u_level3 (
       .clk       (clk),
-      .stall     (stall_l3),
+      .load      (level3_lane_load),
       .scan_en   (scan_en),
       .sample    (stage2_sample[6*lane +: 6]),
       .level1_bit(stage2_level1_bits[lane]),

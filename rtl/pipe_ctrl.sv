@@ -54,6 +54,18 @@ module pipe_ctrl (
   output logic       llr3_valid,
   output logic       llr3_fs,
 
+  // DATA GATE ENABLES
+  output logic       sample_load,        // sample port register
+  output logic [2:0] level1_lane_load,   // product, metrics, minima and LLR
+  output logic [1:0] level1_out_load,    // repeat and output registers
+  output logic       stage1_out_load,    // copy of stage 1's output
+  output logic       carry_load,
+  output logic [3:0] level2_lane_load,   // product, metrics, minima, candidates and LLR
+  output logic [1:0] level2_out_load,    // repeat and output registers
+  output logic [1:0] stage2_out_load,    // transport, copy of stage 2's output
+  output logic [2:0] level3_lane_load,   // product, metrics, candidates and LLR
+  output logic [1:0] level3_out_load,    // repeat and output registers
+
   // MEMORY POINTERS
   output logic       phase,
   output logic [7:0] word_count,
@@ -326,6 +338,34 @@ module pipe_ctrl (
   assign pop2 = level3_valid[1] & level3_new[1];
   assign llr3_valid = level3_valid[6];
   assign llr3_fs = level3_fs[6];
+
+  // DATA GATE ENABLES
+  // A data register loads only at a transfer that brings it valid data, by the valid bit that travels beside
+  // that data, so its clock stops while its level carries no samples. A gate shared by two stages opens when
+  // either stage has valid data. The control pipelines above keep their own gates.
+  assign sample_load = ~stall_copy_l1 & smp_valid;
+  assign level1_lane_load[0] = ~stall_copy_l1 & sample_valid;
+  assign level1_lane_load[1] = ~stall_copy_l1 & level1_valid[2];
+  assign level1_lane_load[2] = ~stall_copy_l1 & (level1_valid[3] | level1_valid[4]);
+  assign level1_out_load[0] = ~stall_copy_l1 & level1_valid[5];
+  assign level1_out_load[1] = ~stall_copy_l1 & level1_valid[6];
+
+  assign stage1_out_load = ~stall_copy_l2 & stage1_returned[0];
+  assign carry_load = ~stall_copy_l2 & (level2_valid[0] | level2_valid[1] | level2_valid[2]);
+  assign level2_lane_load[0] = ~stall_copy_l2 & level2_valid[0];
+  assign level2_lane_load[1] = ~stall_copy_l2 & level2_valid[1];
+  assign level2_lane_load[2] = ~stall_copy_l2 & level2_valid[2];
+  assign level2_lane_load[3] = ~stall_copy_l2 & (level2_valid[3] | level2_late_valid[4]);
+  assign level2_out_load[0] = ~stall_copy_l3 & level2_late_valid[5];
+  assign level2_out_load[1] = ~stall_copy_l3 & level2_late_valid[6];
+
+  assign stage2_out_load[0] = ~stall_copy_l3 & stage2_returned[0];
+  assign stage2_out_load[1] = ~stall_copy_l3 & transport_valid;
+  assign level3_lane_load[0] = ~stall_copy_l3 & level3_valid[0];
+  assign level3_lane_load[1] = ~stall_copy_l3 & level3_valid[1];
+  assign level3_lane_load[2] = ~stall_copy_l3 & (level3_valid[2] | level3_valid[3]);
+  assign level3_out_load[0] = ~stall_copy_l3 & level3_valid[4];
+  assign level3_out_load[1] = ~stall_copy_l3 & level3_valid[5];
 
   // WORD COUNTER AND PHASE
   always_ff @(posedge control_clk) begin
