@@ -39,6 +39,8 @@ set stall_reach 15.0        ;# um from the stall pin to each stall copy
 # CLOCK TREE
 set clock_sink_slew 50      ;# ps at the slow corner, for 60 ps at the typical one
 set clock_max_skew 25       ;# ps, under the 30 ps that port registers may spread
+set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
 set sram_clock_lead 80      ;# ps of the SRAM clock ahead of the registers' mean, at the slow corner
 set sram_clock_window 12    ;# ps either side of that target
 

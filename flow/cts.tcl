@@ -50,8 +50,8 @@ puts [format "cts: clk root %s at (%.3f, %.3f) um, %.2f um from the inner corner
     [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $corner_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $corner_y)}]]
 
 # CLOCK TREES
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_buffer BUFx12_ASAP7_75t_L {*}[tool_options clock_tree_synthesis]
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_tree_buffers \
+    -sink_clustering_buffer $clock_leaf_buffer {*}[tool_options clock_tree_synthesis]
 
 set loads [llength [$clock_net getITerms]]
 if {$loads != 1 || [[lindex [$clock_net getITerms] 0] getInst] ne $root_inst} {
