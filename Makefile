@@ -30,6 +30,7 @@ include tests/formal/formal.mk
 include tests/ring_sim/ring_sim.mk
 include tests/selftests.mk
 include scripts/power.mk
+include scripts/power_estimate.mk
 include scripts/decap.mk
 
 .PHONY: route_hold pin-table region-trials release-2.2 bench lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
