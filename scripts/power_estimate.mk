@@ -2,7 +2,7 @@
 # Workload power of a placed or globally routed stage, from a gate-level run of the bench's workload and
 # parasitics estimated in a layout session.
 POWER_STAGE      ?= 9_global_route
-POWER_BENCH_DIR  ?= $(BENCH)/tb
+POWER_BENCH_DIR  ?= build/bench/tb
 POWER_PARASITICS ?= global_route
 POWER_REFERENCE  ?=
 POWER_DIR         = $(PNR_DIR)/power_$(POWER_STAGE)
