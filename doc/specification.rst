@@ -773,6 +773,13 @@ Vt
 LVT is used everywhere by default. SLVT is allowed only on paths that need it,
 at most 28% of cells. Flip-flops and clock buffers stay LVT.
 
+In release 3.0 synthesis maps 3,786 cells to SLVT (4,000 in release 2.2), and
+the routed layout holds 4,359, 12.4% of the logic cells (8.7% in release 2.2).
+The repair after the clock tree, which sizes all cells together, added 1,198
+of them, where release 2.2's took 263 back. It started from 13 failing
+endpoints against 2. Leakage stays 0.07 mW of the logic at the typical
+corner, so no Vt recovery was run.
+
 Floorplan and clocking
 ----------------------
 
@@ -1337,8 +1344,11 @@ was kept. The records give each trial's figures.
   data, by the valid bit that the controller already pipelines beside the
   data. Expected gain about a quarter of the lanes' and transport registers'
   flip-flop, combinational and leaf-clock power, 4 to 5 mW.
-- Smaller leaf buffers in the clock tree (judged in run r31). Every leaf
-  buffer is a BUFx12 for about 18 clock pins.
+- Smaller leaf buffers in the clock tree (dropped). Every leaf buffer is a
+  BUFx12 for about 18 clock pins, and BUFx4 leaves were expected to save
+  0.5 to 1 mW of their internal power. The tree builder then made 991
+  buffers for 418, in clusters of about 7 pins, with 594 more hold buffers,
+  and the estimate at global route rose by 0.34 mW (run r31).
 - A narrower pipeline cut was weighed and not tried. Merging a level-2 lane's
   132-bit metric register with its minima and moving a register to the 6-bit
   sample would save about 1,000 flip-flops, but the product-to-metric path is
@@ -1346,6 +1356,75 @@ was kept. The records give each trial's figures.
   merged stage would add a 17-bit compare and select to it.
 - Sizing and Vt: leakage is 0.07 mW of the logic at the typical corner, so
   Vt gains nothing, and the hold buffers take 0.36 mW.
+
+Result of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 signs off at 43.04 mW a slice, 2.75 W for 64 slices, with the
+logic at 20.52 mW, 18.0% under release 2.2's (run r32). The SRAM terms read
+22.52 mW, 0.03 mW under release 2.2's, because their Liberty view's power
+follows the activity of their pins.
+
+.. list-table:: Logic by group, release 2.2 (r28) and release 3.0 (r32), mW
+   :header-rows: 1
+
+   * - group
+     - release 2.2
+     - target
+     - release 3.0
+   * - flip-flops
+     - 11.71
+     - 9.3
+     - 9.37
+   * - clock buffers and gates
+     - 4.86
+     - 4.0
+     - 3.95
+   * - combinational cells
+     - 8.10
+     - 6.3
+     - 6.88
+   * - hold buffers
+     - 0.36
+     - 0.4
+     - 0.32
+   * - logic
+     - 25.03
+     - 20.0
+     - 20.52
+
+.. list-table:: Logic by unit with the clock tree serving it, release 2.2 (r28) and release 3.0 (r32), mW
+   :header-rows: 1
+
+   * - unit
+     - release 2.2
+     - release 3.0
+   * - level-1 lanes
+     - 7.56
+     - 5.82
+   * - level-2 lanes
+     - 7.87
+     - 6.40
+   * - level-3 lanes
+     - 4.18
+     - 3.68
+   * - port and transport registers
+     - 2.95
+     - 2.38
+   * - delay stage 1 and stage 2 logic
+     - 1.79
+     - 1.60
+   * - controller and stall copies
+     - 0.44
+     - 0.43
+   * - bias unit and queues, ring and crossings
+     - 0.20
+     - 0.19
+
+The lanes' gates are now open in 73.7% of the cycles, as their levels' valid
+is. The flip-flops fell by 20%, the clock tree by 19% and the combinational
+cells by 15%. The routed layout holds more SLVT cells than release 2.2's
+(section Vt).
 
 Enables by valid
 ~~~~~~~~~~~~~~~~

@@ -46,3 +46,5 @@ r27,454061c + eco22,eco,signoff,41.5,0,12.5,,0,5541.5,35367,release 2.2 ECO in t
 r28,8a06dc5,release,func,41.5,0,12.5,1,0,5541.5,35367,release 2.2 (commit 8a06dc5) from a clean clone of its tag: make signoff passes 2.0 2.1 and 2.2 with every step after; --release on 2.2; eco22-handoff; DEFs equal to r27
 r29,c23cf74,verify,sim,,,,,,,,ring crossing simulation: 3 runs pass on 2.2 RTL; fail on 2.1 RTL with torn copies (core alone 2; ring alone 25; both 18); proof self-test release21_core fails at step 46
 r30,9db79e6,release,func,41.5,0,12.5,1,0,5541.5,35367,clean clone of 9db79e6 (release 2.2 plus the ring crossing simulation): make signoff passes 2.0 2.1 and 2.2; --release on 2.2; eco22-handoff; DEFs equal to r27 and r28; .ci/run 11 passed
+r31,77a8659,global_route,estimate,26.1,0,15.0,,,,,power trials at global route: enables by valid with a gate per stage 43.60 mW (sign-off 43.15); with shared gates 43.50 mW (43.04); BUFx4 clock leaves 43.83 mW (43.36) dropped; release 2.2 48.88 mW (47.57)
+r32,77a8659,release,signoff,39.7,0,13.9,,0,5535.2,35450,release 3.0 layout of record: SIGNOFF PASS with --record; power 43.04 mW; every step after passes; LEF equal to release 2.2's
