@@ -94,7 +94,7 @@ Clocks and resets
 
 ``clk`` enters on the south edge at x = 91.5 um and ``ring_clk`` on the south
 edge too. ``ring_clk`` runs at 100 MHz or less and has no phase relation to
-``clk``. The insertion delays of r23, by the clock report
+``clk``. The insertion delays of release 3.0 (r32), by the clock report
 (``scripts/clock_report.py`` on the final layout with the parasitics of the
 whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
 
@@ -106,26 +106,27 @@ whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
      - mean that the budgets refer to
      - ``ring_clk`` min / mean / max
    * - SS
-     - 185.1 / 205.3 / 219.7
-     - 205.3
-     - 69.6 / 70.7 / 71.6
+     - 193.0 / 207.4 / 218.1
+     - 207.4
+     - 70.5 / 71.9 / 72.8
    * - TT
-     - 134.8 / 150.1 / 160.4
-     - 150.1
-     - 51.1 / 52.3 / 53.4
+     - 139.9 / 151.7 / 161.2
+     - 151.7
+     - 52.3 / 53.3 / 54.3
    * - FF
-     - 107.1 / 119.5 / 128.4
-     - 119.5
-     - 40.2 / 41.6 / 42.9
+     - 110.4 / 120.9 / 129.8
+     - 120.9
+     - 41.3 / 42.5 / 43.6
 
-The sinks are the flip-flops and clock gates (6,704 on ``clk``, 207 on
+The sinks are the flip-flops and clock gates (6,704 on ``clk``, 206 on
 ``ring_clk``). The mean that the budgets refer to is the sign-off command's
-own mean over the registers, as its port skew check of r23 reports it, and
+own mean over the registers, as its port skew check of r32 reports it, and
 equals the clock report's. The port budgets count from it, so the top level's
-tree must be balanced to that latency. Release 1.1 (r19, the layout of r15)
-had a ``clk`` mean of 202.6 ps at SS and 119.6 ps at FF.
+tree must be balanced to that latency. Releases 2.0 to 2.2 had a ``clk`` mean
+of 205.3 ps at SS and 119.5 ps at FF (r23), and release 1.1 (r19, the layout
+of r15) 202.6 ps and 119.6 ps.
 
-.. list-table:: Skew of ``clk`` in functional mode (r23), in ps
+.. list-table:: Skew of ``clk`` in functional mode (r32), in ps
    :header-rows: 1
 
    * - figure
@@ -133,23 +134,23 @@ had a ``clk`` mean of 202.6 ps at SS and 119.6 ps at FF.
      - TT
      - FF
    * - spread over all sinks (clock report)
-     - 34.6
-     - 25.6
+     - 25.1
      - 21.3
-   * - port registers, farthest from the mean (sign-off, 237 registers,
-       limit 45.45 ps)
-     - 19.1
-     - 14.3
-     - 11.4
+     - 19.4
+   * - port registers, farthest from the mean (clock report, 370 registers;
+       sign-off reads 14.4 ps at SS, limit 45.45 ps)
+     - 13.8
+     - 11.7
+     - 10.4
 
 Without the driving cell, as the timing views see the clock port, the ``clk``
-mean is 181.0 ps at SS and 109.0 ps at FF, and the ``ring_clk`` mean 54.5 ps
-and 34.2 ps (``scripts/clock_arrival.tcl`` on the hand-off parasitics of
-r23). The driving cell thus accounts for about 24 ps of ``clk`` at SS.
+mean is 183.3 ps at SS and 110.4 ps at FF, and the ``ring_clk`` mean 56.1 ps
+and 35.3 ps (``scripts/clock_arrival.tcl`` on the hand-off parasitics of
+r32). The driving cell thus accounts for about 24 ps of ``clk`` at SS.
 
 The four SRAM clocks are tapped from the upper levels of the tree so that
-they lead the register mean, by 68.2 to 92.3 ps at SS, 49.7 to 67.0 ps at TT
-and 39.3 to 52.7 ps at FF (r23). The SRAMs' 50 ps hold time needs that lead,
+they lead the register mean, by 75.8 to 85.3 ps at SS, 56.1 to 62.6 ps at TT
+and 45.4 to 50.4 ps at FF (r32). The SRAMs' 50 ps hold time needs that lead,
 and the specification, section Floorplan and clocking, derives it.
 
 At power-up ``rst_n`` and ``ring_rst_n`` must both be low together. ``clk``
@@ -230,8 +231,9 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
 a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
-M9 straps from the chip's micro-bumps, and the static IR drop of r23 (VDD
-2.05%, VSS 1.74%, limit 3% per rail) holds only for this bump pattern:
+M9 straps from the chip's micro-bumps, and the static IR drop of release 3.0
+(VDD 1.85%, VSS 1.61%, limit 3% per rail, run r32) holds only for this bump
+pattern:
 
 - a 40 um array with its first bump at (11.5, 12.0) um in the slice's
   coordinates, VDD and VSS alternating in a checkerboard, VDD at the first;
@@ -250,7 +252,8 @@ M9 straps from the chip's micro-bumps, and the static IR drop of r23 (VDD
      - (51.5, 12), (131.5, 12), (11.5, 52), (91.5, 52), (171.5, 52), (51.5, 92)
 
 The bump at (91.5, 92) falls in the notch and is the decoder's. Release 1.1's
-layout read 2.12% and 1.69% with the same bumps (r19).
+layout read 2.12% and 1.69% with the same bumps (r19), and releases 2.0 to 2.2
+read 2.05% and 1.74%.
 
 Sign-off computes the workload power from the bench's workload run at
 1.1 GHz, at the typical corner, from 20 ns to the end of the workload
@@ -258,19 +261,26 @@ Sign-off computes the workload power from the bench's workload run at
 Liberty view (mostly internal power), and with the specification's 2.5 mW on
 top of that. The IR drop is taken with the same figures.
 
-.. list-table:: Workload power as sign-off computes it (r23)
+.. list-table:: Workload power as sign-off computes it, release 3.0 (r32)
    :header-rows: 1
 
    * - part
      - mW
    * - logic, clock tree and registers, without the SRAMs
-     - 25.0
+     - 20.5
    * - four SRAMs, their Liberty view
      - 12.5
    * - four SRAMs, the specification's 2.5 mW each
      - 10.0
-   * - total
-     - 47.6
+   * - total, one slice
+     - 43.0
+   * - total, 64 slices
+     - 2,754
+
+Releases 2.0 to 2.2 drew 47.6 mW a slice (3.04 W for 64 slices). The workload
+leaves each level idle in 26% of its window, and release 3.0's registers are
+clocked only while their data is valid, so a stream with samples in every
+cycle draws more than the workload's figure, up to about release 2.2's.
 
 Each SRAM thus enters the drop with about 5.6 mW, more than twice the
 specification's 2.5 mW, so the drop figures above bound the specification's
@@ -633,6 +643,28 @@ around four spare cells south of the ring's handshake:
   SS (12.4 ps more at FF), since the ring's request now goes through the
   spare AND-OR, and in shift mode the setup of ``ring_rst_n`` to ``ring_clk``
   grows by the same; every other arc moves by less than 1 ps.
+
+Release 3.0 for the top level
+-----------------------------
+
+Release 3.0 is a new layout of release 2.2's function at a lower power. The
+LEF is release 2.2's file byte for byte, and so are the ports, pins, pin
+order, outline and notch. The ring register map, the constraints, the
+latencies, the crossings and their usage rules are unchanged, and so is every
+row of the interface. For the chip only these change:
+
+- Power: 43.0 mW a slice at the workload, 2.75 W for 64 slices, against
+  47.6 mW and 3.04 W (section Power).
+- Static IR drop: 1.85% on VDD and 1.61% on VSS with the same bumps, against
+  2.05% and 1.74%.
+- ``ring_clk``'s minimum period in the Liberty view falls from 800.6 to
+  576.1 ps at SS (455.8 to 333.4 ps at FF), since the ring crossing is no
+  longer routed through spare cells. ``clk``'s is 871.1 ps at SS (869.9 ps in
+  release 2.2).
+- Every other view is new, since the layout is: the GDS, the netlist, the
+  parasitics and the Liberty views of both modes and corners. The mean clock
+  arrivals at the registers without the driving cell, which the plain
+  constraints give, move by 1.1 to 2.3 ps (section Clocks and resets).
 
 What the top level checks itself
 --------------------------------

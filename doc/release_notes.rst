@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base with release 2.2's function at a lower power. Every
+data-path clock gate now opens only at a transfer that brings its registers
+valid data, by the valid bits that the controller already pipelines beside the
+data (specification, section Power). The workload's power falls from 47.57 to
+43.04 mW a slice, 3.04 to 2.75 W for 64 slices, and the logic from 25.03 to
+20.52 mW. Nothing that the chip sees changes: the function, the latencies (7,
+5 and 5), the ring map, the crossings, every row of the interface and the
+abstract are release 2.2's, and the LEF is release 2.2's file byte for byte.
+
+Releases 2.1 and 2.2 are folded into the sources of record: rtl/ holds release
+2.2's function, the proofs, the reset check and the ring crossing's
+simulation in tests/ run on it, and release 2.1's handshake stays as a fault
+for their self-tests (tests/faults/release21_handshake.patch). The metal ECO
+machinery of releases 2.1 and 2.2 leaves the tree, and the layout loses the
+cells that release 2.1's ECO left driving nothing (``u_ring.fs_flush`` and two
+gates of release 2.0's acknowledge). The bench of record
+is held as release 2.2's: tb/ with eco/tb.patch and eco/2.2/tb.patch, applied
+by ``make bench`` to a copy in build/bench, and sign-off's lock check compares
+all three files.
+
+``make signoff`` builds release 2.2's routed layout from its commit for the
+frozen abstract (``make release-2.2``), lays out release 3.0 from synthesis,
+and signs it off with signoff/mld_slice.toml, whose goals hold the power at
+45.0 mW or less and the latencies at exactly 7, 5 and 5. Run r32 signed it off
+in the working checkout with every step after it.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: the controller forms one enable for each data register group (``~stall
+  copy & valid``), the lanes take these in place of the stall, and the delay
+  stages' output data and shared field get a gate of their own on the half's
+  valid bit. Two stages that shared a gate keep it, opened on the OR of their
+  valid bits (design review, K7). The decision ports, the write assembly, the
+  capture registers and every control register keep their enables.
+- Layout: the same floorplan, pin table, SRAM places, spare grid and decap
+  rules as release 2.0, laid out anew. Setup is +39.7 ps (release 2.2:
+  +41.5 ps), hold +13.9 ps (+12.5 ps), the stall path from the copies +404.1 ps
+  (+479.4 ps, now through the AND with the valid bits), the static drop 1.85%
+  and 1.61% (2.05% and 1.74%), and the SLVT share 12.4% (8.7%) (run r32).
+- Tests: the formal harnesses take the new enables, the survivors of release
+  3.0's mutant draw are proved, and the four-state reset check also fails on
+  an unknown LLR bit while its valid is high (design review, K2, K9, K10).
+- Flow: the clock tree's buffers are named in flow/config.tcl, and a trial
+  with BUFx4 leaves stays in flow/trials (run r31, dropped).
+- Records: ``make power-budget`` splits a sign-off run's power by group,
+  unit, clock-tree level, clock gate, register and long net, and ``make
+  power-estimate`` gives the workload's power at a layout stage.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit with its own Makefile, in a folder of
+its own::
+
+    git worktree add ../mld_slice-2.2 8a06dc5
+    make -C ../mld_slice-2.2 signoff
+
+Release 2.0 is commit c63a67e, release 2.1 commit e9e19b1 and release 2.2
+commit 8a06dc5. ``make signoff`` at release 2.2's commit builds and signs off
+all three (about 50 minutes).
+
+Known limitations of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The gain rests on the workload: the bench drives 4,000 transfers and stops
+  while the stages drain, so each level is idle in 26.3% of the window. A
+  stream with valid high in every cycle gains nothing from the change.
+- The handshake registers of both crossings still have no reset, so a
+  four-state simulation must hold them known (design review, H5).
+- The limitations of release 2.2 below stand.
+
 Release 2.2
 -----------
 
