@@ -52,6 +52,16 @@ module control_miter #(
     logic [58:0]  stage1_returned;
     logic         idle;
     logic         want_seen;
+    logic         sample_load;
+    logic [2:0]   level1_lane_load;
+    logic [1:0]   level1_out_load;
+    logic         stage1_out_load;
+    logic         carry_load;
+    logic [3:0]   level2_lane_load;
+    logic [1:0]   level2_out_load;
+    logic [1:0]   stage2_out_load;
+    logic [2:0]   level3_lane_load;
+    logic [1:0]   level3_out_load;
   } outputs_t;
 
   outputs_t good;
@@ -68,7 +78,11 @@ module control_miter #(
     .phase(good.phase), .word_count(good.word_count), .address2(good.address2), .late2(good.late2),
     .mask2(good.mask2), .pending_valid(good.pending_valid), .live(good.live), .level1_bias(good.level1_bias),
     .level2_bias(good.level2_bias), .level3_scale(good.level3_scale), .level3_bias(good.level3_bias),
-    .stage1_returned(good.stage1_returned), .idle(good.idle), .want_seen(good.want_seen)
+    .stage1_returned(good.stage1_returned), .idle(good.idle), .want_seen(good.want_seen),
+    .sample_load(good.sample_load), .level1_lane_load(good.level1_lane_load), .level1_out_load(good.level1_out_load),
+    .stage1_out_load(good.stage1_out_load), .carry_load(good.carry_load), .level2_lane_load(good.level2_lane_load),
+    .level2_out_load(good.level2_out_load), .stage2_out_load(good.stage2_out_load),
+    .level3_lane_load(good.level3_lane_load), .level3_out_load(good.level3_out_load)
   );
 
   control_part #(.MUTANT(MUTANT)) mutant (
@@ -82,7 +96,11 @@ module control_miter #(
     .phase(bad.phase), .word_count(bad.word_count), .address2(bad.address2), .late2(bad.late2),
     .mask2(bad.mask2), .pending_valid(bad.pending_valid), .live(bad.live), .level1_bias(bad.level1_bias),
     .level2_bias(bad.level2_bias), .level3_scale(bad.level3_scale), .level3_bias(bad.level3_bias),
-    .stage1_returned(bad.stage1_returned), .idle(bad.idle), .want_seen(bad.want_seen)
+    .stage1_returned(bad.stage1_returned), .idle(bad.idle), .want_seen(bad.want_seen),
+    .sample_load(bad.sample_load), .level1_lane_load(bad.level1_lane_load), .level1_out_load(bad.level1_out_load),
+    .stage1_out_load(bad.stage1_out_load), .carry_load(bad.carry_load), .level2_lane_load(bad.level2_lane_load),
+    .level2_out_load(bad.level2_out_load), .stage2_out_load(bad.stage2_out_load),
+    .level3_lane_load(bad.level3_lane_load), .level3_out_load(bad.level3_out_load)
   );
 
   // MEMORY PINS
@@ -149,6 +167,23 @@ module control_miter #(
     assert (good.stage1_returned[58:3] == bad.stage1_returned[58:3]);
     assert (good.idle == bad.idle);
     assert (good.want_seen == bad.want_seen);
+  end
+
+  // DATA GATE ENABLES
+  // Mutant 8 may open the gate of the copy of stage 1's output at a reset edge. That extra load is never
+  // read, because the level-2 valid bits are cleared at every reset edge and the next valid one loads both
+  // copies again.
+  always @(posedge clk) begin
+    assert (good.sample_load == bad.sample_load);
+    assert (good.level1_lane_load == bad.level1_lane_load);
+    assert (good.level1_out_load == bad.level1_out_load);
+    if (MUTANT != 8 || !core_reset) assert (good.stage1_out_load == bad.stage1_out_load);
+    assert (good.carry_load == bad.carry_load);
+    assert (good.level2_lane_load == bad.level2_lane_load);
+    assert (good.level2_out_load == bad.level2_out_load);
+    assert (good.stage2_out_load == bad.stage2_out_load);
+    assert (good.level3_lane_load == bad.level3_lane_load);
+    assert (good.level3_out_load == bad.level3_out_load);
   end
 
 endmodule

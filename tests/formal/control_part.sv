@@ -47,7 +47,17 @@ module control_part #(
   output logic [119:0] level3_bias,
   output logic [58:0]  stage1_returned,
   output logic         idle,
-  output logic         want_seen
+  output logic         want_seen,
+  output logic         sample_load,
+  output logic [2:0]   level1_lane_load,
+  output logic [1:0]   level1_out_load,
+  output logic         stage1_out_load,
+  output logic         carry_load,
+  output logic [3:0]   level2_lane_load,
+  output logic [1:0]   level2_out_load,
+  output logic [1:0]   stage2_out_load,
+  output logic [2:0]   level3_lane_load,
+  output logic [1:0]   level3_out_load
 );
 
   logic       frame_start;
@@ -78,7 +88,7 @@ module control_part #(
   pipe_ctrl u_ctrl (.*, .scan_en(1'b0), .stage1_returned(stage1_returned[2:0]));
 
   // PARAMETER SETS
-  if (MUTANT == 91) begin : g_bias
+  if (MUTANT == 92) begin : g_bias
     bias_unit_mutant u_bias (.*, .scan_en(1'b0));
   end else begin : g_bias
     bias_unit u_bias (.*, .scan_en(1'b0));
@@ -87,13 +97,8 @@ module control_part #(
   // HANDSHAKE
   // The ring side runs on clk here. Its start is free, so a transfer can begin at any idle edge; from release
   // 2.2 no reset takes the request down, and ring_reset drives nothing.
-  if (MUTANT == 109) begin : g_handshake
-    cdc_handshake_mutant u_handshake (.ring_clk(clk), .start(start), .idle(idle), .want_seen(want_seen), .clk(clk),
-                                      .core_reset(core_reset), .copy(copy));
-  end else begin : g_handshake
-    cdc_handshake u_handshake (.ring_clk(clk), .start(start), .idle(idle), .want_seen(want_seen), .clk(clk),
-                               .core_reset(core_reset), .copy(copy));
-  end
+  cdc_handshake u_handshake (.ring_clk(clk), .start(start), .idle(idle), .want_seen(want_seen), .clk(clk),
+                             .core_reset(core_reset), .copy(copy));
 
   // STAGE 1
   if (MUTANT == 8) begin : g_stage1

@@ -182,7 +182,7 @@ module design_miter #(
       assert (original.u_stage1.assembly_low == mutant.u_stage1.assembly_low);
     if (original.u_stage1.assembly_high[1:0] != 2'b00)
       assert (original.u_stage1.assembly_high == mutant.u_stage1.assembly_high);
-    if (original.u_stage1.output_control[1:0] != 2'b00)
+    if (original.u_stage1.output_control[0])
       assert (original.u_stage1.output_data == mutant.u_stage1.output_data);
     if (valid2[0] || fs2[0]) assert (original.stage1_scale == mutant.stage1_scale);
     for (int index = 0; index < 3; index++) begin

@@ -8,21 +8,23 @@ FORMAL_BUDGET_S ?= 330
 FORMAL_JOBS     ?= 2
 
 # MUTANTS
-# Runs of each mutant as sby file and task. A mutant passes only if every one of its runs does.
+# Runs of each mutant as sby file and task, numbered as in release 3.0's draw. A mutant passes only if every
+# one of its runs does.
 # Mutant 94 is proved in three parts (control part with the scale registers, one level-1 lane, one level-2
 # lane). Its proof on the whole slice, mutant94.sby, does not finish within its budget; it stays in as
 # formal-mutant94-whole, a listed miss, and out of formal-mutants.
-# Mutant 109 drops the core reset from the shadow copy enable. It survives the draw because the acknowledge
-# follows the request through a core reset, so a copy there loads only the pending set's data, which the
-# reset has marked not valid. Its self-test holds that data equal in the miter and must fail.
-FORMAL_MUTANTS := 8 91 94 109
+# Mutant 109 opens the data gate of stage 2 at every transfer. It is proved on the stage-2 part once for each
+# level-3 lane, because the part with all eight lanes does not finish its induction within the budget. The
+# transport registers load only a valid half, so the LLRs agree even while their valid is low (task
+# llr_probe proves it), and the self-test compares stage 2's output data instead.
+FORMAL_MUTANTS := 8 92 94 109
 
 FORMAL_PROVE_8       := mutant8:prove
-FORMAL_PROVE_91      := mutant91:prove
+FORMAL_PROVE_92      := mutant92:prove
 FORMAL_PROVE_94      := mutant94_control:prove mutant94_lane:level1 mutant94_lane:level2
-FORMAL_PROVE_109     := mutant109:prove
+FORMAL_PROVE_109     := $(foreach lane,0 1 2 3 4 5 6 7,mutant109:lane$(lane))
 FORMAL_SELFTEST_8    := mutant8:selftest
-FORMAL_SELFTEST_91   := mutant91:selftest
+FORMAL_SELFTEST_92   := mutant92:selftest
 FORMAL_SELFTEST_94   := mutant94_control:selftest mutant94_lane:level1_selftest mutant94_lane:level2_selftest
 FORMAL_SELFTEST_109  := mutant109:selftest
 

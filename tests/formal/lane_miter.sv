@@ -30,6 +30,10 @@ module lane_miter #(
   logic       stall_l3;
   logic       llr1_valid;
   logic       llr2_valid;
+  logic [2:0] level1_lane_load;
+  logic [1:0] level1_out_load;
+  logic [3:0] level2_lane_load;
+  logic [1:0] level2_out_load;
   logic [5:0] good;
   logic [5:0] bad;
 
@@ -46,19 +50,21 @@ module lane_miter #(
     .stage2_returned_new_set(stage2_returned_new_set), .transport_frame_start(), .transport_new_set(),
     .level3_frame_start(), .llr1_valid(llr1_valid), .llr1_fs(), .llr2_valid(llr2_valid), .llr2_fs(),
     .llr3_valid(), .llr3_fs(), .phase(), .word_count(), .address1(), .address2(), .late1(), .late2(),
-    .mask1(), .mask2()
+    .mask1(), .mask2(), .sample_load(), .level1_lane_load(level1_lane_load), .level1_out_load(level1_out_load),
+    .stage1_out_load(), .carry_load(), .level2_lane_load(level2_lane_load), .level2_out_load(level2_out_load),
+    .stage2_out_load(), .level3_lane_load(), .level3_out_load()
   );
 
   // LANES
-  wire stall_lane = (LEVEL == 1) ? stall_l1 : stall_l2;
-  wire stall_output = (LEVEL == 1) ? stall_l1 : stall_l3;
+  wire [3:0] lane_load = (LEVEL == 1) ? {1'b0, level1_lane_load} : level2_lane_load;
+  wire [1:0] output_load = (LEVEL == 1) ? level1_out_load : level2_out_load;
 
   lane_slice #(.LEVEL(LEVEL)) original (
-    .clk, .stall_lane, .stall_output, .sample, .scale(scale_original), .bias, .decision, .llr_data(good)
+    .clk, .lane_load, .output_load, .sample, .scale(scale_original), .bias, .decision, .llr_data(good)
   );
 
   lane_slice #(.LEVEL(LEVEL)) mutant (
-    .clk, .stall_lane, .stall_output, .sample, .scale(scale_mutant), .bias, .decision, .llr_data(bad)
+    .clk, .lane_load, .output_load, .sample, .scale(scale_mutant), .bias, .decision, .llr_data(bad)
   );
 
   // FIRST CYCLE

@@ -52,6 +52,16 @@ module scale_miter #(
     logic [58:0]  stage1_returned;
     logic         idle;
     logic         want_seen;
+    logic         sample_load;
+    logic [2:0]   level1_lane_load;
+    logic [1:0]   level1_out_load;
+    logic         stage1_out_load;
+    logic         carry_load;
+    logic [3:0]   level2_lane_load;
+    logic [1:0]   level2_out_load;
+    logic [1:0]   stage2_out_load;
+    logic [2:0]   level3_lane_load;
+    logic [1:0]   level3_out_load;
   } outputs_t;
 
   outputs_t good;
@@ -67,7 +77,11 @@ module scale_miter #(
     .phase(good.phase), .word_count(good.word_count), .address2(good.address2), .late2(good.late2),
     .mask2(good.mask2), .pending_valid(good.pending_valid), .live(good.live), .level1_bias(good.level1_bias),
     .level2_bias(good.level2_bias), .level3_scale(good.level3_scale), .level3_bias(good.level3_bias),
-    .stage1_returned(good.stage1_returned), .idle(good.idle), .want_seen(good.want_seen)
+    .stage1_returned(good.stage1_returned), .idle(good.idle), .want_seen(good.want_seen),
+    .sample_load(good.sample_load), .level1_lane_load(good.level1_lane_load), .level1_out_load(good.level1_out_load),
+    .stage1_out_load(good.stage1_out_load), .carry_load(good.carry_load), .level2_lane_load(good.level2_lane_load),
+    .level2_out_load(good.level2_out_load), .stage2_out_load(good.stage2_out_load),
+    .level3_lane_load(good.level3_lane_load), .level3_out_load(good.level3_out_load)
   );
 
   scale_part #(.MUTANT(MUTANT)) mutant (
@@ -80,7 +94,11 @@ module scale_miter #(
     .phase(bad.phase), .word_count(bad.word_count), .address2(bad.address2), .late2(bad.late2),
     .mask2(bad.mask2), .pending_valid(bad.pending_valid), .live(bad.live), .level1_bias(bad.level1_bias),
     .level2_bias(bad.level2_bias), .level3_scale(bad.level3_scale), .level3_bias(bad.level3_bias),
-    .stage1_returned(bad.stage1_returned), .idle(bad.idle), .want_seen(bad.want_seen)
+    .stage1_returned(bad.stage1_returned), .idle(bad.idle), .want_seen(bad.want_seen),
+    .sample_load(bad.sample_load), .level1_lane_load(bad.level1_lane_load), .level1_out_load(bad.level1_out_load),
+    .stage1_out_load(bad.stage1_out_load), .carry_load(bad.carry_load), .level2_lane_load(bad.level2_lane_load),
+    .level2_out_load(bad.level2_out_load), .stage2_out_load(bad.stage2_out_load),
+    .level3_lane_load(bad.level3_lane_load), .level3_out_load(bad.level3_out_load)
   );
 
   // MEMORY
@@ -137,8 +155,8 @@ module scale_miter #(
   `include "slice_rules.svh"
 
   // PART OUTPUTS
-  // The returned stage-1 scale may differ in a symbol whose valid and frame-start bits are low, and stage 2
-  // reads the carried scale only where it loads its shared field.
+  // From release 3.0 stage 1 loads its output data only with a valid half, so the returned scale may differ
+  // while the valid bit is low, and stage 2 reads the carried scale only where it loads its shared field.
   always @(posedge clk) begin
     assert (good.stall_l1 == bad.stall_l1);
     assert (good.stall_l2 == bad.stall_l2);
@@ -166,10 +184,20 @@ module scale_miter #(
     assert (good.level3_scale == bad.level3_scale);
     assert (good.level3_bias == bad.level3_bias);
     assert (good.stage1_returned[50:0] == bad.stage1_returned[50:0]);
-    if (good.stage1_returned[1:0] != 2'b00) assert (good.stage1_returned[58:51] == bad.stage1_returned[58:51]);
+    if (good.stage1_returned[0]) assert (good.stage1_returned[58:51] == bad.stage1_returned[58:51]);
     if (good.stage2_control[1] && !good.stall_l3) assert (good.stage2_scale == bad.stage2_scale);
     assert (good.idle == bad.idle);
     assert (good.want_seen == bad.want_seen);
+    assert (good.sample_load == bad.sample_load);
+    assert (good.level1_lane_load == bad.level1_lane_load);
+    assert (good.level1_out_load == bad.level1_out_load);
+    assert (good.stage1_out_load == bad.stage1_out_load);
+    assert (good.carry_load == bad.carry_load);
+    assert (good.level2_lane_load == bad.level2_lane_load);
+    assert (good.level2_out_load == bad.level2_out_load);
+    assert (good.stage2_out_load == bad.stage2_out_load);
+    assert (good.level3_lane_load == bad.level3_lane_load);
+    assert (good.level3_out_load == bad.level3_out_load);
   end
 
   // SCALE REGISTERS
@@ -212,7 +240,7 @@ module scale_miter #(
     if (original.u_stage1.assembly_high[1:0] != 2'b00)
       assert (original.u_stage1.assembly_high[58:51] == mutant.u_stage1.assembly_high[58:51]);
     assert (original.u_stage1.output_data[50:3] == mutant.u_stage1.output_data[50:3]);
-    if (original.u_stage1.output_control[1:0] != 2'b00)
+    if (original.u_stage1.output_control[0])
       assert (original.u_stage1.output_data[58:51] == mutant.u_stage1.output_data[58:51]);
   end
 

@@ -46,7 +46,17 @@ module scale_part #(
   output logic [119:0] level3_bias,
   output logic [58:0]  stage1_returned,
   output logic         idle,
-  output logic         want_seen
+  output logic         want_seen,
+  output logic         sample_load,
+  output logic [2:0]   level1_lane_load,
+  output logic [1:0]   level1_out_load,
+  output logic         stage1_out_load,
+  output logic         carry_load,
+  output logic [3:0]   level2_lane_load,
+  output logic [1:0]   level2_out_load,
+  output logic [1:0]   stage2_out_load,
+  output logic [2:0]   level3_lane_load,
+  output logic [1:0]   level3_out_load
 );
 
   logic       scale_enable;
@@ -112,8 +122,8 @@ module scale_part #(
   );
 
   // LEVEL-2 SCALE AND CARRY
-  clock_gate u_stage1_repeat_gate (.clk(clk), .enable(~stall_l2), .scan_en(1'b0), .gated_clk(stage1_repeat_clk));
-  clock_gate u_carry_gate (.clk(clk), .enable(~stall_l2), .scan_en(1'b0), .gated_clk(carry_clk));
+  clock_gate u_stage1_repeat_gate (.clk(clk), .enable(stage1_out_load), .scan_en(1'b0), .gated_clk(stage1_repeat_clk));
+  clock_gate u_carry_gate (.clk(clk), .enable(carry_load), .scan_en(1'b0), .gated_clk(carry_clk));
 
   always_ff @(posedge stage1_repeat_clk) begin
     stage1_scale <= stage1_returned[58:51];

@@ -72,6 +72,10 @@
       // Specification, Parameter sets and Latency changes and drains: after a core reset the symbols before
       // the first applied frame start are dropped, so the first frame start to leave stage 1 carries that set.
       if (!core_reset && !active2_valid) assume (!returned1[1] || (returned1[0] && returned1[2]));
+      // Specification, Parameter sets: a set stays live from the first applied frame start on, so every later
+      // frame start is taken valid. From release 3.0 the copy of stage 1's output and the carry chain load only
+      // with a valid symbol, and a frame start without its valid bit would leave its scale behind.
+      if (!core_reset) assume (!returned1[1] || returned1[0]);
       // Specification, Parameter sets: a frame start carries the new-set flag of its set.
       assume (!returned1[2] || returned1[1]);
       // Specification, Frame starts: frame starts are at least two transfers apart, and stage 1 keeps their spacing.
@@ -117,6 +121,9 @@
       assert (`ORIGINAL_BIAS.room == (3'(count1) + 3'(count2) < 3'd2));
     end
     if (started) begin
+      // A frame start moves through level 2 with its valid bit.
+      assert ((`ORIGINAL_CTRL.level2_fs & ~`ORIGINAL_CTRL.level2_valid) == '0);
+      assert ((`ORIGINAL_CTRL.level2_late_fs & ~`ORIGINAL_CTRL.level2_late_valid) == '0);
       // The stage-1 head changes at a push into the empty queue, at a pop, which returned a frame start, or at a
       // clear, which leaves the set of a recent frame start at the head.
       if (head_fresh) assert (fs_before || head_age < 7'd64);
@@ -134,9 +141,9 @@
   end
 `endif
 
-  // Mutant 91 writes the stage-2 queue head at every transfer while that queue is empty, so its head is
+  // Mutant 92 writes the stage-2 queue head at every transfer while that queue is empty, so its head is
   // the stage-1 head unless that changed at the last transfer.
-  if (MUTANT == 91) begin : g_mutant91
+  if (MUTANT == 92) begin : g_mutant92
     always @(posedge clk) begin
       if (reset_seen && !core_reset && count2 == 2'd0 && !head_fresh) begin
         assert (`MUTANT_BIAS.u_queue2.head == `MUTANT_BIAS.u_queue1.head[63:0]);

@@ -1,4 +1,4 @@
-// Four-state check that no control output, status bit or crossing register of the slice is unknown after reset.
+// Four-state check that no control output, status bit, crossing register or valid LLR is unknown after reset.
 `timescale 1ns/1ps
 module reset_x_tb;
 
@@ -36,6 +36,7 @@ module reset_x_tb;
   logic [8:0]         scan_out;
   logic               checking = 1'b0;
   int                 errors = 0;
+  int                 valid_count [3] = '{0, 0, 0};  // cycles with a valid LLR, by level
 
   logic [7:0]         written [BYTES];
   logic [7:0]         read_back [BYTES];
@@ -139,6 +140,26 @@ module reset_x_tb;
       end
       if ($isunknown({llr1_fs && llr1_valid, llr2_fs && llr2_valid, llr3_fs && llr3_valid})) begin
         unknown("frame start");
+      end
+    end
+  end
+
+  // LLR DATA
+  // From release 3.0 the lane registers load only with valid data, so they stay unknown after reset until
+  // the first valid sample reaches them. Only an LLR whose valid is high must be known.
+  always @(negedge clk) begin
+    if (checking) begin
+      if (llr1_valid === 1'b1) begin
+        valid_count[0]++;
+        if ($isunknown(llr1_data)) unknown("llr1_data", $sformatf("%b", llr1_data));
+      end
+      if (llr2_valid === 1'b1) begin
+        valid_count[1]++;
+        if ($isunknown(llr2_data)) unknown("llr2_data", $sformatf("%b", llr2_data));
+      end
+      if (llr3_valid === 1'b1) begin
+        valid_count[2]++;
+        if ($isunknown(llr3_data)) unknown("llr3_data", $sformatf("%b", llr3_data));
       end
     end
   end
@@ -292,9 +313,11 @@ module reset_x_tb;
     expect_read(8'b0010_1000, "after the capture that cleared fs_close");
 
     // TRAFFIC
+    // Gaps in smp_valid leave the lane registers holding old or unknown data under a low valid.
     repeat (1200) begin
       @(posedge clk);
       stall <= ($urandom_range(0, 3) == 0);
+      smp_valid <= ($urandom_range(0, 3) != 0);
       smp_fs <= ($urandom_range(0, 31) == 0);
       smp_data <= {$urandom, $urandom};
       dec1_bits <= $urandom;
@@ -310,6 +333,16 @@ module reset_x_tb;
 
     foreach (unknown_count[what]) begin
       $display("NOTE %s unknown at %0d checks", what, unknown_count[what]);
+    end
+    $display("NOTE valid LLRs checked in %0d, %0d and %0d cycles at levels 1, 2 and 3", valid_count[0],
+             valid_count[1], valid_count[2]);
+
+    // A level without a valid LLR would leave its data unchecked.
+    for (int level = 0; level < 3; level++) begin
+      if (valid_count[level] == 0) begin
+        errors++;
+        $error("no valid LLR at level %0d", level + 1);
+      end
     end
     if (errors == 0 && llr1_valid === 1'b0 && llr2_valid === 1'b0 && llr3_valid === 1'b0) begin
       $display("RESET CHECK PASS");

@@ -1,4 +1,4 @@
-# Mutant 91 sits in the stage-2 queue alone, so only that instance takes the mutated queue.
+# Mutant 92 sits in the stage-2 queue alone, so only that instance takes the mutated queue.
 s/^module bias_unit ($/module bias_unit_mutant (/
 /^  prior_queue #($/{
   N
