@@ -796,7 +796,13 @@ and K3 and K6 to K11 in the text, the harnesses and the measurement.
      - minor
      - Such a survivor is proved by a miter that compares every valid and
        frame-start output and each LLR while its valid is high, with a
-       self-test that compares the LLRs while valid is low and must fail.
+       self-test that must fail. Release 3.0's draw leaves one (109, stage
+       2's data gate opened on every unstalled edge). Its LLRs equal the
+       original's even while valid is low, because the transport registers
+       load only a valid half, so its self-test compares stage 2's output
+       data instead. The proofs assume that a frame start leaves each stage
+       with its valid bit high, which K1 and the bench support but no proof
+       covers.
      - ``make formal-mutants`` and its self-tests
    * - K11
      - The change's text counted the stages off by one in its prose, gave

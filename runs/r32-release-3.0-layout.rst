@@ -31,7 +31,10 @@ left, and 109 opens stage 2's new data gate on every unstalled edge (design revi
 The steps after sign-off all passed: the ECO stage on sign-off's parasitics found nothing to repair (setup
 39.6 ps, hold 13.9 ps on its own timing), the clock, stall and hold reports, the scan shift through all
 nine chains (longest 838), the floorplan check (9 of 9), the hand-off check (13 of 13), and the abstract
-is release 2.2's LEF byte for byte. The reset check ran with the proofs of run r33.
+is release 2.2's LEF byte for byte. The reset check, the proofs of both crossings and of the four
+mutant survivors, and the ring crossing's simulation passed on the same RTL, and their self-tests failed
+as they must (``make reset-check``, ``formal-status``, ``formal-mutants``, ``ring-sim`` and their
+self-tests); the proof of mutant 94 on the whole slice still runs out of its budget.
 
 Before and after
 ----------------
@@ -116,4 +119,8 @@ What was not run here
 ---------------------
 
 The notch trials were not run again, since the abstract is release 2.2's file. The extraction comparison
-(``make parasitics-compare``) was not run on this layout.
+passed on this layout, where it had failed on releases 2.0 to 2.2::
+
+    worst setup SS: flow   +37.92 ps, sign-off   +39.67 ps, difference  -1.76 ps
+    worst hold  FF: flow   +13.46 ps, sign-off   +13.86 ps, difference  -0.40 ps
+    PASS parasitics within 2% of sign-off's wire capacitance and slack within 2 ps
