@@ -1518,14 +1518,18 @@ against the two capture rules and the reset rules of section Status crossing.
 The bench figures ``throughput_pct``, ``latency_l1_cycles``,
 ``latency_l2_cycles`` and ``latency_l3_cycles`` are printed only by stall-free
 runs. In release 1.1 the two workload runs also print ``workload_end_ns``,
-where the workload of release 1.0 ends, for the power window.
+where the workload of release 1.0 ends, for the power window. From release
+3.0 the bench of record is release 2.2's and is held unchanged: tb/ with
+release 2.1's and release 2.2's patches (eco/tb.patch, eco/2.2/tb.patch),
+applied by ``make bench`` to a copy, and sign-off's lock check compares all
+three files.
 
 The bench sees the ports alone, and an error lost at the ``clk`` edge that
 raises a status request looks there the same as one merged into it, since
 that request sets the ring's bit anyway. A formal proof over both clocks
 (tests/formal/status_crossing.sv) follows one chosen error from its pending
 mark to the arrival that sets the ring's bit. From release 2.1 it runs on the
-patched RTL (``make eco-formal-status``) by property-directed reachability,
+patched RTL, and from release 3.0 on rtl/ (``make formal-status``), by property-directed reachability,
 with free clocks that may stop or run at any rate, with resets in any order
 and overlap, and with synchronizers whose first stage may take a change one
 edge late, so that each shows a level at its second or third edge. It assumes
@@ -1539,11 +1543,11 @@ request, and the chosen error's arrival after ``clk`` ran slower than
 ``ring_clk``, after ``clk`` stood still in the power-up reset and after a
 short overlap of the resets. A second proof (tests/formal/ring_crossing.sv)
 shows that after the power-up reset the core copies only a set that the ring
-took. Four self-tests must fail (``make eco-formal-status-selftest``): the
+took. Four self-tests must fail (``make formal-status-selftest``): the
 status property on a copy of the controller that clears such an error, on
 release 2.0's ring, which shows the cases that release 2.0 lost, and with one
 round of the power-up reset, and the copy property with one round. Release
-2.0's own proof (``make formal-status``) assumed both clocks running, at least
+2.0's own proof assumed both clocks running, at least
 two ``clk`` edges in every ``ring_clk`` cycle, every overlap that the ring
 sees 4 ``ring_clk`` cycles long, and synchronizers that always take two edges.
 
@@ -1558,11 +1562,11 @@ the ring reset again while ``clk`` is held. At the ports release 2.0 loses an
 error only in the last kind of case of each run: where ``clk`` and
 ``ring_clk`` both run, a request that the hold retired early is still sampled
 once and sets the bit late. Both runs fail on release 2.0's RTL with four lost
-errors each (``make eco-on-2.0``) and pass on release 2.1's, from the seeds in
+errors each (release 2.1's ``make eco-on-2.0``) and pass from release 2.1 on, from the seeds in
 the sign-off configuration and from random and all-ones start states.
 
 Release 2.2's proof of the ring crossing (tests/formal/ring_crossing.sv, ``make
-eco22-formal``) runs the handshake and the ring on free clocks that may stop,
+formal-status``) runs the handshake and the ring on free clocks that may stop,
 with synchronizers that may resolve one edge late, each reset alone or both at
 any time, every low period of a reset at least 4 edges of its own clock, and a
 random start state. It proves that the ring never writes the shadow while the
@@ -1572,7 +1576,7 @@ resets, that every update not taken outside the ring reset sets ``refused``,
 that after the power-up reset the core copies only a set that the ring took,
 and that the side that moves next in the handshake does so within 4 of its own
 edges once the other has had its turn. Its self-tests must fail (``make
-eco22-formal-selftest``): release 2.1's handshake (an update lost, a write
+formal-status-selftest``): release 2.1's handshake (an update lost, a write
 during a copy, and a write during a copy with the core reset alone after the
 power-up reset, finding H4), a ring that takes an update while the acknowledge is still up,
 one round of the power-up reset, and two handshakes that take a value from the
@@ -1589,13 +1593,13 @@ starts it again at several points around the second update. After each case
 the checker reads the ring back and runs a frame through the model for each
 set the core could hold: the core must hold the newest set that the ring took,
 and an update that was not taken must have set ``refused``. On release 2.1's
-RTL ``ring_reset_sweep`` and ``clk_stop_sweep`` fail (``make eco22-on-2.1``);
+RTL ``ring_reset_sweep`` and ``clk_stop_sweep`` fail (release 2.2's ``make eco22-on-2.1``);
 ``core_reset_sweep`` passes there, because the copy that H4 describes takes a
 whole set in a zero-delay simulation and is torn only in silicon, which the
 data checker cannot see. All three and every earlier run pass on release 2.2's
 RTL.
 
-The ring crossing's simulation (tests/ring_sim, ``make eco22-ring-sim``) judges
+The ring crossing's simulation (tests/ring_sim, ``make ring-sim``) judges
 the copy by its timing instead. It runs the handshake, the ring and the three
 reset synchronizers on two free clocks whose ratio of ``clk`` to ``ring_clk``
 is drawn from 1/4, 0.45, 1/2, 1, 2, 2.5, 3 and 11, detuned by up to 5% so that
@@ -1609,8 +1613,9 @@ after a write of the shadow, or a write less than one ``clk`` period after a
 copy, is a torn copy, since nothing orders the two edges in silicon; a write
 while the core's request synchronizer or acknowledge is high fails as in the
 proof. Each of the three runs passes on release 2.2's RTL, and each fails on
-release 2.1's with torn copies (``make eco22-ring-sim-on-2.1``), the core reset
-alone among them (H4).
+release 2.1's with torn copies (``make ring-sim-on-2.1``, on a copy of rtl/
+with tests/faults/release21_handshake.patch), the core reset alone among them
+(H4).
 
 Release 2.2's mutant draw leaves one survivor more than release 2.1's: mutant
 109, the shadow copy without its mask in the core reset. In release 2.2 the
@@ -1618,8 +1623,19 @@ acknowledge follows the request in the core reset, so such a copy loads only
 the pending set's data, which the reset has marked not valid, and no port
 shows it. tests/formal/mutant109.sby proves the control part equal to the
 mutant but for that data by k-induction, and its self-test, which also holds
-the data equal, fails (``make eco22-formal-mutants``, with the other
-survivors).
+the data equal, fails (release 2.2's ``make eco22-formal-mutants``, with the
+other survivors).
+
+Release 3.0's draw leaves mutants 8, 92, 94 and 109. The first three are the
+mutations that earlier draws left and keep their proofs. Mutant 109 opens
+stage 2's new data gate on every unstalled edge, which the ports cannot show,
+since the transport registers load only a valid half. tests/formal/mutant109.sby
+proves each level-3 lane's LLR, valid and frame start equal to the mutant's by
+k-induction, one lane a run, and its self-test, which compares stage 2's output
+data, fails. The survivors' proofs assume that a frame start leaves each stage
+with its valid bit high. ``make formal-mutants`` and ``make
+formal-mutants-selftest`` run them all. The four-state reset check also fails
+on an unknown ``llr*_data`` bit while its valid is high.
 
 RTL freeze
 ----------
@@ -1640,3 +1656,8 @@ rtl/ stays release 2.0's. Release 2.2 takes both resets off the ring
 crossing's handshake for findings H3 and H4, as a patch on top of release
 2.1's and a metal-only ECO on release 2.1's routed layout. The outline, pins
 and pin order stay those frozen at RTL freeze.
+
+Release 3.0 folds releases 2.1 and 2.2 into rtl/, so rtl/ holds release 2.2's
+function, and changes the enables of the data-path clock gates for the power
+figure of section Power (47.57 mW against the target of 45.0 mW), after the
+review of rows K1 to K11 (run r31). No other RTL change came with it.
