@@ -222,6 +222,31 @@ def drop_output(args):
     print(f"scan_chains: {args.port} is no longer a port, {dropped} cells without connections dropped")
 
 
+# PLANTED GATE CHANGE
+# The AND2 that drives the D pin of the named register becomes an OR2 of the same drive, so that a checker
+# must find a difference that reaches the register at the next edge.
+def plant_gate(args):
+    with open(args.netlist) as netlist:
+        text = netlist.read()
+    instances = read_instances(text)
+    registers = [name for name, inst in instances.items()
+                 if name.split("$")[0] == args.register and "D" in inst["pins"]]
+    if len(registers) != 1:
+        raise Failure(f"{args.register} names {len(registers)} registers with a D pin, not one")
+    net = instances[registers[0]]["pins"]["D"]
+    drivers = [name for name, inst in instances.items() if inst["pins"].get("Y") == net]
+    if len(drivers) != 1:
+        raise Failure(f"the D pin of {registers[0]} has {len(drivers)} cell drivers, not one")
+    gate = instances[drivers[0]]
+    if not re.match(r"AND2x\d+_ASAP7_75t_", gate["cell"]):
+        raise Failure(f"{registers[0]} is driven by {gate['cell']}, not an AND2")
+    start, end = gate["span"]
+    statement = text[start:end].replace(gate["cell"], gate["cell"].replace("AND2", "OR2", 1), 1)
+    with open(args.out, "w") as out:
+        out.write(text[:start] + statement + text[end:])
+    print(f"scan_chains: {drivers[0]} ({gate['cell']}) before {registers[0]} is now an OR2")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Scan chain tables, cell models and damaged netlists for the "
                                                  "scan shift testbench.")
@@ -250,6 +275,11 @@ def main():
                         "that connect nothing")
     unport.add_argument("--out", required=True)
     unport.set_defaults(run=drop_output)
+    plant = verbs.add_parser("plant", help="a copy of the netlist in which the AND2 before a register is an OR2")
+    plant.add_argument("--netlist", required=True)
+    plant.add_argument("--register", required=True, help="the register's name without the cell suffix")
+    plant.add_argument("--out", required=True)
+    plant.set_defaults(run=plant_gate)
     args = parser.parse_args()
     try:
         args.run(args)
