@@ -647,8 +647,9 @@ around four spare cells south of the ring's handshake:
 Release 3.0 for the top level
 -----------------------------
 
-Release 3.0 is a new layout of release 2.2's function at a lower power. The
-LEF is release 2.2's file byte for byte, and so are the ports, pins, pin
+Release 3.0 (commit 3d4baa2, signed off in run r32 and again from a clean
+clone in run r33) is a new layout of release 2.2's function at a lower power.
+The LEF is release 2.2's file byte for byte, and so are the ports, pins, pin
 order, outline and notch. The ring register map, the constraints, the
 latencies, the crossings and their usage rules are unchanged, and so is every
 row of the interface. For the chip only these change:

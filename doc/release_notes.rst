@@ -27,8 +27,11 @@ all three files.
 ``make signoff`` builds release 2.2's routed layout from its commit for the
 frozen abstract (``make release-2.2``), lays out release 3.0 from synthesis,
 and signs it off with signoff/mld_slice.toml, whose goals hold the power at
-45.0 mW or less and the latencies at exactly 7, 5 and 5. Run r32 signed it off
-in the working checkout with every step after it.
+45.0 mW or less and the latencies at exactly 7, 5 and 5. Release 3.0 is
+commit 3d4baa2. Run r32 signed it off in the working checkout with every step
+after it, and in run r33 a clean clone of the release commit passed ``make
+signoff`` (``SIGNOFF PASS`` and every step after it), ``--release`` and the
+hand-off check, with r32's layout byte for byte.
 
 What changed
 ~~~~~~~~~~~~

@@ -48,3 +48,4 @@ r29,c23cf74,verify,sim,,,,,,,,ring crossing simulation: 3 runs pass on 2.2 RTL; 
 r30,9db79e6,release,func,41.5,0,12.5,1,0,5541.5,35367,clean clone of 9db79e6 (release 2.2 plus the ring crossing simulation): make signoff passes 2.0 2.1 and 2.2; --release on 2.2; eco22-handoff; DEFs equal to r27 and r28; .ci/run 11 passed
 r31,77a8659,global_route,estimate,26.1,0,15.0,,,,,power trials at global route: enables by valid with a gate per stage 43.60 mW (sign-off 43.15); with shared gates 43.50 mW (43.04); BUFx4 clock leaves 43.83 mW (43.36) dropped; release 2.2 48.88 mW (47.57)
 r32,77a8659,release,signoff,39.7,0,13.9,,0,5535.2,35450,release 3.0 layout of record: SIGNOFF PASS with --record; power 43.04 mW; every step after passes; LEF equal to release 2.2's
+r33,3d4baa2,release,func,39.7,0,13.9,,0,5535.2,35450,release 3.0 (commit 3d4baa2) from a clean clone: make signoff passes with every step after it; --release; handoff-check 13/0; DEF equal to r32; .ci/run 10 passed in 11 min 52 s
