@@ -1260,10 +1260,77 @@ added) and the logic 25.03 mW, of which leakage is 0.07 mW.
      - 0.19
 
 The lanes' totals include their clock gates (0.24 mW), and the clock tree's
-power is split over the units by the clock pins it drives. The ``clk`` tree
-has 414 buffers and 129 gates over at most six levels to the flip-flops, and
-its two leaf levels take 4.08 of its 4.85 mW. Every leaf buffer is a BUFx12 or
-BUFx12f and drives about 18 clock pins.
+power is split over the units by the clock pins it drives. Every leaf buffer
+is a BUFx12 or BUFx12f and drives about 18 clock pins.
+
+.. list-table:: Release 2.2, the ``clk`` tree by level from the port
+   :header-rows: 1
+
+   * - level
+     - buffers
+     - clock gates
+     - wire capacitance (fF)
+     - power (mW)
+     - clock pins driven
+   * - 1 (root)
+     - 1
+     - 0
+     - 20
+     - 0.02
+     - 0
+   * - 2
+     - 5
+     - 0
+     - 60
+     - 0.11
+     - 2
+   * - 3
+     - 16
+     - 0
+     - 90
+     - 0.28
+     - 2
+   * - 4
+     - 9
+     - 70
+     - 140
+     - 0.36
+     - 0
+   * - 5
+     - 114
+     - 55
+     - 459
+     - 1.35
+     - 1,853
+   * - 6
+     - 269
+     - 4
+     - 709
+     - 2.73
+     - 4,851
+   * - all
+     - 414
+     - 129
+     - 1,484
+     - 4.85
+     - 6,708
+
+The lanes' flip-flops are cut as the pipeline tables above give them: per
+lane 184 bits at level 1 (product 14, metrics 132, minima 32, LLR 6), 228 at
+level 2 (product 14, metrics 132, minima 64, candidates 12, LLR 6) and 99 at
+level 3 (product and first bit 15, metrics 66, candidates 12, LLR 6). The
+metric registers hold 2,640 of the lanes' 4,088 bits and take 5.53 of their
+8.85 mW.
+
+The longest signal nets are the bias broadcasts to the level-1 lanes (130 to
+180 um), which switch only at frame starts. The level-3 lanes, in the
+south-west, reach the stage-2 pair and the east pins over 923 nets with
+12,599 um and 1.89 pF of wire, which switch 0.32 mW. That is the wire that
+level 3's place costs, and it is too small to pay for a move that run r21's
+fenced arrangements showed to place longer.
+
+The generated budgets of both releases are in runs/power-budget-2.2.rst and
+runs/power-budget-3.0.rst (``make power-budget``).
 
 The budget shows where the clock power goes. Every unit gates its registers,
 but every gate of the lanes, the port registers and the transport registers
