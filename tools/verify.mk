@@ -18,8 +18,8 @@ TOOL_VERSIONS += ; $(POPPY) --version; $(EQCHECK) --version
 
 POPPY_RUN = $(POPPY) sim --seed 1 --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS)
 
-.PHONY: equiv equiv-selftest equiv-selftest-lane scan-shift scan-shift-selftest reset-check reset-check-selftest \
-        ci-equiv ci-scan ci-reset
+.PHONY: equiv equiv-selftest equiv-selftest-lane equiv-selftest-lane-product scan-shift scan-shift-selftest \
+        reset-check reset-check-selftest ci-equiv ci-scan ci-reset
 
 # NETLISTS
 # Any stage database of the layout gives its netlist, 7_place.odb the placed one.
@@ -153,6 +153,22 @@ equiv-selftest-lane: $(EQUIV_NETLIST) $(RTL) $(CELL_LIBS) $(MACRO_LIB) $(EQUIV_F
 	$(call equiv_run,$(EQUIV_DIR)_selftest_lane)
 	test "$$(cat $(EQUIV_DIR)_selftest_lane/status)" = 1
 	@echo "equivalence self-test: the changed gate in a lane was found"
+
+# Bit 0 of lane 0's level-1 product is the one lane register that loads without a live parameter set, but the lanes
+# reach a port only through registers that need one, and the golden's handshake for the set has no reset.
+# The AND2 before it made an OR2 also ends with exit 2, so this self-test is a listed miss outside CI as well.
+EQUIV_LANE_PLANTED := g_lane[0].u_level1.product[0]
+
+equiv-selftest-lane-product: $(EQUIV_NETLIST) $(RTL) $(CELL_LIBS) $(MACRO_LIB)
+	$(call equiv_inputs,$(EQUIV_DIR)_selftest_product)
+	$(PYTHON) scripts/scan_chains.py drop-output --netlist $(EQUIV_NETLIST) --port scan_out --drop-unconnected \
+	    --out $(EQUIV_DIR)_selftest_product/intact.v
+	$(PYTHON) scripts/scan_chains.py plant --netlist $(EQUIV_DIR)_selftest_product/intact.v \
+	    --register '$(EQUIV_LANE_PLANTED)' --out $(EQUIV_DIR)_selftest_product/in/net.v
+	! cmp -s $(EQUIV_DIR)_selftest_product/intact.v $(EQUIV_DIR)_selftest_product/in/net.v
+	$(call equiv_run,$(EQUIV_DIR)_selftest_product)
+	test "$$(cat $(EQUIV_DIR)_selftest_product/status)" = 1
+	@echo "equivalence self-test: the changed gate before $(EQUIV_LANE_PLANTED) was found"
 
 # RESET CHECK
 RESET_DIR   := $(VERIFY)/reset_x
