@@ -9,7 +9,6 @@ BUILD     ?= build/flow
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR   := $(BUILD)/pnr
 FINAL_DIR := $(BUILD)/final
-ECO_DIR   ?= $(BUILD)/eco
 STAMPS    := $(BUILD)/stamps
 
 RTL       := $(sort $(wildcard rtl/*.sv))
@@ -22,7 +21,10 @@ SIGNED_PNR  ?= $(PNR_DIR)
 SIGNED_SDC  ?= $(SDC)
 CONSTRAINTS ?= constraints
 RING_RTL    ?= rtl/reg_ring.sv
-SIGNOFF_DIR ?= build/signoff/full
+# Both speed grades sign off the one layout, each with its own configuration and run folder.
+GRADE          ?= 1250
+GRADE_CONFIG   := $(if $(filter 1250,$(GRADE)),$(DESIGN)_1250,$(DESIGN))
+SIGNOFF_DIR    ?= build/signoff/full_$(GRADE)
 
 include tools/tools.mk
 include tools/verify.mk
@@ -32,8 +34,9 @@ include tests/selftests.mk
 include scripts/power.mk
 include scripts/power_estimate.mk
 include scripts/decap.mk
+include scripts/line_rate.mk
 
-.PHONY: route_hold pin-table region-trials release-2.2 bench lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
+.PHONY: grade-budget grade-budget-3.0 route_hold pin-table region-trials release-3.0 bench lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
         handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-run early ci-flow ci versions FORCE
@@ -53,7 +56,7 @@ endef
 
 FLOW_COMMON := flow/load.tcl flow/config.tcl $(SDC) $(LAYOUT_OPTIONS)
 
-$(eval $(call stamp_rule,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(eval $(call stamp_rule,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_GRADE)))
 $(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON),))
 $(eval $(call stamp_rule,pdn,$(PNR_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
 $(eval $(call stamp_rule,scan_swap,$(PNR_DIR)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON),))
@@ -124,38 +127,37 @@ $(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sha
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(FLOW_HOME)/platforms/asap7 --def $(FINAL_DIR)/$(DESIGN).def \
 	    --out $@ > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 
-# RELEASE 2.2
-# Release 3.0 keeps release 2.2's abstract, and sign-off holds its pins and outline to release 2.2's routed
-# layout. That layout is built from release 2.2's commit (tag v2.2) in a folder of its own, by its own
-# Makefile, which lays out release 2.0 and edits it twice, up to release 2.2's routed layout and its abstract,
-# without their sign-off runs.
-RELEASE_2_2     := 8a06dc5623ebf90d0712c80f75f93806c0aa88c7
-RELEASE_2_2_DIR := build/release_2.2
-RELEASE_2_2_DEF := $(RELEASE_2_2_DIR)/build/eco22/final/$(DESIGN).def
-RELEASE_2_2_LEF := $(RELEASE_2_2_DIR)/build/handoff_2.2/$(DESIGN).lef
+# RELEASE 3.0
+# Release 4.0 keeps release 3.0's abstract, and sign-off holds its pins and outline to release 3.0's routed
+# layout. That layout and its abstract are built from release 3.0's commit (tag v3.0) in a folder of its own,
+# by its own Makefile, without its sign-off run.
+RELEASE_3_0     := 3d4baa2b5b1ed3b70546f327c53b17c59ca692f6
+RELEASE_3_0_DIR := build/release_3.0
+RELEASE_3_0_DEF := $(RELEASE_3_0_DIR)/build/flow/final/$(DESIGN).def
+RELEASE_3_0_LEF := $(RELEASE_3_0_DIR)/build/handoff/$(DESIGN).lef
 
-release-2.2: $(RELEASE_2_2_LEF)
-$(RELEASE_2_2_DEF):
-	rm -rf $(RELEASE_2_2_DIR) && mkdir -p $(RELEASE_2_2_DIR)
-	git archive $(RELEASE_2_2) | tar -x -C $(RELEASE_2_2_DIR)
-	$(MAKE) -C $(RELEASE_2_2_DIR) --no-print-directory eco22-layout > $(RELEASE_2_2_DIR).log 2>&1 \
-	    || { tail -20 $(RELEASE_2_2_DIR).log; exit 1; }
+release-3.0: $(RELEASE_3_0_LEF)
+$(RELEASE_3_0_DEF):
+	rm -rf $(RELEASE_3_0_DIR) && mkdir -p $(RELEASE_3_0_DIR)
+	git archive $(RELEASE_3_0) | tar -x -C $(RELEASE_3_0_DIR)
+	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory gds > $(RELEASE_3_0_DIR).log 2>&1 \
+	    || { tail -20 $(RELEASE_3_0_DIR).log; exit 1; }
 
-$(RELEASE_2_2_LEF): $(RELEASE_2_2_DEF)
-	$(MAKE) -C $(RELEASE_2_2_DIR) --no-print-directory build/handoff_2.2/$(DESIGN).lef SIGNED_DIR=build/eco22/final \
-	    SIGNED_PNR=build/eco22/pnr HANDOFF=build/handoff_2.2 >> $(RELEASE_2_2_DIR).log 2>&1 \
-	    || { tail -20 $(RELEASE_2_2_DIR).log; exit 1; }
+$(RELEASE_3_0_LEF): $(RELEASE_3_0_DEF)
+	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory build/handoff/$(DESIGN).lef >> $(RELEASE_3_0_DIR).log 2>&1 \
+	    || { tail -20 $(RELEASE_3_0_DIR).log; exit 1; }
 
 # BENCH OF RECORD
 # Release 2.2's bench: tb/ with release 2.1's and release 2.2's patches applied in that order, in a copy under
-# build/bench, and a copy of the design file that names the copy's bench and model.
+# build/bench, and a copy of the design file that names the copy's bench and model. The 1.25 GHz grade's copy
+# gives clk 0.800 ns, and sign-off passes each clock's period to every bench run as +period_ns.
 BENCH         := build/bench
 BENCH_PATCHES := eco/tb.patch eco/2.2/tb.patch
 BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv)) design.json $(BENCH_PATCHES)
 
 $(eval $(call stamp_rule,bench,$(BENCH_SOURCES),))
 
-bench: $(BENCH)/design.json
+bench: $(BENCH)/design.json $(BENCH)/design_1250.json
 $(BENCH)/design.json: $(STAMPS)/bench.sha
 	rm -rf $(BENCH) && mkdir -p $(BENCH)
 	cp -r tb $(BENCH)/
@@ -164,20 +166,29 @@ $(BENCH)/design.json: $(STAMPS)/bench.sha
 	sed -E 's#"tb/(mld_model_pkg|mld_slice_tb)\.sv"#"$(BENCH)/tb/\1.sv"#' design.json > $@
 	test $$(grep -c '"$(BENCH)/tb/' $@) = 3
 
+$(BENCH)/design_1250.json: $(BENCH)/design.json
+	sed -E -e 's#"(period|target)_ns": 0\.909#"\1_ns": 0.8#' \
+	    -e 's#constraints/mld_slice_func\.sdc#constraints/mld_slice_1250_func.sdc#' $< > $@
+	test $$(grep -c '"[a-z]*_ns": 0\.8,\?$$' $@) = 2
+	test $$(grep -c 'mld_slice_1250_func\.sdc' $@) = 1
+
 # ECO
-# A round on the final layout with the parasitics that sign-off extracted from it; its result goes to
-# its own folder, and [files] names it once it holds changes.
+# A round on the final layout at one grade's period, with the parasitics that sign-off extracted from it; its
+# result goes to its own folder, and [files] names it once it holds changes.
+ECO_DIR ?= $(BUILD)/eco_$(GRADE)
+
 eco: private PNR_DIR := $(SIGNED_PNR)
 eco: $(SIGNED_DIR)/$(DESIGN).def
-	$(call layout_stage,flow/eco.tcl,12_eco,FINAL_DIR=$(SIGNED_DIR) ECO_DIR=$(ECO_DIR) \
-	    SPEF_DIR=$(SIGNOFF_DIR)/parasitics SDC_FILE=$(SIGNED_SDC))
+	$(call layout_stage,flow/eco.tcl,12_eco_$(GRADE),FINAL_DIR=$(SIGNED_DIR) ECO_DIR=$(ECO_DIR) \
+	    SPEF_DIR=$(SIGNOFF_DIR)/parasitics SDC_FILE=$(SIGNED_SDC) SDC_GRADE=$(GRADE))
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(FLOW_HOME)/platforms/asap7 --def $(ECO_DIR)/$(DESIGN).def \
-	    --out $(ECO_DIR)/$(DESIGN).gds > $(PNR_DIR)/logs/eco_gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/eco_gds.log; exit 1; }
+	    --out $(ECO_DIR)/$(DESIGN).gds > $(PNR_DIR)/logs/eco_gds_$(GRADE).log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/logs/eco_gds_$(GRADE).log; exit 1; }
 
 # Sign-off judged the final layout, so a round on its parasitics must find nothing to repair.
 eco-check: eco
-	@grep '^eco: ' $(SIGNED_PNR)/logs/12_eco.log
-	@grep -q '^eco: nothing to repair' $(SIGNED_PNR)/logs/12_eco.log || \
+	@grep '^eco: ' $(SIGNED_PNR)/logs/12_eco_$(GRADE).log
+	@grep -q '^eco: nothing to repair' $(SIGNED_PNR)/logs/12_eco_$(GRADE).log || \
 	    { echo "eco-check: the ECO stage changed the layout, which must be named in [files] and signed off"; exit 1; }
 
 # HAND-OFF VIEWS
@@ -189,10 +200,12 @@ KIT_LEF          := $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_CORNERS  := slow fast
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib \
                         $(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
-HANDOFF_PLAIN    := $(HANDOFF)/$(DESIGN)_func_plain.sdc $(HANDOFF)/$(DESIGN)_shift_plain.sdc
+HANDOFF_PLAIN    := $(HANDOFF)/$(DESIGN)_func_plain.sdc $(HANDOFF)/$(DESIGN)_1250_func_plain.sdc \
+                    $(HANDOFF)/$(DESIGN)_shift_plain.sdc
 HANDOFF_LAYOUT   := $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(addprefix $(HANDOFF)/$(DESIGN),.v _slow.spef _fast.spef)
 HANDOFF_VIEWS    := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) \
-                    $(HANDOFF_PLAIN) $(addprefix $(HANDOFF)/,mld_slice.sdc mld_slice_func.sdc mld_slice_shift.sdc) \
+                    $(HANDOFF_PLAIN) $(addprefix $(HANDOFF)/,mld_slice.sdc mld_slice_func.sdc mld_slice_1250_func.sdc \
+                    mld_slice_shift.sdc) \
                     $(HANDOFF)/ring_map.csv
 HANDOFF_ENV      := FINAL_DIR=$(SIGNED_DIR) HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(SIGNED_SDC)
 
@@ -227,21 +240,30 @@ $(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_WORK)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN
 	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$< \
 	    HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef ARRIVAL_OUT=$@)
 
-$(HANDOFF)/$(DESIGN)_%_plain.sdc: $(CONSTRAINTS)/mld_slice.sdc scripts/plain_sdc.py $(HANDOFF_WORK)/arrival_%_slow.txt \
-    $(HANDOFF_WORK)/arrival_%_fast.txt
-	$(PYTHON_EXE) scripts/plain_sdc.py --source $< --mode $* --arrival SS=$(HANDOFF_WORK)/arrival_$*_slow.txt \
-	    --arrival FF=$(HANDOFF_WORK)/arrival_$*_fast.txt --def $(SIGNED_DIR)/$(DESIGN).def --out $@
+# $(call plain_sdc,FILE,MODE,GRADE): the plain constraints of one mode at one grade. The clock arrivals
+# depend on the mode alone.
+define plain_sdc
+$(1): $(CONSTRAINTS)/mld_slice.sdc scripts/plain_sdc.py $(HANDOFF_WORK)/arrival_$(2)_slow.txt \
+    $(HANDOFF_WORK)/arrival_$(2)_fast.txt
+	$(PYTHON_EXE) scripts/plain_sdc.py --source $$< --mode $(2) --grade $(3) \
+	    --arrival SS=$(HANDOFF_WORK)/arrival_$(2)_slow.txt --arrival FF=$(HANDOFF_WORK)/arrival_$(2)_fast.txt \
+	    --def $(SIGNED_DIR)/$(DESIGN).def --out $$@
+endef
+$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_func_plain.sdc,func,1100))
+$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_1250_func_plain.sdc,func,1250))
+$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_shift_plain.sdc,shift,1250))
 
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
 
-# $(call handoff_view,LIB,MODE,CORNER)
+# $(call handoff_view,LIB,MODE,CORNER,PLAIN): the functional views come from the 1.25 GHz grade's constraints,
+# for which the layout is built; their arcs do not depend on the period.
 define handoff_view
-$(1): $(HANDOFF)/$(DESIGN)_$(3).spef $(HANDOFF)/$(DESIGN)_$(2)_plain.sdc flow/handoff_timing.tcl
+$(1): $(HANDOFF)/$(DESIGN)_$(3).spef $(HANDOFF)/$(DESIGN)_$(4)_plain.sdc flow/handoff_timing.tcl
 	$$(call layout_stage,flow/handoff_timing.tcl,handoff_$(2)_$(3),$$(HANDOFF_ENV) HANDOFF_MODE=$(2) \
-	    HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$(2)_plain.sdc HANDOFF_LIB=$(1))
+	    HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$(4)_plain.sdc HANDOFF_LIB=$(1))
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_$(corner).lib,func,$(corner))))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_shift_$(corner).lib,shift,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_$(corner).lib,func,$(corner),1250_func)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_shift_$(corner).lib,shift,$(corner),shift)))
 
 $(HANDOFF)/%.sdc: $(CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
@@ -266,14 +288,14 @@ handoff-check:
 handoff-check-selftest:
 	$(HANDOFF_CHECK) --selftest
 
-# The pin table of the floorplan, written from release 2.2's routed layout.
-pin-table: $(RELEASE_2_2_DEF) scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py --def $(RELEASE_2_2_DEF) --source "release 2.2's routed layout" --out flow/pins.tcl
+# The pin table of the floorplan, written from release 3.0's routed layout.
+pin-table: $(RELEASE_3_0_DEF) scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $(RELEASE_3_0_DEF) --source "release 3.0's routed layout" --out flow/pins.tcl
 
-# The abstract of release 3.0 must equal release 2.2's.
-lef-check: $(HANDOFF)/$(DESIGN).lef $(RELEASE_2_2_LEF)
-	cmp $(RELEASE_2_2_LEF) $(HANDOFF)/$(DESIGN).lef
-	@echo "lef-check: the abstract equals that of release 2.2"
+# The abstract of release 4.0 must equal release 3.0's.
+lef-check: $(HANDOFF)/$(DESIGN).lef $(RELEASE_3_0_LEF)
+	cmp $(RELEASE_3_0_LEF) $(HANDOFF)/$(DESIGN).lef
+	@echo "lef-check: the abstract equals that of release 3.0"
 
 # The delivered abstract and, as the case that must block, the layout tool's own, each read into a top
 # block of its own with one slice, nets through the notch, cells and a memory placed in it.
@@ -291,7 +313,7 @@ notch-trial: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/$(DESIGN)_raw.lef flow/not
 # and in worst setup (func, SS) and hold (func, FF), each side on its own parasitics. Both targets read the
 # layout as it stands and rebuild nothing.
 PARASITICS_DIR := $(BUILD)/parasitics
-PARASITICS_ENV := FINAL_DIR=$(FINAL_DIR) PARASITICS_SDC=constraints/mld_slice_func.sdc
+PARASITICS_ENV  = FINAL_DIR=$(FINAL_DIR) PARASITICS_SDC=$(BUDGET_SDC)
 PARASITICS_COMPARE = $(PYTHON) scripts/compare_parasitics.py --signoff $(SIGNOFF_DIR)/parasitics/SS.spef \
     --signoff-setup $(SIGNOFF_DIR)/timing/func/SS/sta.tsv --signoff-hold $(SIGNOFF_DIR)/timing/func/FF/sta.tsv
 
@@ -329,11 +351,11 @@ notch-overlap-trial: $(HANDOFF)/$(DESIGN).lef flow/notch_overlap_trial.tcl scrip
 # $(call clock_report,DEF,SPEF_DIR,OPTIONS,REPORT): skew, insertion and clock-pin slew of the layout in
 # each mode and corner, by OpenROAD's timer.
 define clock_report
-	$(PYTHON) scripts/clock_report.py --openroad $(OPENROAD) --platform $(FLOW_HOME)/platforms/asap7 \
+	SDC_GRADE=$(GRADE) $(PYTHON) scripts/clock_report.py --openroad $(OPENROAD) --platform $(FLOW_HOME)/platforms/asap7 \
 	    --def $(1) --spef-dir $(2) --sdc-dir $(CONSTRAINTS) $(3) --out $(4)
 endef
 
-CLOCK_REPORT = $(SIGNED_PNR)/reports/clock_report.rpt
+CLOCK_REPORT = $(SIGNED_PNR)/reports/clock_report_$(GRADE).rpt
 clock-report: $(SIGNED_DIR)/$(DESIGN).def
 	$(call clock_report,$(SIGNED_DIR)/$(DESIGN).def,$(SIGNOFF_DIR)/parasitics,,$(CLOCK_REPORT))
 
@@ -383,11 +405,39 @@ hold-report: $(PNR_DIR)/$(HOLD_STAGE).odb
 	    HOLD_REPORT=$(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt)
 	cat $(PNR_DIR)/reports/hold_$(HOLD_STAGE).rpt
 
+# GRADE BUDGET
+# Setup at SS of a routed layout at one grade's period, with the parasitics of a sign-off run, by class of
+# endpoint: the count, the failing count and the worst slack of each class. Release 3.0's budget at 0.800 ns
+# is `make grade-budget-3.0`, on its layout rebuilt from its commit and sign-off's extraction of it.
+BUDGET_DIR  ?= build/grade_budget
+BUDGET_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+BUDGET_SDC   = $(CONSTRAINTS)/$(if $(filter 1250,$(GRADE)),mld_slice_1250_func.sdc,mld_slice_func.sdc)
+
+grade-budget: private PNR_DIR := $(BUDGET_DIR)
+grade-budget:
+	mkdir -p $(BUDGET_DIR)
+	$(call layout_stage,scripts/grade_budget.tcl,budget_$(GRADE),FINAL_DIR=$(SIGNED_DIR) BUDGET_SPEF=$(BUDGET_SPEF) \
+	    BUDGET_SDC=$(BUDGET_SDC) BUDGET_OUT=$(BUDGET_DIR)/budget_$(GRADE).txt)
+	cat $(BUDGET_DIR)/budget_$(GRADE).txt
+
+RELEASE_3_0_SIGNOFF := $(RELEASE_3_0_DIR)/build/signoff/parasitics
+
+$(RELEASE_3_0_SIGNOFF)/parasitics/SS.spef: $(RELEASE_3_0_DEF)
+	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory bench >> $(RELEASE_3_0_DIR).log 2>&1
+	cd $(RELEASE_3_0_DIR) && signoff run signoff/mld_slice.toml --only parasitics --out build/signoff/parasitics \
+	    > build/signoff_parasitics.log 2>&1 || { tail -20 build/signoff_parasitics.log; exit 1; }
+
+grade-budget-3.0: $(RELEASE_3_0_SIGNOFF)/parasitics/SS.spef
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory grade-budget GRADE=$$grade SIGNED_DIR=$(RELEASE_3_0_DIR)/build/flow/final \
+	        BUDGET_SPEF=$(RELEASE_3_0_SIGNOFF)/parasitics/SS.spef BUDGET_DIR=build/grade_budget_3.0 || exit 1; \
+	done
+
 # STALL PATH
 # The registered stall's setup at SS and hold at SS and FF, from the port to its copies and from the copies
-# to the enables, read from sign-off's timing tables.
+# to the enables, read from one grade's sign-off timing tables.
 stall-report:
-	$(PYTHON) scripts/stall_paths.py --signoff $(SIGNOFF_DIR) --out $(SIGNED_PNR)/reports/stall_paths.rpt
+	$(PYTHON) scripts/stall_paths.py --signoff $(SIGNOFF_DIR) --out $(SIGNED_PNR)/reports/stall_paths_$(GRADE).rpt
 
 # Damaged copies of the tables (no paths from the port, a negative slack, an unreadable one) must fail.
 stall-report-selftest:
@@ -395,7 +445,7 @@ stall-report-selftest:
 
 # RUN RECORDS
 # Workload power by cell group and the worst paths of a sign-off run, for runs/.
-RECORD_DIR ?= build/records
+RECORD_DIR ?= build/records_$(GRADE)
 records:
 	mkdir -p $(RECORD_DIR)
 	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_DIR) --netlist $(SIGNED_DIR)/$(DESIGN).v \
@@ -454,26 +504,30 @@ check-final-selftest: $(SIGNED_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
 	$(PYTHON) scripts/check_floorplan.py --selftest --def $(SIGNED_DIR)/$(DESIGN).def \
 	    --floorplan-def $(PNR_DIR)/2_floorplan.def --flow flow
 
-early: $(PNR_DIR)/7_place.odb $(BENCH)/design.json
-	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/early > $(BUILD)/early.log 2>&1; \
-	    status=$$?; cat $(BUILD)/early.log; exit $$status
+early: $(PNR_DIR)/7_place.odb $(BENCH)/design.json $(BENCH)/design_1250.json
+	signoff run signoff/$(GRADE_CONFIG).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/early_$(GRADE) \
+	    > $(BUILD)/early_$(GRADE).log 2>&1; status=$$?; cat $(BUILD)/early_$(GRADE).log; exit $$status
 
 ci-flow: place timing check-floorplan check-floorplan-selftest check-place-selftest
 
 # SIGN-OFF
-# From a clean checkout: release 2.2's routed layout for the frozen abstract, the layout from synthesis to GDS,
-# the whole sign-off run, then on the signed layout the ECO stage on sign-off's parasitics, our own checks,
-# the hand-off views and the abstract against release 2.2's. The first step that fails stops it.
-SIGNOFF_LOG := build/signoff/full.log
+# From a clean checkout: release 3.0's routed layout for the frozen abstract, the layout from synthesis to GDS,
+# the sign-off runs of both grades, then on the signed layout at each grade's period the ECO stage on
+# sign-off's parasitics and our own reports, the checks that do not depend on the period, the hand-off views
+# and the abstract against release 3.0's. The first step that fails stops it.
+GRADES := 1250 1100
+comma  := ,
 
 signoff:
-	$(MAKE) --no-print-directory release-2.2
+	$(MAKE) --no-print-directory release-3.0
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory gds
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory eco-check
-	$(MAKE) --no-print-directory clock-report
-	$(MAKE) --no-print-directory stall-report
+	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade || exit 1; done
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory eco-check GRADE=$$grade && \
+	    $(MAKE) --no-print-directory clock-report GRADE=$$grade && \
+	    $(MAKE) --no-print-directory stall-report GRADE=$$grade || exit 1; \
+	done
 	$(MAKE) --no-print-directory hold-report HOLD_STAGE=10_hold
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 	$(MAKE) --no-print-directory reset-check
@@ -481,26 +535,35 @@ signoff:
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory lef-check
 
-signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_2_2_DEF) $(BENCH)/design.json
+SIGNOFF_LOG = build/signoff/full_$(GRADE).log
+
+signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_3_0_DEF) $(BENCH)/design.json $(BENCH)/design_1250.json
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
+	signoff run signoff/$(GRADE_CONFIG).toml --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	    status=$$?; tail -30 $(SIGNOFF_LOG); exit $$status
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)
 
 # The bench, coverage and mutants need only the sources; the early run holds the placed design's
 # constraints and taps to the limits. A check that fails fails here, whatever the list of open items says.
-CI_SIGNOFF_LOG := build/signoff/ci.log
+# $(call ci_signoff,CONFIG,CHECKS,FOLDER)
+define ci_signoff
+	mkdir -p $(3)
+	signoff run signoff/$(1).toml --only $(2) --out $(3) > $(3).log 2>&1; status=$$$$?; cat $(3).log; exit $$$$status
+	grep -q '^SIGNOFF PARTIAL' $(3).log
+	! grep -Eq '^(FAIL|OPEN) ' $(3).log
+endef
 
-ci-signoff: $(BENCH)/design.json
-	mkdir -p $(dir $(CI_SIGNOFF_LOG))
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci \
-	    > $(CI_SIGNOFF_LOG) 2>&1; status=$$?; cat $(CI_SIGNOFF_LOG); exit $$status
-	grep -q '^SIGNOFF PARTIAL' $(CI_SIGNOFF_LOG)
-	! grep -Eq '^(FAIL|OPEN) ' $(CI_SIGNOFF_LOG)
+# Coverage and mutants do not depend on the period, so they run with the 1.25 GHz grade alone.
+ci-signoff: $(BENCH)/design.json $(BENCH)/design_1250.json
+	$(call ci_signoff,$(DESIGN)_1250,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,build/signoff/ci_1250)
+	$(call ci_signoff,$(DESIGN),lock$(comma)design$(comma)bench,build/signoff/ci_1100)
 
-ci-early: early
-	grep -q '^SIGNOFF PARTIAL' $(BUILD)/early.log
-	! grep -Eq '^(FAIL|OPEN) ' $(BUILD)/early.log
+ci-early:
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory early GRADE=$$grade || exit 1; \
+	    grep -q '^SIGNOFF PARTIAL' $(BUILD)/early_$$grade.log || exit 1; \
+	    ! grep -Eq '^(FAIL|OPEN) ' $(BUILD)/early_$$grade.log || exit 1; \
+	done
 
 # Each group runs on its own, so that one failure does not hide the others.
 CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model ci-formal ci-ring-sim

@@ -14,8 +14,23 @@ if {$mode ni {func shift flow}} {
 }
 
 # CLOCKS
-# Times are in ps and loads in fF, the units of the kit's libraries.
-set clk_period [expr {$mode eq "shift" ? 10000.0 : 909.0}]
+# Times are in ps and loads in fF, the units of the kit's libraries. The speed grade sets the functional
+# period of clk, here alone. It comes from the Tcl variable sdc_grade (set by mld_slice_func.sdc and
+# mld_slice_1250_func.sdc), else from SDC_GRADE, else 1250: the layout is built for the 1.25 GHz grade and
+# signed off at both.
+if {[info exists ::sdc_grade]} {
+    set grade $::sdc_grade
+} elseif {[info exists ::env(SDC_GRADE)]} {
+    set grade $::env(SDC_GRADE)
+} else {
+    set grade 1250
+}
+set grade_periods {1100 909.0 1250 800.0}
+if {![dict exists $grade_periods $grade]} {
+    error "mld_slice.sdc: unknown speed grade $grade"
+}
+set func_period [dict get $grade_periods $grade]
+set clk_period [expr {$mode eq "shift" ? 10000.0 : $func_period}]
 set ring_period 10000.0
 
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -123,7 +138,7 @@ if {$mode eq "flow"} {
 # Every path between clk and ring_clk enters a sync_2ff first stage or leaves the ring's shadow set,
 # but for the reset ports'. Each is bounded without clock latency, the levels and the shadow set to one
 # core period, and its hold check is dropped, because the two clocks have no phase relation.
-set crossing_bound 909
+set crossing_bound $func_period
 set core_levels [get_cells {u_handshake.u_request_sync.stage1* u_ctrl.u_fs_acknowledge_sync.stage1*}]
 set ring_levels [get_cells {u_handshake.u_acknowledge_sync.stage1* u_handshake.u_want_sync.stage1*
     u_ring.u_fs_close_sync.stage1* u_ring.u_live_sync.stage1* u_ring.u_pending_sync.stage1*}]

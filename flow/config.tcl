@@ -38,6 +38,7 @@ set stall_reach 15.0        ;# um from the stall pin to each stall copy
 
 # CLOCK TREE
 set clock_sink_slew 50      ;# ps at the slow corner, for 60 ps at the typical one
+set clock_leaf_slew 45      ;# ps that the leaves aim at, in place of the libraries' 32 ps (run r35)
 set clock_max_skew 25       ;# ps, under the 30 ps that port registers may spread
 set clock_tree_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_buffer BUFx12_ASAP7_75t_L
@@ -45,9 +46,9 @@ set sram_clock_lead 80      ;# ps of the SRAM clock ahead of the registers' mean
 set sram_clock_window 12    ;# ps either side of that target
 
 # REPAIR
-set setup_margin 10         ;# ps
-set hold_margin 15          ;# ps, at both corners
-set routed_hold_margin 13   ;# ps on the extracted wires of the routed layout
+set setup_margin 0          ;# ps, since routing gained 7 ps or more on every layout at 0.800 ns (run r35)
+set hold_margin 10          ;# ps, at both corners
+set routed_hold_margin 10   ;# ps on the extracted wires of the routed layout
 set routed_hold_setup_reserve 30  ;# ps of setup that an endpoint keeps before it takes a hold buffer
 
 # DECOUPLING

@@ -45,9 +45,10 @@ if {[info exists with_corners]} {
 
 # CELL CHOICE
 # As in synthesis: no cells under x1 drive (they crowd the pins), no flops without a scan twin, no
-# inferred clock gates, no falling-edge scan flops, and flops stay LVT.
+# inferred clock gates, no falling-edge scan flops, and flops stay LVT. The repairs may take a scan flop
+# up to x2 only: an x3 or x4 draws 1.7 times an x1's power from the clock (run r35).
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
-    *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL}
+    *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL SDFHx3_* SDFHx4_*}
 
 # DESIGN
 if {[info exists from_stage]} {

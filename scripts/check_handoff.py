@@ -15,7 +15,9 @@ from check_floorplan import FILL_CLASSES, TAP_CLASSES, read_lefs
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
-SDC_FILES = ("mld_slice.sdc", "mld_slice_func.sdc", "mld_slice_shift.sdc")
+SDC_FILES = ("mld_slice.sdc", "mld_slice_func.sdc", "mld_slice_1250_func.sdc", "mld_slice_shift.sdc")
+# Plain constraints: the name's middle, the mode and the speed grade.
+PLAIN = (("func", "func", "1100"), ("1250_func", "func", "1250"), ("shift", "shift", "1250"))
 NOTCH_REACH = 0.5           # um from a notch edge within which a signal pin counts as a notch pin
 # Commands whose comment above them gives their reason.
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
@@ -39,8 +41,8 @@ def views(folder, design):
         names[f"lib_func_{corner}"] = f"{design}_{corner}.lib"
         names[f"lib_shift_{corner}"] = f"{design}_shift_{corner}.lib"
         names[f"spef_{corner}"] = f"{design}_{corner}.spef"
-    for mode in MODES:
-        names[f"plain_{mode}"] = f"{design}_{mode}_plain.sdc"
+    for name, _, _ in PLAIN:
+        names[f"plain_{name}"] = f"{design}_{name}_plain.sdc"
     for name in SDC_FILES:
         names[name] = name
     return {key: os.path.join(folder, name) for key, name in names.items()}
@@ -639,32 +641,34 @@ def check_plain_sdc(files, constraints):
     source_pairs, _ = comment_blocks(text)
     _, source_comments = comment_blocks(text[:mode_start] + text[mode_end:])
     counts = []
-    for mode in MODES:
-        with open(files[f"plain_{mode}"]) as plain:
+    for name, mode, grade in PLAIN:
+        with open(files[f"plain_{name}"]) as plain:
             plain_text = plain.read()
         for line in plain_text.split("\n"):
             code = line.split("#")[0]
             if re.match(r"\s*source\s", code) or any(word in code for word in HELPER_WORDS):
-                raise Failure(f"the {mode} plain constraints still use the sign-off helper: {line.strip()!r}")
+                raise Failure(f"the {name} plain constraints still use the sign-off helper: {line.strip()!r}")
             if re.match(r"\s*set_driving_cell\s", code):
-                raise Failure(f"the {mode} plain constraints set a driving cell")
+                raise Failure(f"the {name} plain constraints set a driving cell")
         if not re.search(rf"(?m)^set mode {mode}$", plain_text):
-            raise Failure(f"the {mode} plain constraints do not fix their mode")
+            raise Failure(f"the {name} plain constraints do not fix their mode")
+        if not re.search(rf"(?m)^set grade {grade}$", plain_text) or "::sdc_grade" in plain_text:
+            raise Failure(f"the {name} plain constraints do not fix speed grade {grade}")
         pairs, comments = comment_blocks(plain_text)
         lost = [pair for pair in source_pairs if pair not in pairs]
         if lost:
             block, command = lost[0]
-            raise Failure(f"the {mode} plain constraints lost the reason of a {command}: "
+            raise Failure(f"the {name} plain constraints lost the reason of a {command}: "
                           f"{' '.join(block) or '(none in the source)'}")
         position = 0
         for comment in source_comments:
             try:
                 position = comments.index(comment, position) + 1
             except ValueError:
-                raise Failure(f"the {mode} plain constraints lost the comment {comment!r}")
+                raise Failure(f"the {name} plain constraints lost the comment {comment!r}")
         counts.append(len(pairs))
-    return (f"both modes without the helper or a driving cell, {counts[0]} and {counts[1]} exceptions "
-            f"and case settings each with the reason of the source")
+    return (f"{len(PLAIN)} files without the helper or a driving cell, {', '.join(map(str, counts))} exceptions "
+            f"and case settings each with the reason of the source, each at its grade")
 
 
 def ring_length(path):

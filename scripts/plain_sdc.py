@@ -45,13 +45,20 @@ def read_arrivals(items):
     return arrivals
 
 
-def plain(text, mode, arrivals, origin, name):
+GRADE_CHOICE = re.compile(r"^if \{\[info exists ::sdc_grade\]\} \{\n.*?\n\}\n", re.S | re.M)
+
+
+def plain(text, mode, grade, arrivals, origin, name):
     start = text.find("# MODE\n")
     end = text.find("# CLOCKS\n")
     if start < 0 or end < start:
         raise Failure("the source has no MODE section ahead of its CLOCKS")
     corners = " or ".join(arrivals)
     text = (text[:start] + f"# MODE\n# Written for {mode} mode alone.\nset mode {mode}\n\n" + text[end:])
+
+    text, count = GRADE_CHOICE.subn(f"# Written for speed grade {grade} alone.\nset grade {grade}\n", text)
+    if count != 1:
+        raise Failure("the source's choice of speed grade is not where it was expected")
 
     if PROPAGATION not in text:
         raise Failure("the source's clock propagation is not where it was expected")
@@ -108,13 +115,15 @@ def plain(text, mode, arrivals, origin, name):
     for word in ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "-reference_pin"):
         if word in text:
             raise Failure(f"the plain constraints still hold {word}")
-    return (f"# Written by scripts/plain_sdc.py from constraints/mld_slice.sdc, for {mode} mode.\n" + text)
+    return (f"# Written by scripts/plain_sdc.py from constraints/mld_slice.sdc, for {mode} mode at speed grade"
+            f" {grade}.\n" + text)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", required=True, help="the block's constraints")
     parser.add_argument("--mode", required=True, choices=("func", "shift"))
+    parser.add_argument("--grade", required=True, choices=("1100", "1250"))
     parser.add_argument("--arrival", action="append", required=True, metavar="CORNER=FILE",
                         help="mean clock arrivals of one corner, as 'clock ps' lines")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, named by its hash")
@@ -125,7 +134,7 @@ def main():
         with open(args.def_file, "rb") as layout:
             digest = hashlib.sha256(layout.read()).hexdigest()[:12]
         with open(args.source) as source:
-            text = plain(source.read(), args.mode, arrivals,
+            text = plain(source.read(), args.mode, args.grade, arrivals,
                          f"DEF sha256 {digest}, hand-off parasitics", args.out.rsplit("/", 1)[-1])
     except (Failure, OSError) as error:
         sys.exit(f"plain_sdc: {error}")

@@ -8,7 +8,9 @@ POWER_REFERENCE  ?=
 POWER_DIR         = $(PNR_DIR)/power_$(POWER_STAGE)
 POWER_SCOPE      := mld_slice_tb/dut
 POWER_FROM_NS    := 20
-POWER_SIM_ARGS   := +verilator+seed+1 +test=workload500 +period_ns=0.909
+POWER_PERIOD_NS  ?= $(if $(filter 1100,$(GRADE)),0.909,0.8)
+POWER_SDC        ?= constraints/$(if $(filter 1100,$(GRADE)),mld_slice_func.sdc,mld_slice_1250_func.sdc)
+POWER_SIM_ARGS    = +verilator+seed+1 +test=workload500 +period_ns=$(POWER_PERIOD_NS)
 VERILATOR        ?= verilator
 
 POWER_BENCH := $(POWER_BENCH_DIR)/mld_model_pkg.sv $(POWER_BENCH_DIR)/mld_slice_tb.sv
@@ -74,7 +76,7 @@ SESSION_SAIF ?= $(POWER_DIR)/activity.saif
 power-estimate-session:
 	mkdir -p $(SESSION_DIR)
 	$(call layout_stage,flow/power_estimate.tcl,../$(patsubst $(PNR_DIR)/%,%,$(SESSION_DIR))/session,\
-	    SDC_FILE=constraints/mld_slice_func.sdc POWER_STAGE=$(POWER_STAGE) POWER_DIR=$(SESSION_DIR) \
+	    SDC_FILE=$(POWER_SDC) POWER_STAGE=$(POWER_STAGE) POWER_DIR=$(SESSION_DIR) \
 	    POWER_PARASITICS=$(POWER_PARASITICS) POWER_SCOPE=$(POWER_SCOPE) POWER_SAIF=$(SESSION_SAIF))
 	grep -h '^power estimate: ' $(SESSION_DIR)/session.log
 

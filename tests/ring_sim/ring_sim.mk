@@ -8,6 +8,8 @@ VERIFY_THREADS ?= 4
 RING_SIM_DIR   ?= build/ring_sim
 RING_SIM_RUNS  := core:21 ring:22 both:23
 RING_SIM_CASES := 2000
+# One more run holds every case at the 1.25 GHz grade's ratio of 12.5.
+RING_SIM_GRADE := both:24:12.5
 RING_SIM_FILES := tests/ring_sim/ring_sim_pkg.sv tests/ring_sim/sync_2ff_late.sv
 RING_SIM_TB    := tests/ring_sim/ring_sim_tb.sv
 RING_SIM_RTL   := reset_sync.sv cdc_handshake.sv reg_ring.sv
@@ -26,13 +28,15 @@ endef
 # Every run must pass on rtl/.
 ring-sim: $(RING_SIM_FILES) $(RING_SIM_TB) $(addprefix rtl/,$(RING_SIM_RTL))
 	$(call ring_sim_compile,$(RING_SIM_DIR),rtl,)
-	@for run in $(RING_SIM_RUNS); do \
-	    resets=$${run%%:*}; seed=$${run#*:}; log=$(RING_SIM_DIR)/$$resets.log; \
-	    $(RING_SIM_DIR)/obj/Vring_sim_tb +resets=$$resets +seed=$$seed +cases=$(RING_SIM_CASES) > $$log 2>&1; \
+	@for run in $(RING_SIM_RUNS) $(RING_SIM_GRADE); do \
+	    resets=$$(echo $$run | cut -d: -f1); seed=$$(echo $$run | cut -d: -f2); ratio=$$(echo $$run | cut -d: -f3); \
+	    log=$(RING_SIM_DIR)/$$resets$${ratio:+_$$ratio}.log; \
+	    $(RING_SIM_DIR)/obj/Vring_sim_tb +resets=$$resets +seed=$$seed $${ratio:++ratio=$$ratio} \
+	        +cases=$(RING_SIM_CASES) > $$log 2>&1; \
 	    status=$$?; grep '^ring sim:' $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^RING SIM PASS$$' $$log || grep -q 'RING SIM FAIL' $$log; then \
 	        tail -5 $$log; echo "FAIL  ring sim, resets $$resets: see $$log"; exit 1; fi; \
-	    echo "PASS  ring sim, resets $$resets (seed $$seed)"; \
+	    echo "PASS  ring sim, resets $$resets (seed $$seed$${ratio:+, ratio $$ratio})"; \
 	done
 
 # Self-test on a copy of rtl/ that holds release 2.1's handshake. Every run must end in failure with torn

@@ -156,7 +156,9 @@ module ring_sim_tb;
 
   initial begin
     real ratio;
+    real fixed_ratio = 0.0;  // +ratio: every case at this ratio
     if (!$value$plusargs("resets=%s", resets)) resets = "core";
+    void'($value$plusargs("ratio=%f", fixed_ratio));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("cases=%d", cases));
     void'($value$plusargs("late=%d", ring_sim_pkg::late_percent));
@@ -178,8 +180,9 @@ module ring_sim_tb;
     started = 1'b1;
 
     for (int c = 0; c < cases; c++) begin
-      // A ratio of the list at random, with a random detuning so that the clocks drift through every phase.
-      ratio = ratios[$urandom_range(7)] * (1.0 + $urandom_range(1000) / 20000.0);
+      // A ratio of the list at random, or the one given, with a random detuning so that the clocks drift
+      // through every phase.
+      ratio = (fixed_ratio > 0.0 ? fixed_ratio : ratios[$urandom_range(7)]) * (1.0 + $urandom_range(1000) / 20000.0);
       clk_half = ring_half / ratio;
       fork
         // The ring takes updates at random ring_clk edges.
