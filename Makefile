@@ -13,6 +13,8 @@ STAMPS    := $(BUILD)/stamps
 
 RTL       := $(sort $(wildcard rtl/*.sv))
 SDC       := constraints/mld_slice.sdc
+# The layout is built for the 1.25 GHz grade, whatever the caller's environment says.
+LAYOUT_GRADE := 1250
 NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
 
 # The steps after sign-off read the signed layout, its sign-off run and its sources.
@@ -512,9 +514,9 @@ ci-flow: place timing check-floorplan check-floorplan-selftest check-place-selft
 
 # SIGN-OFF
 # From a clean checkout: release 3.0's routed layout for the frozen abstract, the layout from synthesis to GDS,
-# the sign-off runs of both grades, then on the signed layout at each grade's period the ECO stage on
-# sign-off's parasitics and our own reports, the checks that do not depend on the period, the hand-off views
-# and the abstract against release 3.0's. The first step that fails stops it.
+# the sign-off runs of both grades and their power at line rate, then on the signed layout at each grade's
+# period the ECO stage on sign-off's parasitics and our own reports, the checks that do not depend on the
+# period, the hand-off views and the abstract against release 3.0's. The first step that fails stops it.
 GRADES := 1250 1100
 comma  := ,
 
@@ -523,6 +525,9 @@ signoff:
 	$(MAKE) --no-print-directory bench
 	$(MAKE) --no-print-directory gds
 	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade || exit 1; done
+	for name in $(DESIGN)_1250 $(DESIGN); do \
+	    $(MAKE) --no-print-directory line-rate-power NAME=$$name FLOW=$(BUILD) || exit 1; \
+	done
 	for grade in $(GRADES); do \
 	    $(MAKE) --no-print-directory eco-check GRADE=$$grade && \
 	    $(MAKE) --no-print-directory clock-report GRADE=$$grade && \

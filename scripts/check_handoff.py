@@ -849,6 +849,11 @@ def plain_with_helper(files):
     edit(files["plain_func"], lambda text: text.replace("# PORT BUDGETS\n", "# PORT BUDGETS\nsource /opt/signoff/sdc.tcl\n", 1))
 
 
+def grade_left_open(files):
+    edit(files["plain_1250_func"], lambda text: text.replace("set grade 1250\n",
+                                                              "set grade [expr {[info exists ::sdc_grade] ? $::sdc_grade : 1250}]\n", 1))
+
+
 def reason_lost(files):
     edit(files["plain_shift"], lambda text: re.sub(r"(?m)^#[^\n]*\n(?=set_false_path )", "", text, count=1))
 
@@ -891,6 +896,8 @@ def selftest(args, layout, masters, kit):
         ("constraints edited", "sdc", "mld_slice.sdc", edited_sdc, ""),
         ("plain constraints source the helper", "plain_sdc", "plain_func", plain_with_helper, "helper"),
         ("reason comment lost", "plain_sdc", "plain_shift", reason_lost, "lost the"),
+        ("1.25 GHz plain constraints take the grade from the session", "plain_sdc", "plain_1250_func",
+         grade_left_open, "speed grade 1250"),
         ("ring map without its status byte", "ring_map", "ring_map", ring_byte_missing, "against 13 in the RTL"),
         ("ring map with a byte too many", "ring_map", "ring_map", ring_byte_extra, "against 13 in the RTL"),
         ("top cell renamed in the GDS", "gds", "gds", renamed_gds, ""),
