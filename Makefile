@@ -553,7 +553,7 @@ signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_3_0_DEF) $(BENCH)/design.json 
 # $(call ci_signoff,CONFIG,CHECKS,FOLDER)
 define ci_signoff
 	mkdir -p $(3)
-	signoff run signoff/$(1).toml --only $(2) --out $(3) > $(3).log 2>&1; status=$$$$?; cat $(3).log; exit $$$$status
+	signoff run signoff/$(1).toml --only $(2) --out $(3) > $(3).log 2>&1; status=$$?; cat $(3).log; exit $$status
 	grep -q '^SIGNOFF PARTIAL' $(3).log
 	! grep -Eq '^(FAIL|OPEN) ' $(3).log
 endef

@@ -813,3 +813,278 @@ and K3 and K6 to K11 in the text, the harnesses and the measurement.
      - Corrected in section Power. The decision ports stay on the stall
        enable by choice, for 0.1 mW at most.
      - read
+
+Review of release 4.0's speed grade
+-----------------------------------
+
+Release 4.0 adds a 1.25 GHz grade of release 3.0's function in release 3.0's
+abstract, with release 3.0's RTL. The change was reviewed after the first
+trial layout and before the layout of record, against the requirements, the
+grade's limits and the change's text alone (the specification's section Speed
+grade in its first form: the budget of release 3.0 at 0.800 ns and the plan
+by class). No RTL change was planned or made, so no review preceded RTL work.
+It found L6, L7, L11, L13, L16 to L18, L20 and L21.
+
+Release 4.0 lays out release 3.0's RTL again for ``clk`` at 0.800 ns and
+signs the one layout off at 0.800 and 0.909 ns. The stall and gate enables,
+frame starts, decision returns at latencies of 64 and 500, each reset, the
+crossings at 1.25 GHz against 100 MHz, ports, skew, hold, SRAM timing, power,
+IR drop, decoupling and both grades' constraints were worked against the
+requirements, the grade's limits and the change's text, on release 3.0's
+budget tables and on the timing tables of the sign-off run of trial layout g40a
+(run r35). The bench of record was run at 0.800 ns (run r35), and so were sign-off's power and IR checks on g40a at both
+periods, over the workload and over 2,984 cycles with every ``llr*_valid``
+high, on release 3.0's layout at 0.800 ns (run r35) and Tcl probes of
+the constraints and of the hand-off's plain constraints. The proofs, the ring
+crossing simulation, the hand-off build and the comparison of extractions were
+not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - None found at the stall. In g40a at SS, the port reaches the four
+       copies with +154.6 ps of setup and the copies reach every enable with
+       +281.2 ps. Hold from the port is +52.8 ps at SS and +22.6 ps at FF.
+       The only path exceptions in the grade's functional constraints are
+       those of the crossings and of the reset into ``ring_clk``. Every
+       stall run of the bench passes at 0.800 ns.
+     - none
+     -
+     - ``make stall-report GRADE=1250``; run r35
+   * - L2
+     - None found in the enables by valid and the frame-start scale. The RTL
+       is release 3.0's, so each qualifier still loads with its data.
+       ``smp_valid`` reaches its gates with +94.2 ps in g40a at SS. The bias
+       table reaches the lanes' metric registers with +34.0 ps. ``frames``,
+       ``mixed`` and both workload runs pass at 0.800 ns.
+     - none
+     -
+     - run r35, trial g40a (slack, clocks); run r35
+   * - L3
+     - None found in the decision returns and the SRAM pairs. Delays, word
+       offsets and the write and read alternation count transfers, not time.
+       ``workload64``, ``workload500`` and ``stalls`` with D1 = 64 pass at
+       0.800 ns at 100% throughput. The level-1 return reaches the level-2
+       lanes with +487.0 ps in g40a.
+     - none
+     -
+     - run r35
+   * - L4
+     - None found at the resets. Their minimum lengths count edges of their
+       own clocks, and 10 ``ring_clk`` cycles still cover the power-up reset
+       with ``clk`` at 1.25 GHz. ``resets`` and ``reset_sweep`` pass at
+       0.800 ns, with frame starts right after a core reset and captures in
+       the first cycle after each reset.
+     - none
+     -
+     - run r35
+   * - L5
+     - None found in the crossings' timing. The shadow is copied two
+       ``clk`` edges after its request, so a bound of one core period still
+       covers the skew of its bits at 800 ps. In g40a the shadow has
+       +666.2 ps and the status data bit +664.3 ps. The status crossing's
+       bounds at T = 0.800 ns (50.8, 136.4 and 219.6 ns) lie under those
+       given for 1.1 GHz, and the bench's status checks pass at 0.800 ns.
+     - none
+     -
+     - run r35, trial g40a (slack, crossings)
+   * - L6
+     - The grade's clock ratio of 12.5 is reached only by the proofs. At
+       ``+period_ns=0.8`` the bench's crossing sweeps still run their ratio
+       11 with ``clk`` at 0.909 ns (``core_reset_sweep`` prints "ratio 11
+       (clk 0.909 ns ...)", 834 cases, 0 failed). ``reset_sweep`` steps an
+       error's request through 11 ``clk`` cycles of a ``ring_clk`` cycle,
+       which cover 8.8 of its 10 ns at 0.800 ns. The ring crossing
+       simulation draws ratios up to 11.55.
+     - minor
+     - The ring crossing's simulation adds a fourth run (``both``, seed
+       24) with every case at the ratio of 12.5; on release 2.1's handshake
+       the same run fails with writes in the window (run r35). The bench of
+       record stays locked.
+     - ``make ring-sim``; ``make formal-status``
+   * - L7
+     - The latencies hold in cycles, but in time the decoder range of 64 to
+       500 cycles shrinks from 58.2 to 454.5 ns at 1.1 GHz to 51.2 to
+       400.0 ns at 1.25 GHz. A decoder that needs 454.5 ns takes 569 cycles
+       at 1.25 GHz. The ring then clamps it to 500 and sets ``clamped``, and
+       every level-2 and level-3 LLR is paired with the decision of a symbol
+       69 transfers earlier. The change's text gives latencies in cycles
+       alone.
+     - minor
+     - The integration notes give the decoder range and the three
+       latencies in ns at each grade. The chip must keep its decoders within
+       500 cycles at 1.25 GHz.
+     - read; ``workload500`` at 0.800 ns (run r35)
+   * - L8
+     - None found at the ports and at the port registers. In g40a at SS
+       the tightest output (``llr3_data``, 345 ps left after its 455 ps
+       budget) has +87.7 ps, ``dec2_bits`` +135.9 ps and ``smp_valid``
+       +94.2 ps. The port registers' skew is 16.2 ps against 40 ps.
+     - none
+     -
+     - run r35, trial g40a (slack, clocks)
+   * - L9
+     - None found in hold or in the SLVT share. g40a holds 5,569 SLVT cells
+       of 37,341 logic cells (14.9%) and meets hold by +13.9 ps at FF and
+       +37.1 ps at SS. The share was counted from g40a's netlist.
+     - none
+     -
+     - run r35, trial g40a (slack); ``make check-final`` on the grade's layout
+   * - L10
+     - None found at the SRAMs. In g40a at SS the reads have +565.5 ps and
+       the writes +350.2 ps. The SRAM inputs meet hold by +26.3 ps at FF,
+       and the macro's minimum period of 157 ps is met. The four clocks lead
+       the register mean by 79.4 to 91.1 ps at the clock tree stage.
+     - none
+     -
+     - run r35, trial g40a (slack); ``make clock-report GRADE=1250``
+   * - L11
+     - g40a draws 51.22 mW at the workload at 0.800 ns, against the grade's
+       goal of 50.5 mW (run r35). The goals check of run r35, trial g40a fails on the same figure. The change's text budgets
+       setup class by class but gives power no budget, while its plan
+       (synthesis and repair at 0.800 ns, with sizing and SLVT) adds power.
+       At 0.800 ns the SRAM terms take 25.55 mW, which leaves the logic
+       24.95 mW. Release 3.0's layout uses 24.65 mW of that (50.20 mW in
+       all, run r35), and g40a uses 25.67 mW.
+     - serious
+     - The change's text budgets the grade's logic at 24.95 mW or less at
+       0.800 ns. Trials are estimated at the grade's period (L17). Synthesis
+       at 0.909 ns, repairs without setup margin and with 10 ps of hold
+       margin, scan flops up to x2 and the tree's leaves at 45 ps bring the
+       layout to 50.22 mW (run r35); the layout tool's power recovery
+       changed no cell.
+     - the grade's sign-off run (goal ``power_mw``)
+   * - L12
+     - None found at 0.909 ns. The same layout draws 43.86 mW at the
+       workload against release 3.0's goal of 45.0 mW, with 1.1 GHz's SRAM
+       terms (run r35).
+     - none
+     -
+     - the 1.1 GHz sign-off run (goal ``power_mw``)
+   * - L13
+     - The grade's goal is a workload figure. In the workload each level's
+       valid is high in 73.7% of the window, but in the chip the 57 slices
+       carry 450.56 dimensions a cycle in 456 lanes (98.8%). With every
+       valid high for 2,984 cycles, g40a draws 59.41 mW at 0.800 ns (run r35) and 49.69 mW at 0.909 ns (run r35). Release 3.0's layout draws 58.08 mW at
+       0.800 ns (run r35). At 98.8% (interpolated between
+       g40a's workload and line-rate figures at 0.800 ns) the 57 slices
+       draw about 3.37 W,
+       against the 2.88 W that the limits share out at 50.5 mW a slice. That
+       is also about 6% more than 64 slices of the same layout at line rate
+       at 1.1 GHz (3.18 W), so the grade does not keep the chip's demapper
+       budget that the change's text derives it from.
+     - serious
+     - The specification, section Power, and the integration notes give
+       both grades' line-rate power and the chip's totals for 57 and 64
+       slices, and say that the goals are workload figures. ``make
+       signoff`` runs the line-rate power and its check for both
+       configurations. The chip's budget at line rate stays open.
+     - ``make line-rate-power`` for both configurations, with its
+       line-rate check
+   * - L14
+     - None found in the static IR drop at the grade's power. g40a drops
+       2.31% at the workload (run r35). At line rate it drops
+       2.50% on VDD and 2.05% on VSS (run r35), against
+       3%, with 2.85 mW for each SRAM.
+     - none
+     -
+     - the grade's sign-off run (ir)
+   * - L15
+     - None found in the decoupling. The derivation of the specification,
+       section Decoupling, is per cycle, and a cycle's charge changes little
+       with the clock. g40a's logic switches about 25.6 mW at the workload
+       at 1.25 GHz, 29.3 pC a cycle at 0.7 V, against the 32.4 pC of the
+       derivation. At line rate it switches 38.6 pC a cycle, which lowers
+       the share that the derivation's 116 pF can hold from 12.5% to about
+       10.5%. The droop within a cycle stays open, as the section says.
+     - none
+     - The section gives the grade's charge a cycle, at the workload and at
+       line rate.
+     - ``make decap-budget`` on the grade's layout
+   * - L16
+     - Shift mode and the flow take the grade from ``SDC_GRADE`` or from a
+       Tcl variable that an earlier file left, not from the configuration.
+       A Tcl probe of the constraints shows the cases. With the variable
+       unset, shift's crossing bound is 800 ps in both configurations. With
+       ``SDC_GRADE=1100`` it is 909 ps, and read after the 1.1 GHz
+       functional file in one session it is also 909 ps. Shift's worst
+       setup path is the shadow crossing, which that bound limits. The
+       change's text says that shift keeps release 3.0's +760.4 ps, but
+       g40a has +664.3 ps in shift at SS (run r35, trial g40a).
+     - minor
+     - The crossings' bound follows the grade's functional period in both
+       modes, which is the tighter choice, and the specification says so.
+       make sets the grade of every layout step (``SDC_GRADE`` 1250), and
+       each functional file sets its own. The specification takes shift's
+       figure from the layout's sign-off runs (+653.0 ps).
+     - the sdc and slack checks of both sign-off configurations;
+       ``make early`` for both grades
+   * - L17
+     - Two steps still take the 1.1 GHz functional file as the functional
+       constraints. ``make parasitics-compare`` times the flow's extraction
+       at 909 ps and compares its worst setup with the grade's sign-off
+       tables at 800 ps, about 109 ps apart, against its 2 ps limit. It
+       therefore fails whatever the extraction does. ``make
+       power-estimate`` runs the bench at 0.909 ns and reads the 909 ps
+       file, so a trial of the grade is judged at 1.1 GHz. There g40a reads
+       43.86 mW at sign-off, against 51.22 mW at 0.800 ns.
+     - minor
+     - Both steps take the grade's functional file, as the grade budget
+       does, and the estimate's bench runs at the grade's period.
+     - ``make parasitics-compare`` and ``make power-estimate`` at each
+       grade
+   * - L18
+     - The hand-off's plain constraints drop the text between the MODE and
+       CLOCKS headings, and that text now holds the SPEED GRADE section.
+       Both plain files therefore read ``func_period`` unset, and sourced
+       in Tcl each stops with "can't read "func_period": no such variable".
+       The Liberty views are written from these files, so ``make handoff``,
+       and with it ``make signoff``, cannot finish. The hand-off also
+       copies only the 1.1 GHz functional constraints, since the hand-off
+       check lists three files. The 1.25 GHz grade would ship without its
+       own.
+     - serious
+     - The grade's choice now stands in the CLOCKS section, and the plain
+       constraints fix it (``set grade``). Three plain files are written
+       (functional at 1100 and 1250, shift), and the functional Liberty
+       views come from the 1250 file, since their arcs do not depend on the
+       period. The hand-off copies both grades' functional constraints, and
+       its check lists four files and three plain files.
+     - ``make handoff``, ``make handoff-check`` and its self-test, with a
+       case whose plain file takes the grade from the session (run r35)
+   * - L19
+     - None found in the bench at 0.800 ns. The lock check passes, and the
+       12 runs of record pass unchanged with throughput 100% and latencies
+       7, 5 and 5 cycles.
+     - none
+     -
+     - run r35
+   * - L20
+     - The change's text says that the 658 failing endpoints fail by 54 to
+       69 ps. They fail by less than 0.1 ps up to 69.4 ps, and -54.1 to
+       -69.4 ps are the failing classes' worst slacks. The text also says
+       that a pipeline cut costs a level one cycle of latency. The failing
+       level-2 and level-3 paths (product to metrics) lie before the
+       decision, so a cut there costs no cycle from decision to LLR. It
+       moves the delay stage's read one transfer earlier and changes the
+       controller's valid pipelines and gate enables. Only a cut in level
+       1 costs a cycle (7 to 8, the limit).
+     - minor
+     - Corrected in the specification, section Speed grade.
+     - read, with release 3.0's budget tables at 0.800 and 0.909 ns
+   * - L21
+     - g40a's floorplan reads 53.94% of the L. Release 3.0's floorplan check
+       (53.0% +/- 0.5) fails that figure, and the change drops the bound,
+       leaving only 60% after placement. The change's text does not mention
+       it.
+     - minor
+     - Synthesis aims at 0.909 ns, so the floorplan holds 53.00% again
+       (run r35), and the check keeps its bound of 53.0 +/- 0.5%.
+     - ``make check-floorplan``

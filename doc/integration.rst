@@ -2,15 +2,17 @@ Integration notes
 =================
 
 ``mld_slice`` is delivered as a hard macro for the DSP top level, which
-places 64 copies, each with a level-1 soft decoder in its notch. These notes
-give what the top level must provide and what it can expect from the views.
-The ports, the transfer rule and the register map are in the interface
-specification. The layout of record is release 2.0's, a new layout of
-release 1.1's RTL that ``make signoff`` builds into ``build/flow/final/`` and
-signs off in ``build/signoff/full/``. Run r23 builds it from a clean clone.
-Its pins, pin order and outline are release 1.1's, and the abstract is the
-same file as release 1.1's and release 1.0's. Figures of earlier layouts are
-marked with their release and run. Every figure names the run that made it.
+places 64 copies at 1.1 GHz or 57 at 1.25 GHz, each with a level-1 soft
+decoder in its notch. These notes give what the top level must provide and
+what it can expect from the views. The ports, the transfer rule and the
+register map are in the interface specification. The layout of record is
+release 4.0's, a layout of release 3.0's RTL for ``clk`` at 0.800 ns that
+``make signoff`` builds into ``build/flow/final/`` and signs off at both
+grades, in ``build/signoff/full_1250/`` and ``build/signoff/full_1100/`` (run
+r35 in the working checkout). Its pins, pin
+order and outline are those of every release since 1.0, and the abstract is
+release 3.0's file byte for byte. Figures of earlier layouts are marked with
+their release and run. Every figure names the run that made it.
 
 Outline
 -------
@@ -19,8 +21,8 @@ The die is 182.952 x 114.480 um. Its north-east quarter, from
 (91.476, 57.240) to the upper right corner, is left to the level-1 decoder,
 so the slice is an L of 15,708.3 um2 and the notch a rectangle of
 91.476 x 57.240 um. No cell, wire, strap or pin of the slice lies in the
-notch. Measured on the merged GDS of r23, the slice's own metal keeps at least
-0.049 um back from the notch edges (M2 on the vertical edge, 5 um above the
+notch. Measured on the merged GDS of r35, the slice's own metal keeps at least
+0.049 um back from the notch edges (M2 on the vertical edge, 6.3 um above the
 inner corner), and its pins 0.100 um.
 
 The abstract (``mld_slice.lef``) is a ``CLASS BLOCK`` with ``SIZE
@@ -44,9 +46,9 @@ Pins
 ----
 
 The LEF is the exact source of every pin's position and shape. The floorplan
-places every pin from a table written from release 1.1's routed layout
+places every pin from a table written from release 3.0's routed layout
 (flow/pins.tcl, ``make pin-table``), and sign-off holds ports, pins, pin order
-and outline to that layout (0 changes in each, r23). By edge:
+and outline to that layout (0 changes in each, r35). By edge:
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +85,7 @@ and outline to that layout (0 changes in each, r23). By edge:
 
 The pins on the outer edges touch the die's edge. The 58 pins on the notch
 edges stand 0.100 um back from their edge (all of them, measured in the LEF of
-r23, which equals that of r15), because the router counts the notch as wide
+r35, which equals that of release 3.0), because the router counts the notch as wide
 metal. Each notch pin has a lane open from its shape to the notch edge on its
 own layer, 0.072 um wider than the pin on either side (the kit's wide-metal
 spacing on M4 and M5), so the top level's wire runs into the lane and lands on
@@ -94,7 +96,7 @@ Clocks and resets
 
 ``clk`` enters on the south edge at x = 91.5 um and ``ring_clk`` on the south
 edge too. ``ring_clk`` runs at 100 MHz or less and has no phase relation to
-``clk``. The insertion delays of release 3.0 (r32), by the clock report
+``clk``. The insertion delays of release 4.0 (r35), by the clock report
 (``scripts/clock_report.py`` on the final layout with the parasitics of the
 whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
 
@@ -106,27 +108,27 @@ whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
      - mean that the budgets refer to
      - ``ring_clk`` min / mean / max
    * - SS
-     - 193.0 / 207.4 / 218.1
-     - 207.4
-     - 70.5 / 71.9 / 72.8
+     - 193.3 / 204.8 / 218.1
+     - 204.8
+     - 72.5 / 74.4 / 75.4
    * - TT
-     - 139.9 / 151.7 / 161.2
-     - 151.7
-     - 52.3 / 53.3 / 54.3
+     - 141.2 / 150.3 / 161.7
+     - 150.3
+     - 53.3 / 55.1 / 56.3
    * - FF
-     - 110.4 / 120.9 / 129.8
-     - 120.9
-     - 41.3 / 42.5 / 43.6
+     - 111.3 / 119.8 / 130.4
+     - 119.8
+     - 42.1 / 43.9 / 45.3
 
 The sinks are the flip-flops and clock gates (6,704 on ``clk``, 206 on
 ``ring_clk``). The mean that the budgets refer to is the sign-off command's
-own mean over the registers, as its port skew check of r32 reports it, and
+own mean over the registers, as its port skew check of r35 reports it, and
 equals the clock report's. The port budgets count from it, so the top level's
-tree must be balanced to that latency. Releases 2.0 to 2.2 had a ``clk`` mean
-of 205.3 ps at SS and 119.5 ps at FF (r23), and release 1.1 (r19, the layout
-of r15) 202.6 ps and 119.6 ps.
+tree must be balanced to that latency. It is the same at both grades, since
+one layout serves both. Release 3.0 had a ``clk`` mean of 207.4 ps at SS and
+120.9 ps at FF (r32), releases 2.0 to 2.2 205.3 ps and 119.5 ps (r23).
 
-.. list-table:: Skew of ``clk`` in functional mode (r32), in ps
+.. list-table:: Skew of ``clk`` in functional mode (r35), in ps
    :header-rows: 1
 
    * - figure
@@ -134,30 +136,31 @@ of r15) 202.6 ps and 119.6 ps.
      - TT
      - FF
    * - spread over all sinks (clock report)
-     - 25.1
-     - 21.3
-     - 19.4
-   * - port registers, farthest from the mean (clock report, 370 registers;
-       sign-off reads 14.4 ps at SS, limit 45.45 ps)
-     - 13.8
+     - 24.8
+     - 20.5
+     - 19.0
+   * - port registers, farthest from the mean (clock report, 368 registers;
+       sign-off reads 11.3 ps at SS, limit 40 ps at 0.800 ns and 45.45 ps at
+       0.909 ns)
+     - 15.8
      - 11.7
-     - 10.4
+     - 9.6
 
 Without the driving cell, as the timing views see the clock port, the ``clk``
-mean is 183.3 ps at SS and 110.4 ps at FF, and the ``ring_clk`` mean 56.1 ps
-and 35.3 ps (``scripts/clock_arrival.tcl`` on the hand-off parasitics of
-r32). The driving cell thus accounts for about 24 ps of ``clk`` at SS.
+mean is 182.7 ps at SS and 110.2 ps at FF, and the ``ring_clk`` mean 57.2 ps
+and 36.1 ps (``scripts/clock_arrival.tcl`` on the hand-off parasitics of
+r35). The driving cell thus accounts for about 22 ps of ``clk`` at SS.
 
 The four SRAM clocks are tapped from the upper levels of the tree so that
-they lead the register mean, by 75.8 to 85.3 ps at SS, 56.1 to 62.6 ps at TT
-and 45.4 to 50.4 ps at FF (r32). The SRAMs' 50 ps hold time needs that lead,
+they lead the register mean, by 77.4 to 101.4 ps at SS, 57.4 to 73.8 ps at
+TT and 46.4 to 58.1 ps at FF (r35). The SRAMs' 50 ps hold time needs that lead,
 and the specification, section Floorplan and clocking, derives it.
 
 At power-up ``rst_n`` and ``ring_rst_n`` must both be low together. ``clk``
 may be stopped or slow while they are, for instance while its PLL locks, but
 both must stay low for two rounds of 4 ``clk`` edges followed by 4
 ``ring_clk`` edges, counted in that order. With both clocks running and
-``clk`` at its 1.1 GHz, 10 ``ring_clk`` cycles after ``clk`` starts are
+``clk`` at 1.1 or 1.25 GHz, 10 ``ring_clk`` cycles after ``clk`` starts are
 enough. This is the only time the shadow's valid flag is cleared. Afterwards
 each reset may be used alone or with the other, in any order and overlap,
 ``rst_n`` for at least 4 ``clk`` cycles and ``ring_rst_n`` for at least 4
@@ -205,7 +208,14 @@ Programming
 -----------
 
 The top level shifts the 13 bytes of the ring with address 0 first and then
-pulses ``ring_update``. The set reaches the core within about 8 ``ring_clk``
+pulses ``ring_update``. The decoder latencies D1 and D2 are counted in
+``clk`` cycles, 64 to 500, which is 58.2 to 454.5 ns at 1.1 GHz and 51.2 to
+400.0 ns at 1.25 GHz. A decoder that needs more than 400 ns cannot serve the
+1.25 GHz grade: its latency would be clamped to 500 cycles and set
+``clamped``. The slice's own latencies are cycles too: 7 from a sample to its
+level-1 LLR and 5 from a decision to the next level's LLR, which is 6.4 and
+4.5 ns at 1.1 GHz and 5.6 and 4.0 ns at 1.25 GHz. The set reaches the core
+within about 8 ``ring_clk``
 cycles and applies at the next frame start with room in the queues. The
 decoders must switch to the new latencies at that frame: decoder 1 from its
 level-1 LLR on, and decoder 2 from its level-2 LLR on. Status can be read back
@@ -231,9 +241,22 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
 a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
-M9 straps from the chip's micro-bumps, and the static IR drop of release 3.0
-(VDD 1.85%, VSS 1.61%, limit 3% per rail, run r32) holds only for this bump
-pattern:
+M9 straps from the chip's micro-bumps, and the static IR drop of release 4.0
+(limit 3% per rail, run r35) holds only for this bump pattern:
+
+.. list-table:: Static IR drop of release 4.0 (r35), VDD and VSS
+   :header-rows: 1
+
+   * - grade
+     - workload
+     - line rate
+   * - 1.1 GHz (0.909 ns)
+     - 1.83%, 1.61%
+     - 2.02%, 1.71%
+   * - 1.25 GHz (0.800 ns)
+     - 2.10%, 1.85%
+     - 2.41%, 2.05%
+
 
 - a 40 um array with its first bump at (11.5, 12.0) um in the slice's
   coordinates, VDD and VSS alternating in a checkerboard, VDD at the first;
@@ -251,44 +274,66 @@ pattern:
    * - VSS
      - (51.5, 12), (131.5, 12), (11.5, 52), (91.5, 52), (171.5, 52), (51.5, 92)
 
-The bump at (91.5, 92) falls in the notch and is the decoder's. Release 1.1's
-layout read 2.12% and 1.69% with the same bumps (r19), and releases 2.0 to 2.2
-read 2.05% and 1.74%.
+The bump at (91.5, 92) falls in the notch and is the decoder's. Release 3.0
+read 1.85% and 1.61% at the workload with the same bumps (r32), and releases
+2.0 to 2.2 2.05% and 1.74%.
 
-Sign-off computes the workload power from the bench's workload run at
-1.1 GHz, at the typical corner, from 20 ns to the end of the workload
-(4,955.9 ns). It counts each SRAM twice over: with the power of the SRAM's own
-Liberty view (mostly internal power), and with the specification's 2.5 mW on
-top of that. The IR drop is taken with the same figures.
+Sign-off computes the workload power from the bench's workload run at each
+grade's period, at the typical corner, from 20 ns to the end of the workload
+(4,955.9 ns at 0.909 ns, 4,404.0 ns at 0.800 ns). It counts each SRAM twice
+over: with the power of the SRAM's own Liberty view (mostly the clock pin's
+internal power), and with the limits' 2.5 mW (1.1 GHz) or 2.85 mW (1.25 GHz)
+on top of that. The IR drop is taken with the same figures. The workload
+leaves each level idle in about 27% of its window, so the power at line rate
+is measured as well, over 2,984 cycles of the same run in which every level's
+valid is high (specification, section Power).
 
-.. list-table:: Workload power as sign-off computes it, release 3.0 (r32)
+.. list-table:: Power as sign-off computes it, release 4.0 (r35), mW
    :header-rows: 1
 
    * - part
-     - mW
+     - 1.1 GHz, workload
+     - 1.1 GHz, line rate
+     - 1.25 GHz, workload
+     - 1.25 GHz, line rate
    * - logic, clock tree and registers, without the SRAMs
      - 20.5
+     - 26.1
+     - 24.7
+     - 32.5
    * - four SRAMs, their Liberty view
      - 12.5
-   * - four SRAMs, the specification's 2.5 mW each
+     - 12.5
+     - 14.2
+     - 14.2
+   * - four SRAMs, the limits' 2.5 or 2.85 mW each
      - 10.0
+     - 10.0
+     - 11.4
+     - 11.4
    * - total, one slice
      - 43.0
-   * - total, 64 slices
-     - 2,754
+     - 48.6
+     - 50.2
+     - 58.1
+   * - total, 64 slices at 1.1 GHz or 57 at 1.25 GHz
+     - 2,753
+     - 3,113
+     - 2,862
+     - 3,312
 
-Releases 2.0 to 2.2 drew 47.6 mW a slice (3.04 W for 64 slices). The workload
-leaves each level idle in 26% of its window, and release 3.0's registers are
-clocked only while their data is valid, so a stream with samples in every
-cycle draws more than the workload's figure, up to about release 2.2's.
+Release 3.0 drew 43.0 mW a slice at the workload and 48.7 mW at line rate,
+at 1.1 GHz (runs r32 and r35). In the chip 57 slices at 1.25 GHz carry valid
+data in 98.8% of their cycles, so the line-rate figures are the ones to plan
+the chip's supply with.
 
-Each SRAM thus enters the drop with about 5.6 mW, more than twice the
-specification's 2.5 mW, so the drop figures above bound the specification's
-case. Both SRAM figures are estimates: the macro has no power view of its own.
-Power by cell group is in the release notes.
+Each SRAM thus enters the drop with about 5.6 mW at 1.1 GHz and 6.4 mW at
+1.25 GHz, more than twice the limits' 2.5 and 2.85 mW, so the drop figures
+above bound the limits' case. Both SRAM figures are estimates: the macro has
+no power view of its own. Power by cell group is in the release notes.
 
-The layout holds 15,874 decap cells with 48.6 pF between the rails
-(3,052 um2, r23). Sign-off checks the static drop only. The droop within a
+The layout holds 15,895 decap cells with 47.8 pF between the rails
+(3,009 um2, r35). Sign-off checks the static drop only. The droop within a
 cycle depends on the grid, the bumps and the package, which are not analysed,
 and the decaps hold only part of a cycle's charge (specification, section
 Decoupling). That droop is left to the top level's analysis of its grid, bumps
@@ -307,24 +352,26 @@ that corner's libraries, so no view takes a delay from another corner.
      - mode
      - corner
    * - ``mld_slice_slow.lib``, ``mld_slice_fast.lib``
-     - func
+     - func, from the 1.25 GHz grade's plain constraints (the arcs do not
+       depend on the period)
      - SS, FF
    * - ``mld_slice_shift_slow.lib``, ``mld_slice_shift_fast.lib``
      - shift (``clk`` and ``ring_clk`` at 10 ns, ``scan_en`` and
        ``test_mode`` high)
      - SS, FF
-   * - ``mld_slice_func_plain.sdc``, ``mld_slice_shift_plain.sdc``
-     - func, shift
+   * - ``mld_slice_1250_func_plain.sdc``, ``mld_slice_func_plain.sdc``,
+       ``mld_slice_shift_plain.sdc``
+     - func at 0.800 ns, func at 0.909 ns, shift
      - SS and FF, chosen by ``sdc_corner``
 
 The views are made from the plain constraints, which need no helper. They are
 written by ``scripts/plain_sdc.py`` from ``constraints/mld_slice.sdc`` and keep
 its clocks, case analysis, crossing exceptions and every comment, reasons
-included. The helper's port budgets become numbers: the clock arrival at the
+included, with the speed grade fixed in each file. The helper's port budgets become numbers: the clock arrival at the
 register nearest the mean, late for setup and early for hold, as the helper's
 reference pin gives it. These numbers are taken on the final layout in a
 session a mode and corner, with the hand-off parasitics and without the
-driving cell (r23: ``clk`` mean 181.0 ps at SS and 109.0 ps at FF). The
+driving cell (r35: ``clk`` mean 182.7 ps at SS and 110.2 ps at FF). The
 layout tool times the gated registers in shift mode too, so the shift file
 carries the same arrivals. The top level sets ``sdc_corner`` to ``SS`` or
 ``FF`` before it reads a plain file. Timed alone at SS and FF with the
@@ -332,7 +379,7 @@ hand-off parasitics of r11, the plain constraints read the same worst setup
 slack at SS as the helper's (+34.4 ps), and the port paths tried
 (``smp_valid``, ``dec1_bits[0]``, ``llr1_valid``, ``llr3_data[17]``) within
 +1.6 and -7.8 ps of the helper's, mostly on the pessimistic side. That
-comparison was not repeated on r15 or on release 2.0's layout.
+comparison was not repeated on a later layout.
 
 What the views leave out:
 
@@ -351,14 +398,14 @@ What the views leave out:
   crossing bounds and the reset into ``ring_clk``), so the top level sees
   ordinary setup and hold checks on those paths.
 - The parasitics are the flow's own extraction of the final layout, which
-  differs from sign-off's. On release 1.0's layout it read worst setup 2.5 ps
-  under sign-off's at SS (run r14), and the comparison was not made on
-  release 2.0's. The kit's extraction rules hold one model, so both
-  parasitics files carry the same values. The sessions of the views read, in
-  r23, +39.1 ps of setup at SS and +9.0 ps of hold at FF in functional mode,
-  against +41.5 ps and +12.5 ps in sign-off. The worst hold in the views is at
-  the decision-2 port registers (``decision2_port[5]``), on the input budgets
-  of the plain constraints.
+  differs from sign-off's. On release 4.0's layout it reads worst setup
+  1.50 ps and hold 0.66 ps under sign-off's, at both grades, within the
+  comparison's 2 ps (``make parasitics-compare``, r35). It read 2.43 ps under
+  on releases 2.0 to 2.2 (runs r25 and r27). The kit's extraction rules hold
+  one model, so both parasitics files carry the same values. The sessions of
+  the views read, in r35, +12.2 ps of setup at SS (at 0.800 ns) and +6.1 ps
+  of hold at FF in functional mode, against +13.7 ps and +9.3 ps in sign-off;
+  the hold is on the input budgets of the plain constraints.
 
 Notch
 -----
@@ -370,7 +417,8 @@ top block of the slice's bounding box with margins of 11.448 um on the east
 and 9.72 um on the north, places one slice at the origin and tries each case. It runs a
 second time with the layout tool's own bounding-box abstract, which must
 block. Results of r15, the same as those of r11. The delivered abstract that
-the trial tests is unchanged in release 2.0, and the trial was not run again:
+the trial tests is the same file in every release since, up to 4.0, and the
+trial was not run again:
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +516,12 @@ reports) go to ``build/handoff_work/``.
      - ``mld_slice_slow.spef``, ``mld_slice_fast.spef``
      - the flow's own extraction of the final layout
    * - constraints
-     - ``mld_slice_func.sdc``, ``mld_slice_shift.sdc`` and ``mld_slice.sdc``
+     - ``mld_slice_1250_func.sdc``, ``mld_slice_func.sdc``,
+       ``mld_slice_shift.sdc`` and ``mld_slice.sdc``
      - copies of ``constraints/``, which need the sign-off helper
    * - constraints, plain
-     - ``mld_slice_func_plain.sdc``, ``mld_slice_shift_plain.sdc``
+     - ``mld_slice_1250_func_plain.sdc``, ``mld_slice_func_plain.sdc``,
+       ``mld_slice_shift_plain.sdc``
      - ``scripts/plain_sdc.py``
    * - register map
      - ``ring_map.csv``
@@ -494,15 +544,15 @@ each mode, an abstract one site wider, M5 without obstruction, a strip of
 obstruction in the notch, a gap in the L, a notch pin walled in, an output
 turned into an input, a port left out of the netlist, the parasitics of
 another design, an edited constraint, plain constraints that source the
-helper, a reason comment lost, a ring map without its status byte, one with a
-byte too many, and a renamed top cell. The check passed on the views of
-release 2.0's layout in r23 (13 of 13), as it did on release 1.0's (r15) and
-release 1.1's (r19). The self-test was last run on the views of r11 (16 of 16
-damages failed as aimed). ``make lef-check`` compares the abstract byte for
-byte with release 1.1's, which ``make release-1.1`` builds from release 1.1's
-commit into ``build/release_1.1/``, and found them equal in r23.
+helper, a reason comment lost, a 1.25 GHz plain file that takes its grade
+from the session, a ring map without its status byte, one with a byte too
+many, and a renamed top cell. The check passed on the views of release 4.0's
+layout in r35 (13 of 13), and the self-test there failed all 17 damages as
+aimed. ``make lef-check`` compares the abstract byte for byte with release
+3.0's, which ``make release-3.0`` builds from release 3.0's commit into
+``build/release_3.0/``, and found them equal in r35.
 
-.. list-table:: Hand-off check, views of release 2.0's layout (r23)
+.. list-table:: Hand-off check, views of release 4.0's layout (r35)
    :header-rows: 1
 
    * - check
@@ -525,22 +575,22 @@ commit into ``build/release_1.1/``, and found them equal in r23.
      - in each mode the same clock-to-output arcs in both views, each shorter
        in the fast one at 20 ps input slew and 5 fF load
      - func 632 of 632 and shift 668 of 668, fast/slow 0.53 to 0.59, the
-       longest (``clk`` to ``llr2_valid``) 410.6 ps slow and 222.4 ps fast
+       longest (``clk`` to ``llr3_data[7]``) 411.4 ps slow and 225.4 ps fast
    * - netlist
      - the DEF's signal pins as ports, and its instances without fill, decaps
        and taps, master by master
-     - 268 ports, 35,371 instances, the 384 spare cells and ties among them
+     - 268 ports, 35,909 instances, the 384 spare cells and ties among them
    * - parasitics
      - both files of ``mld_slice``, with the same nets
-     - 39,872 nets each
+     - 40,405 nets each
    * - constraints
      - equal to ``constraints/``, byte for byte
-     - 3 files
+     - 4 files
    * - constraints, plain
-     - no helper, no ``source``, no driving cell, the mode fixed, every
-       comment of the source kept in order and every exception and case
-       setting under its reason
-     - both modes, 16 exceptions and case settings each
+     - no helper, no ``source``, no driving cell, the mode and the grade
+       fixed, every comment of the source kept in order and every exception
+       and case setting under its reason
+     - 3 files, 16 exceptions and case settings each
    * - register map
      - one row set per byte whose bits cover 0 to 7 once, as many bytes as
        ``BYTES`` in the RTL of the ring, equal to ``doc/ring_map.csv``
@@ -667,6 +717,41 @@ row of the interface. For the chip only these change:
   arrivals at the registers without the driving cell, which the plain
   constraints give, move by 1.1 to 2.3 ps (section Clocks and resets).
 
+Release 4.0 for the top level
+-----------------------------
+
+Release 4.0 (signed off in run r35) adds a 1.25 GHz speed grade of release 3.0's function.
+The LEF is release 3.0's file byte for byte, and so are the ports, pins, pin
+order, outline and notch. The RTL, the ring register map, the crossings and
+their usage rules and every row of the interface are release 3.0's. For the
+chip only these change:
+
+- Grade and slice count: one layout serves both grades. At 1.25 GHz
+  (``clk`` at 0.800 ns) the chip needs 57 slices for 140.8 GBd, at 1.1 GHz
+  64. The constraints add ``mld_slice_1250_func.sdc`` and its plain file;
+  ``mld_slice_func.sdc`` stays the 1.1 GHz grade's.
+- Latencies: 7 cycles from a sample to its level-1 LLR and 5 from a decision
+  to the next level's LLR, as before, which is 5.6 and 4.0 ns at 1.25 GHz.
+  The decoders' latencies of 64 to 500 cycles are 51.2 to 400 ns at
+  1.25 GHz (section Programming).
+- Power a slice at the workload: 50.2 mW at 1.25 GHz and 43.0 mW at 1.1 GHz
+  (release 3.0: 43.0 mW); for the chip 2.86 W (57 slices) and 2.75 W (64
+  slices). At line rate: 58.1 mW and 48.6 mW a slice, 3.31 W and 3.11 W for
+  the chip (section Power).
+- Static IR drop with the same bumps: 2.10% and 1.85% at the workload at
+  1.25 GHz, 2.41% and 2.05% at line rate; at 1.1 GHz 1.83% and 1.61%, and
+  2.02% and 1.71% at line rate (release 3.0: 1.85% and 1.61%).
+- The Liberty views' minimum period of ``clk`` is 787.8 ps at SS and
+  476.0 ps at FF (release 3.0: 871.1 ps at SS), and that of ``ring_clk``
+  579.0 ps and 329.6 ps (576.1 ps and 333.4 ps). The functional views are
+  written from the 1.25 GHz grade's plain constraints; their arcs do not
+  depend on the period.
+- Every other view is new, since the layout is: the GDS, the netlist, the
+  parasitics and the Liberty views of both modes and corners. The mean clock
+  arrivals at the registers without the driving cell, which the plain
+  constraints give, move by 0.2 to 1.1 ps (section Clocks and resets), and the SRAM clocks lead the
+  register mean by up to 101.4 ps at SS.
+
 What the top level checks itself
 --------------------------------
 
@@ -674,7 +759,7 @@ What the top level checks itself
   ``check_placement`` reports between the slice and the decoder is the only
   one waived.
 - DRC of the merged top-level GDS at the notch edges, where the decoder's
-  metal meets the slice's (0.049 um from the edge at the least, r23).
+  metal meets the slice's (0.049 um from the edge at the least, r35).
 - The clock tree is balanced to the mean arrivals above, at every corner it
   signs off.
 - The power-up reset holds both resets low for two rounds of 4 ``clk`` edges

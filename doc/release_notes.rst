@@ -1,6 +1,83 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 adds a 1.25 GHz speed grade of release 3.0's function, for a chip
+of 57 slices in place of 64. One routed layout, built for ``clk`` at
+0.800 ns, is signed off against the grade's limits (signoff/mld_slice_1250.toml:
+0.800 ns, 2.85 mW for each SRAM, at most 50.5 mW at the workload) and against
+the specification's at 0.909 ns (signoff/mld_slice.toml, with release 3.0's
+goal of 45.0 mW). The RTL, the function, the latencies (7, 5 and 5), the ring
+map, the crossings and every row of the interface are release 3.0's, and the
+LEF is release 3.0's file byte for byte. The bench of record runs unchanged at
+both periods.
+
+``make signoff`` builds release 3.0's routed layout from its commit for the
+frozen abstract (``make release-3.0``), lays out release 4.0 from synthesis,
+signs it off at both grades, measures both grades' power at line rate, and
+runs every step after sign-off at each period. Run r35 signed it off in the
+working checkout.
+
+What changed
+~~~~~~~~~~~~
+
+- Constraints: constraints/mld_slice.sdc sets ``clk``'s functional period by
+  speed grade, in one place (800 ps for grade 1250, 909 ps for grade 1100),
+  and mld_slice_1250_func.sdc names the new grade's functional mode. The
+  crossings' bound of one core period follows the grade in both modes. The
+  hand-off adds mld_slice_1250_func.sdc and a plain file for each grade.
+- Sign-off: signoff/mld_slice_1250.toml includes the grade's locked limits,
+  both configurations share signoff/mld_slice_common.toml (frozen abstract
+  against release 3.0's layout, bench runs, macro model, scan, crossings),
+  and each holds the latencies at exactly 7, 5 and 5.
+- Flow: synthesis aims at 0.909 ns and the layout's repairs close 0.800 ns,
+  the repairs keep no setup margin and 10 ps of hold margin, scan flip-flops
+  go up to x2 only, and the clock tree's leaves aim at 45 ps. Release 3.0's
+  flow at 0.800 ns met timing but drew 51.22 mW; these changes brought it to
+  50.22 mW (run r35).
+- Layout: the same floorplan, pin table, SRAM places, spare grid and decap
+  rules. At 0.800 ns setup is +13.7 ps, hold +9.3 ps, the stall path +156.3 ps
+  to the copies and +225.0 ps from them, the static drop 2.10% and 1.85%, and
+  the SLVT share 24.7% (release 3.0: 12.4%). At 0.909 ns setup is +122.7 ps
+  and the power 43.02 mW (release 3.0: +39.7 ps and 43.04 mW).
+- Records: ``make grade-budget`` times a layout by class of endpoint at a
+  grade (run r34 for release 3.0 at 0.800 ns), and ``make line-rate-power``
+  measures the power in a window of the workload where every level's valid
+  is high in every cycle, with a check that confirms it from the run's
+  activity.
+- Tests: the ring crossing's simulation adds a run at the grade's clock ratio
+  of 12.5, and the hand-off check's self-test a plain file that takes its
+  grade from the session.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 builds from commit 3d4baa2 with its own Makefile, in a folder of
+its own::
+
+    git worktree add ../mld_slice-3.0 3d4baa2
+    make -C ../mld_slice-3.0 signoff
+
+``make release-3.0`` builds only its routed layout and LEF, into
+build/release_3.0, as ``make signoff`` does for the frozen abstract.
+
+Known limitations of 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade's power goal is a workload figure, met by 0.28 mW. At line rate
+  the slice draws 58.10 mW at 1.25 GHz (3.31 W for 57 slices) and 48.64 mW
+  at 1.1 GHz (3.11 W for 64), above the chip's 2.88 W in both grades.
+- The workload toggles 8.4% more nets a cycle at 0.800 ns than at 0.909 ns on
+  the same layout, since the ring's set reaches the core at a later frame.
+- The decoders' latency range of 64 to 500 cycles is 51.2 to 400 ns at
+  1.25 GHz (58.2 to 454.5 ns at 1.1 GHz).
+- No equivalence self-test planted in a lane is decided (exit 2), because the
+  lanes reach the ports only with a parameter set that the reset-less
+  handshake delivers. Both lane self-tests are listed misses outside CI.
+- The limitations of release 3.0 below stand.
+
 Release 3.0
 -----------
 

@@ -9,10 +9,11 @@ level-1 bit, and level 3 on the sample and both decoded bits. Samples wait in
 two SRAM delay stages while the external decoders work, and the decoders return
 their bits at a fixed latency that is programmed through a register ring.
 
-The slice handles ``LANES`` real dimensions per cycle at 1.1 GHz. ``LANES`` is
-a parameter of the RTL (6 to 8, default 8). At 8 lanes the sample and LLR buses
-are 48 bits wide and the chip needs 64 slices for 140.8 GBd (512 real
-dimensions per cycle). The block is one flat hard macro on ASAP7, with four
+The slice handles ``LANES`` real dimensions per cycle at 1.1 GHz, and at
+1.25 GHz in its faster speed grade. ``LANES`` is a parameter of the RTL (6 to
+8, default 8). At 8 lanes the sample and LLR buses are 48 bits wide and the
+chip needs 64 slices for 140.8 GBd (512 real dimensions per cycle) at
+1.1 GHz, or 57 at 1.25 GHz (section Speed grade). The block is one flat hard macro on ASAP7, with four
 ``fakeram_256x64`` SRAMs.
 
 The port list, the ring register map and the outcome of every collision of
@@ -374,7 +375,7 @@ Clocks, resets, modes and scan
      - shift
    * - ``clk``
      - port, south edge
-     - 0.909 ns
+     - 0.909 ns, or 0.800 ns in the 1.25 GHz grade
      - 10 ns
    * - ``ring_clk``
      - port, south edge
@@ -780,6 +781,12 @@ of them, where release 2.2's took 263 back. It started from 13 failing
 endpoints against 2. Leakage stays 0.07 mW of the logic at the typical
 corner, so no Vt recovery was run.
 
+Release 4.0's layout holds 8,772 SLVT cells, 24.7% of the logic cells (run
+r35). Synthesis aims at 0.909 ns, so the repair after placement buys most of
+the 109 ps of the faster grade with SLVT: 5,262 cells of the synthesized
+netlist end with another size or Vt. Flip-flops, clock gates and clock
+buffers stay LVT.
+
 Floorplan and clocking
 ----------------------
 
@@ -1083,6 +1090,15 @@ free area meets the one-cycle budget. We therefore stop at about half of the
 free area and keep the rest for the buffers of later changes and for fill.
 The figures are those of the layout of record (``make decap-budget``, run
 r23).
+
+The speed grade changes the charge a cycle little and the charge a
+nanosecond by the clock (``make decap-budget`` on both sign-off runs of run
+r35). On release 4.0's layout the logic draws 26.49 pC a cycle at 1.1 GHz and
+28.07 pC at 1.25 GHz (29.1 and 35.1 pC/ns), and its 15,895 decap cells
+(47.8 pF) with the idle capacitance of the cells and wires hold 35 mV for
+16.3% and 15.1% of a cycle's logic charge. The densest fill of the free area
+would reach 22.3% and 20.8%, so the grade needs no other decap target, and
+the conclusion below stands at both grades.
 
 Sign-off checks the static drop only, so the dynamic droop rests on this
 derivation, and the derivation shows that on-die capacitance does not bound
@@ -1493,6 +1509,58 @@ is. The flip-flops fell by 20%, the clock tree by 19% and the combinational
 cells by 15%. The routed layout holds more SLVT cells than release 2.2's
 (section Vt).
 
+Power at line rate
+~~~~~~~~~~~~~~~~~~
+
+In the chip every slice carries data in almost every cycle: 57 slices carry
+450.56 dimensions a cycle in 456 lanes at 1.25 GHz, a valid share of 98.8%,
+and 64 slices 512 in 512 lanes at 1.1 GHz. The workload's figure leaves out
+that load, so the power at line rate is measured too, with sign-off's power
+check in a configuration that differs from the release's only in the power
+window (``make line-rate-power``): a window of the same workload run in which
+every level's output valid is high in every cycle. scripts/line_rate_window.py
+finds it from RTL runs of the bench (signoff/line_rate_window.toml, 2,984
+cycles from 1,283.053 to 3,995.509 ns at 0.909 ns and from 1,171.6 to
+3,558.8 ns at 0.800 ns), and scripts/line_rate_check.py confirms from the
+sign-off run's own activity that each valid is high in all 2,984 cycles. The
+check fails on the release's window, whose valids are high in 73.7% of it
+(``make line-rate-check-selftest``).
+
+.. list-table:: Power a slice and for the chip, workload and line rate (runs r35, r32)
+   :header-rows: 1
+
+   * - layout and period
+     - workload
+     - line rate
+     - logic at line rate
+     - static drop at line rate, VDD and VSS
+     - chip at line rate
+   * - release 3.0, 0.909 ns
+     - 43.04 mW
+     - 48.68 mW
+     - 26.14 mW
+     - 2.05%, 1.71%
+     - 3.12 W (64 slices)
+   * - release 4.0, 0.909 ns
+     - 43.02 mW
+     - 48.64 mW
+     - 26.10 mW
+     - 2.02%, 1.71%
+     - 3.11 W (64 slices)
+   * - release 4.0, 0.800 ns
+     - 50.22 mW
+     - 58.10 mW
+     - 32.52 mW
+     - 2.41%, 2.05%
+     - 3.31 W (57 slices)
+
+At the workload the chip draws 2.75 W at 1.1 GHz (64 slices) and 2.86 W at
+1.25 GHz (57 slices), within the 2.88 W from which the grade's goal of
+50.5 mW was derived. At line rate it draws 3.11 and 3.31 W, so the 1.25 GHz
+grade saves no chip power over the 1.1 GHz grade, and neither fits 2.88 W at
+line rate. The goals of both configurations are workload figures, and the
+chip's demapper budget at line rate is left to the chip.
+
 Enables by valid
 ~~~~~~~~~~~~~~~~
 
@@ -1571,6 +1639,330 @@ save 0.1 mW at most), the delay stages' write assembly, which writes a word
 with its control bits every second cycle, the capture registers, which must
 take every read, the scale port register, which loads at a taken frame start,
 and every control register.
+
+Speed grade
+-----------
+
+Release 4.0 adds a 1.25 GHz speed grade of release 3.0's function. The chip
+demaps 563.2 G real dimensions a second (140.8 GBd, two polarizations, two
+real dimensions each), which at 1.25 GHz is 450.56 dimensions a cycle, so the
+chip needs 57 slices of 8 lanes where the 1.1 GHz grade needs 64. The grade
+keeps everything but the period of ``clk`` in ``func``: the slow corner (SS,
+0.63 V, 100 C), 27 ps of setup and 8 ps of hold uncertainty, 5% OCV, the port
+delays in ps, ``ring_clk`` at 10 ns, scan shift at 10 ns, the stall rule, the
+SLVT cap, the layers, the IR limit, the outline and the pins. Its limits take
+each SRAM as 2.85 mW (the 2.5 mW estimate scaled to 1.25 GHz) and hold the
+workload's power to 50.5 mW, the chip's demapper budget of 2.88 W (64 slices
+at 45.0 mW) over 57 slices.
+
+One routed layout serves both grades. It is built for 0.800 ns and signed
+off twice: by signoff/mld_slice_1250.toml against the grade's limits, and by
+signoff/mld_slice.toml against the specification's limits at 0.909 ns, where
+release 3.0's goal of 45.0 mW still applies. Both include
+signoff/mld_slice_common.toml, which holds the frozen abstract, the bench runs,
+the macro's model, scan and the crossings, so the two cannot differ there. The
+constraints are one set for each mode, and constraints/mld_slice.sdc sets the
+functional period of ``clk`` in one place for each grade: 800 ps for grade
+1250 and 909 ps for grade 1100. mld_slice_1250_func.sdc and mld_slice_func.sdc
+only name the mode and the grade. The crossings' bound of one core period
+follows the grade, and shift mode is the same at both. The bench of record
+runs unchanged at both periods, since sign-off passes each clock's period to
+every run.
+
+Latency in cycles stays within the specification's (level 1 at most 8,
+decision to LLR at most 7), so level 1 could take one more cycle and levels 2
+and 3 two more. Release 4.0 keeps release 3.0's 7, 5 and 5, because no class
+of path below calls for a pipeline cut, and the RTL is release 3.0's.
+
+Budget of release 3.0 at 0.800 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's routed layout was timed at 0.800 ns with sign-off's parasitics
+at SS (run r34, ``make grade-budget-3.0``), and at 0.909 ns, where the same
+script reads sign-off's +39.6 ps. Every endpoint is classed by its start and
+end (scripts/grade_budget.tcl). 658 of 14,373 endpoints fail, all in the
+lanes or on their way in, by 54 to 69 ps at each class's worst.
+
+.. list-table:: Release 3.0 timed at 0.800 ns, setup at SS by class of endpoint (run r34)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - failing at 0.800 ns
+     - worst at 0.800 ns
+     - worst at 0.909 ns
+   * - level-1 lane arithmetic
+     - 2,376
+     - 350
+     - -56.3 ps
+     - +52.7 ps
+   * - level-2 lane arithmetic
+     - 2,825
+     - 81
+     - -55.9 ps
+     - +53.1 ps
+   * - level-3 lane arithmetic
+     - 1,393
+     - 99
+     - -69.4 ps
+     - +39.6 ps
+   * - into level-1 lanes
+     - 119
+     - 17
+     - -61.8 ps
+     - +47.2 ps
+   * - into level-2 lanes
+     - 120
+     - 18
+     - -60.9 ps
+     - +48.1 ps
+   * - into level-3 lanes
+     - 143
+     - 20
+     - -60.3 ps
+     - +48.7 ps
+   * - bias table broadcast
+     - 1,144
+     - 73
+     - -54.1 ps
+     - +54.9 ps
+   * - controller, bias unit and ring
+     - 2,349
+     - 0
+     - +5.2 ps
+     - +114.2 ps
+   * - level 2 and 3 to the east pins
+     - 292
+     - 0
+     - +37.4 ps
+     - +146.4 ps
+   * - clock-gate enables
+     - 21
+     - 0
+     - +66.6 ps
+     - +175.6 ps
+   * - delay stage logic
+     - 1,364
+     - 0
+     - +121.0 ps
+     - +230.0 ps
+   * - stall, port to copies
+     - 4
+     - 0
+     - +161.7 ps
+     - +270.7 ps
+   * - stall, copies to enables
+     - 118
+     - 0
+     - +295.0 ps
+     - +404.0 ps
+   * - level 1 to the notch pins
+     - 146
+     - 0
+     - +300.6 ps
+     - +409.6 ps
+   * - level-1 decision return
+     - 49
+     - 0
+     - +458.0 ps
+     - +567.0 ps
+   * - out of level-1 lanes
+     - 55
+     - 0
+     - +523.3 ps
+     - +632.3 ps
+   * - out of level-2 lanes
+     - 57
+     - 0
+     - +560.3 ps
+     - +669.3 ps
+   * - out of level-3 lanes
+     - 54
+     - 0
+     - +569.1 ps
+     - +678.1 ps
+   * - SRAM write
+     - 279
+     - 0
+     - +374.5 ps
+     - +483.5 ps
+   * - SRAM read
+     - 486
+     - 0
+     - +562.5 ps
+     - +671.5 ps
+   * - transport to level 3
+     - 193
+     - 0
+     - +599.7 ps
+     - +708.7 ps
+   * - input ports
+     - 86
+     - 0
+     - +73.4 ps
+     - +182.4 ps
+   * - other
+     - 700
+     - 0
+     - +481.3 ps
+     - +590.3 ps
+
+The failing classes are each one cycle of lane arithmetic: the 8 x 6 product
+from a port or stage register into the product register, the multiple of the
+product and the bias into the metric registers, and the minima, candidates
+and LLR. Their worst paths miss by 54 to 69 ps, and the 658 endpoints by
+anything from under 0.1 ps to 69.4 ps. The bias builders keep +5.2 ps, the
+east outputs +37.4 ps and everything else more. In shift mode the worst path
+is the status crossing's data bit, whose bound of one core period follows the
+grade's functional period in both modes, so it reads 109 ps less at either
+grade than in release 3.0.
+
+Plan by class
+~~~~~~~~~~~~~
+
+No class is more than 9% of the new period short, and release 3.0's synthesis
+and repairs had sized the lane logic for 0.909 ns with 12.4% SLVT cells. The
+plan by class was:
+
+- Lane arithmetic, the paths into the lanes, the bias table broadcast and the
+  bias builders: sizing and SLVT within the cap, by the layout's repairs at
+  0.800 ns. Retiming within the present cycles (the multiple of the product
+  folded into the bias subtraction as one sum of three terms) was held in
+  reserve, and a pipeline cut behind it. A cut costs about 300 flip-flops a
+  level. At level 1 it would take the sample-to-LLR latency from 7 to 8, the
+  limit. At levels 2 and 3 the failing paths lie before the decision, so a
+  cut there would cost a cycle of the delay stage's read-ahead, not of the
+  decision-to-LLR latency. Neither was needed.
+- SRAM reads and writes, the stall, the decision return, the transport, the
+  ports and the clock-gate enables pass at 0.800 ns on release 3.0's layout
+  by 37 ps or more, and the new layout keeps them with the same floorplan.
+- Clock tree: the same structure, skew bound and 80 ps lead of the SRAM
+  clocks. No useful skew is used.
+- Power, which the budget of setup does not show: at 0.800 ns the SRAMs take
+  25.55 mW of the 50.5 mW (their view's 14.15 mW, almost all of it the clock
+  pin's 2.69 pJ a cycle, and 4 x 2.85 mW), which leaves 24.95 mW for the
+  logic. Release 3.0's logic, 20.52 mW at 1.1 GHz, is 23.3 mW at 1.25 GHz by
+  frequency alone, so the repairs for 0.800 ns may add at most about 1.6 mW.
+
+Release 4.0
+~~~~~~~~~~~
+
+The first layout, with release 3.0's flow and synthesis aimed at 0.800 ns, met
+timing at once (+27.1 ps) but drew 51.22 mW, 0.72 mW over the goal (run r35).
+Its repairs had added 2.3 mW of logic on top of the frequency, in larger and
+more cells, not in SLVT cells, which draw what LVT cells do. Five changes to
+the flow, each judged at global route with the workload's power estimate,
+brought it to 50.22 mW (run r35):
+
+- Synthesis aims at 0.909 ns, and the placement's repair closes 0.800 ns with
+  sizing and SLVT. Aimed at 0.800 ns, synthesis gave 2% more cell area, a
+  floorplan utilization of 53.94% (outside the outline's 53.0 +/- 0.5%) and
+  0.5 mW more logic.
+- The repairs keep no setup margin, since routing gained 7 ps or more on
+  every layout, and a hold margin of 10 ps at the tree, at global route and
+  on the routed wires (15, 15 and 13 ps before).
+- Scan flip-flops are taken up to x2 only. An x3 or x4 drew 1.6 times an
+  x1's power in the workload.
+- The tree's leaves aim at a slew of 45 ps (the builder's own pace was
+  32 ps), which took 89 buffers out of the tree.
+
+.. list-table:: Release 4.0 against release 3.0 (runs r32, r35)
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 at 0.909 ns
+     - release 4.0 at 0.909 ns
+     - release 4.0 at 0.800 ns
+   * - worst setup, func/SS
+     - +39.7 ps
+     - +122.7 ps
+     - +13.7 ps
+   * - worst hold, func/FF
+     - +13.9 ps
+     - +9.3 ps
+     - +9.3 ps
+   * - worst setup, shift/SS
+     - +760.4 ps
+     - +653.0 ps
+     - +653.0 ps
+   * - workload power
+     - 43.04 mW
+     - 43.02 mW
+     - 50.22 mW
+   * - logic power
+     - 20.52 mW
+     - 20.51 mW
+     - 24.67 mW
+   * - static IR drop, VDD and VSS
+     - 1.85%, 1.61%
+     - 1.83%, 1.61%
+     - 2.10%, 1.85%
+   * - SLVT share of logic cells
+     - 12.4%
+     - 24.7%
+     - 24.7%
+   * - utilization at the floorplan, placed
+     - 53.00%, 55.47% routed
+     - 53.00%, 55.70%
+     - 53.00%, 55.70%
+   * - clock buffers and gates
+     - 563
+     - 476
+     - 476
+
+The class budget of the new layout at 0.800 ns, timed as in run r34 on
+sign-off's parasitics (``make grade-budget``), has no failing endpoint. The
+level-3 lanes' product to metric path is still the worst, at +13.5 ps, then
+level 1's minima (+15.4 ps), level 2's candidates (+18.3 ps), the bias table
+broadcast (+24.9 ps), the paths into the lanes (+31.5 to +35.1 ps) and the
+bias builders (+44.2 ps). At 0.909 ns the worst path has +122.5 ps.
+
+.. list-table:: Known risks at 0.800 ns
+   :header-rows: 1
+
+   * - risk
+     - release 3.0 (r34)
+     - budget
+     - release 4.0 (r35)
+   * - registered stall, port to its four copies
+     - +161.7 ps
+     - +50 ps at SS, hold met at SS and FF
+     - +156.3 ps; hold +49.2 ps (SS), +16.1 ps (FF)
+   * - registered stall, copies to every enable across both legs
+     - +295.0 ps
+     - +100 ps at SS
+     - +225.0 ps; hold +23.9 ps (FF)
+   * - broadcast bias table into the lanes' metric registers
+     - -54.1 ps
+     - met
+     - +24.9 ps
+   * - level-1 decision return across the notch to the level-2 lanes
+     - +458.0 ps
+     - +200 ps, after its 320 ps input budget
+     - +505.9 ps
+   * - SRAM reads, 218 ps of access plus wire
+     - +562.5 ps
+     - +300 ps, with the SRAM clocks' lead kept
+     - +562.1 ps; writes +320.1 ps; leads 77 to 101 ps at SS
+   * - SLVT share
+     - 12.4% (r32)
+     - at most 28%, flip-flops and clock buffers LVT
+     - 24.7%, no flip-flop or clock buffer
+
+
+The same layout draws 20.51 mW of logic at 0.909 ns and 24.67 mW at 0.800 ns,
+1.20 times, where the frequency gives 1.136. Sign-off's activity shows why:
+the workload run toggles 8.4% more nets a cycle at 0.800 ns (the lanes 5%
+more, ``llr1_data`` 13.5% more), because the ring's clock keeps its 10 ns, so
+the bench's parameter set reaches the core at a later frame start (343
+against 301) and the run demaps a different mix of frames. The output valids
+are high in 73.0% of the window at 0.800 ns and 73.7% at 0.909 ns. The goal
+is judged on that run as it stands.
+
+Release 3.0's known risks keep their margins in release 4.0 at 0.800 ns. The
+SLVT share doubles, because synthesis no longer sizes the lanes for the
+period and the repair after placement buys the 109 ps with SLVT cells; it
+stays under the cap with 3.3 points to spare.
 
 Verification
 ------------

@@ -1,4 +1,4 @@
-# Written by scripts/pin_table.py from release 2.2's routed layout (make pin-table); not edited by hand.
+# Written by scripts/pin_table.py from release 3.0's routed layout (make pin-table); not edited by hand.
 place_pin -pin_name {clk} -layer M5 -location {91.5000 0.1000} -pin_size {0.0240 0.2000}
 place_pin -pin_name {dec1_bits[0]} -layer M5 -location {92.2200 57.0400} -pin_size {0.0240 0.2000}
 place_pin -pin_name {dec1_bits[1]} -layer M5 -location {92.7480 57.0400} -pin_size {0.0240 0.2000}

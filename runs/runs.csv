@@ -49,3 +49,7 @@ r30,9db79e6,release,func,41.5,0,12.5,1,0,5541.5,35367,clean clone of 9db79e6 (re
 r31,77a8659,global_route,estimate,26.1,0,15.0,,,,,power trials at global route: enables by valid with a gate per stage 43.60 mW (sign-off 43.15); with shared gates 43.50 mW (43.04); BUFx4 clock leaves 43.83 mW (43.36) dropped; release 2.2 48.88 mW (47.57)
 r32,77a8659,release,signoff,39.7,0,13.9,,0,5535.2,35450,release 3.0 layout of record: SIGNOFF PASS with --record; power 43.04 mW; every step after passes; LEF equal to release 2.2's
 r33,3d4baa2,release,func,39.7,0,13.9,,0,5535.2,35450,release 3.0 (commit 3d4baa2) from a clean clone: make signoff passes with every step after it; --release; handoff-check 13/0; DEF equal to r32; .ci/run 10 passed in 11 min 52 s
+r34,3d4baa2,budget,func,-69.4,-20627.9,,,,5535.2,35450,release 3.0's routed layout timed at 0.800 ns with sign-off's parasitics: 658 of 14373 endpoints fail, all lane arithmetic and paths into the lanes; +39.6 ps at 0.909 ns
+r35,3d4baa2,global_route,estimate,19.6,0,15.0,1,,,,trial g40a: release 3.0's flow with synthesis at 0.800 ns; routed and signed off at +27.1 ps but 51.22 mW against the grade's 50.5 mW
+r35,3d4baa2,global_route,estimate,8.2,0,10.1,,,,,trials g40b to g40i: synthesis at 0.909 ns; no setup margin and 10 ps hold margin; scan flops up to x2; tree leaves at 45 ps; logic estimate 26.21 to 25.20 mW
+r35,3d4baa2,release,signoff,13.7,0,9.3,,0,5569.1,35905,release 4.0 layout of record: SIGNOFF PASS at 0.800 ns (50.22 mW) and at 0.909 ns (+122.7 ps; 43.02 mW) with --record; every step after passes; LEF equal to release 3.0's
