@@ -3,10 +3,11 @@ set sources    $env(SYNTH_FILES)
 set sdc        $env(SYNTH_SDC)
 set out_dir    $env(SYNTH_OUT)
 set lanes      [expr {[info exists env(SYNTH_LANES)] ? $env(SYNTH_LANES) : 8}]
+set threads    [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 set platform   $env(FLOW_HOME)/platforms/asap7
 set nldm       $platform/lib/NLDM
 
-set_thread_count 8
+set_thread_count $threads
 
 # LIBRARIES
 # LVT is read first, so it sets the units and is preferred; SLVT twins carry a leakage price.
@@ -41,7 +42,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top -parameter LANES=$lanes $sources
+# Only the slice has the parameter LANES. A lane is synthesized alone for its equivalence check.
+set parameters [expr {$top eq "mld_slice" ? [list -parameter LANES=$lanes] : {}}]
+read_rtl -top $top {*}$parameters $sources
 set sdc_mode func
 read_sdc -read_dir /opt/signoff $sdc
 

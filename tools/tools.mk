@@ -5,17 +5,19 @@ LAYPNR  ?= laypnr
 
 SYNTH_EFFORT     ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
+SYNTH_THREADS    ?= 8
 
 # Synthesis aims at the 1.1 GHz grade's 909 ps, and the layout's repairs close 800 ps. Aimed at 800 ps,
 # synthesis gave 2% more area and 0.5 mW more logic power at global route for 4 ps more slack (run r35).
 SYNTH_GRADE      ?= 1100
 
 # SYNTHESIS
-# $(call synthesize,OUT_DIR,SDC)
+# $(call synthesize,OUT_DIR,SDC[,TOP,SOURCES]): the slice, or the named module alone
 define synthesize
 	mkdir -p $(1)
-	SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL)" SYNTH_SDC=$(2) SYNTH_OUT=$(1) SYNTH_LANES=$(LANES) \
-	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SDC_GRADE=$(SYNTH_GRADE) FLOW_HOME=$(FLOW_HOME) \
+	SYNTH_TOP=$(or $(3),$(DESIGN)) SYNTH_FILES="$(or $(4),$(RTL))" SYNTH_SDC=$(2) SYNTH_OUT=$(1) SYNTH_LANES=$(LANES) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SDC_GRADE=$(SYNTH_GRADE) FLOW_HOME=$(FLOW_HOME) \
 	$(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 endef
 

@@ -18,8 +18,8 @@ TOOL_VERSIONS += ; $(POPPY) --version; $(EQCHECK) --version
 
 POPPY_RUN = $(POPPY) sim --seed 1 --threads $(VERIFY_THREADS) --build-threads $(VERIFY_THREADS)
 
-.PHONY: equiv equiv-selftest equiv-selftest-lane equiv-selftest-lane-product scan-shift scan-shift-selftest \
-        reset-check reset-check-selftest ci-equiv ci-scan ci-reset
+.PHONY: equiv equiv-selftest equiv-selftest-lane equiv-selftest-lane-product equiv-lane equiv-lane-selftest \
+        scan-shift scan-shift-selftest reset-check reset-check-selftest ci-equiv ci-scan ci-reset
 
 # NETLISTS
 # Any stage database of the layout gives its netlist, 7_place.odb the placed one.
@@ -170,6 +170,68 @@ equiv-selftest-lane-product: $(EQUIV_NETLIST) $(RTL) $(CELL_LIBS) $(MACRO_LIB)
 	test "$$(cat $(EQUIV_DIR)_selftest_product/status)" = 1
 	@echo "equivalence self-test: the changed gate before $(EQUIV_LANE_PLANTED) was found"
 
+# LANE EQUIVALENCE
+# One lane is synthesized alone by the slice's script and settings. The slice's constraints name ports that a
+# lane lacks, so the lane gets its clock alone, at the period that synthesis aims at.
+LANE_EQUIV_TOP     := l3_lane
+LANE_EQUIV_RTL     := rtl/clock_gate.sv rtl/$(LANE_EQUIV_TOP).sv
+LANE_EQUIV_DIR     := $(VERIFY)/equiv_lane
+LANE_EQUIV_PERIOD  := $(if $(filter 1250,$(SYNTH_GRADE)),800.0,909.0)
+LANE_EQUIV_NETLIST ?= $(LANE_EQUIV_DIR)/synth/$(LANE_EQUIV_TOP).v
+
+$(LANE_EQUIV_DIR)/synth/$(LANE_EQUIV_TOP).v: SYNTH_THREADS = $(VERIFY_THREADS)
+$(LANE_EQUIV_DIR)/synth/$(LANE_EQUIV_TOP).v: $(LANE_EQUIV_RTL) tools/synth.tcl tools/tools.mk tools/verify.mk
+	mkdir -p $(@D)
+	printf '%s\n' 'create_clock -name clk -period $(LANE_EQUIV_PERIOD) [get_ports clk]' \
+	    'set_case_analysis 0 [get_ports scan_en]' > $(@D)/$(LANE_EQUIV_TOP).sdc
+	$(call synthesize,$(@D),$(@D)/$(LANE_EQUIV_TOP).sdc,$(LANE_EQUIV_TOP),$(LANE_EQUIV_RTL))
+
+# $(call lane_equiv_inputs,FOLDER): the lane's reference and job, with one clock and no scan output
+define lane_equiv_inputs
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(GATESYN) ref --top $(LANE_EQUIV_TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIB)) \
+	    --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(LANE_EQUIV_RTL) > $(1)/ref.log 2>&1 \
+	    || { tail -20 $(1)/ref.log; exit 1; }
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(LANE_EQUIV_TOP)'" \
+	    "verilog_design2_top: '$(LANE_EQUIV_TOP)'" \
+	    "liberty_files: $(EQUIV_LIBERTY)" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "constants: {scan_en: 0}" \
+	    "threads: $(VERIFY_THREADS)" \
+	    "budget_wall_s: $(EQUIV_BUDGET_S)" \
+	    "report_json: report.json" \
+	    "no_guess: true" \
+	    "log_file: eqcheck.log" > $(1)/job.yaml
+endef
+
+equiv-lane: $(LANE_EQUIV_NETLIST) $(LANE_EQUIV_RTL) $(CELL_LIBS) $(MACRO_LIB)
+	$(call lane_equiv_inputs,$(LANE_EQUIV_DIR)/intact)
+	cp $(LANE_EQUIV_NETLIST) $(LANE_EQUIV_DIR)/intact/in/net.v
+	$(call equiv_run,$(LANE_EQUIV_DIR)/intact)
+	test "$$(cat $(LANE_EQUIV_DIR)/intact/status)" = 0
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(LANE_EQUIV_DIR)/intact/run.log
+
+# The AND2 before a metric bit made an OR2 must be found (exit 1). The slice's lane self-tests end with exit 2,
+# but here the lane's inputs are free ports and not registers that load through the handshake without reset.
+LANE_EQUIV_PLANTED := g_metric[1].zero_q[15]
+
+equiv-lane-selftest: $(LANE_EQUIV_NETLIST) $(LANE_EQUIV_RTL) $(CELL_LIBS) $(MACRO_LIB)
+	$(call lane_equiv_inputs,$(LANE_EQUIV_DIR)/planted)
+	$(PYTHON) scripts/scan_chains.py plant --netlist $(LANE_EQUIV_NETLIST) --register '$(LANE_EQUIV_PLANTED)' \
+	    --out $(LANE_EQUIV_DIR)/planted/in/net.v
+	! cmp -s $(LANE_EQUIV_NETLIST) $(LANE_EQUIV_DIR)/planted/in/net.v
+	$(call equiv_run,$(LANE_EQUIV_DIR)/planted)
+	test "$$(cat $(LANE_EQUIV_DIR)/planted/status)" = 1
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(LANE_EQUIV_DIR)/planted/run.log
+	@echo "lane equivalence self-test: the changed gate before $(LANE_EQUIV_PLANTED) was found"
+
 # RESET CHECK
 RESET_DIR   := $(VERIFY)/reset_x
 RESET_FILES ?= tests/reset_x/files.f
@@ -208,6 +270,6 @@ sram-model-selftest: tb/models/fakeram_256x64.sv tb/fakeram_model_tb.sv tb/faker
 
 # CI
 ci-sram-model: sram-model-test sram-model-selftest
-ci-equiv: equiv equiv-selftest
+ci-equiv: equiv equiv-selftest equiv-lane equiv-lane-selftest
 ci-scan: scan-shift scan-shift-selftest
 ci-reset: reset-check reset-check-selftest
