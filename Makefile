@@ -26,6 +26,7 @@ RING_RTL    ?= rtl/reg_ring.sv
 # Both speed grades sign off the one layout, each with its own configuration and run folder.
 GRADE          ?= 1250
 GRADE_CONFIG   := $(if $(filter 1250,$(GRADE)),$(DESIGN)_1250,$(DESIGN))
+GRADE_LIMITS   := signoff/$(GRADE_CONFIG).limits.toml
 SIGNOFF_DIR    ?= build/signoff/full_$(GRADE)
 
 include tools/tools.mk
@@ -451,7 +452,7 @@ RECORD_DIR ?= build/records_$(GRADE)
 records:
 	mkdir -p $(RECORD_DIR)
 	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_DIR) --netlist $(SIGNED_DIR)/$(DESIGN).v \
-	    --out $(RECORD_DIR)/power_groups.rst
+	    --limits $(GRADE_LIMITS) --out $(RECORD_DIR)/power_groups.rst
 	$(PYTHON) scripts/worst_paths.py --signoff $(SIGNOFF_DIR) --out $(RECORD_DIR)/worst_paths.rst
 	$(MAKE) --no-print-directory decap-capacitance decap-budget
 	cp $(DECAP_DIR)/budget.rst $(RECORD_DIR)/decap_budget.rst
@@ -459,7 +460,7 @@ records:
 # Damaged copies of sign-off's files (a line that cannot be read, a total that does not add up, a report
 # without its paths) must each fail.
 records-selftest:
-	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_DIR) --selftest
+	$(PYTHON) scripts/power_groups.py --signoff $(SIGNOFF_DIR) --limits $(GRADE_LIMITS) --selftest
 	$(PYTHON) scripts/worst_paths.py --signoff $(SIGNOFF_DIR) --selftest
 
 # REGION TRIALS

@@ -48,8 +48,8 @@ What changed
   is high in every cycle, with a check that confirms it from the run's
   activity.
 - Tests: the ring crossing's simulation adds a run at the grade's clock ratio
-  of 12.5, and the hand-off check's self-test a plain file that takes its
-  grade from the session.
+  of 12.5, the hand-off check's self-test a plain file that takes its grade
+  from the session, and CI a lane-level equivalence job with its self-test.
 
 Building earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -73,9 +73,11 @@ Known limitations of 4.0
   the same layout, since the ring's set reaches the core at a later frame.
 - The decoders' latency range of 64 to 500 cycles is 51.2 to 400 ns at
   1.25 GHz (58.2 to 454.5 ns at 1.1 GHz).
-- No equivalence self-test planted in a lane is decided (exit 2), because the
-  lanes reach the ports only with a parameter set that the reset-less
-  handshake delivers. Both lane self-tests are listed misses outside CI.
+- No equivalence self-test planted in a lane of the slice is decided
+  (exit 2), because the lanes reach the ports only with a parameter set that
+  the reset-less handshake delivers. Both such self-tests are listed misses
+  outside CI. CI proves one lane synthesized alone and finds a change planted
+  in it instead (``make equiv-lane``, ``make equiv-lane-selftest``).
 - The limitations of release 3.0 below stand.
 
 Release 3.0

@@ -11,7 +11,8 @@ SIGNED_DIR  ?= build/eco22/final
 BUDGET_OUT  ?= build/records/power_budget.rst
 BUDGET_WORK ?= build/budget_work
 
-POWER_BUDGET = $(PYTHON) scripts/power_budget.py --signoff $(SIGNOFF_DIR) --signed $(SIGNED_DIR) \
+GRADE_LIMITS ?= signoff/mld_slice.limits.toml
+POWER_BUDGET = $(PYTHON) scripts/power_budget.py --signoff $(SIGNOFF_DIR) --signed $(SIGNED_DIR) --limits $(GRADE_LIMITS) \
     --workdir $(BUDGET_WORK)
 
 .PHONY: power-budget power-budget-selftest
