@@ -160,6 +160,21 @@ SLVT share                                  12.4%           24.7%           the 
 wire                                        189,740 um      193,508 um      the same layout
 =========================================== =============== =============== ===============
 
+Power by unit with the clock buffers that serve it, mW (``make power-budget`` on each run; runs/power-budget-3.0.rst and runs/power-budget-4.0-*.rst)::
+
+    unit                                    3.0       4.0       4.0       4.0 line  4.0 line
+                                            0.909 ns  0.909 ns  0.800 ns  0.909 ns  0.800 ns
+    level-1 lanes                              5.79      5.78      7.12      7.47      9.56
+    level-2 lanes                              6.38      6.40      7.86      8.28     10.62
+    level-3 lanes                              3.67      3.69      4.43      4.82      6.00
+    port and transport registers               2.39      2.31      2.63      2.96      3.41
+    delay stage 1 and 2 logic                  1.61      1.61      1.81      1.85      2.10
+    controller and stall copies                0.42      0.44      0.50      0.45      0.51
+    bias unit, queues, ring and crossings      0.19      0.20      0.22      0.20      0.22
+
+The lanes take the grade's extra power in proportion, and at line rate every lane and port register is
+clocked in every cycle, which adds about 30% to the lanes' power at either period.
+
 Not checked here
 ----------------
 
