@@ -160,7 +160,7 @@ SLVT share                                  12.4%           24.7%           the 
 wire                                        189,740 um      193,508 um      the same layout
 =========================================== =============== =============== ===============
 
-Power by unit with the clock buffers that serve it, mW (``make power-budget`` on each run; runs/power-budget-3.0.rst and runs/power-budget-4.0-*.rst)::
+Power by unit with the clock buffers that serve it, mW (``make power-budget`` on each run; runs/power-budget-3.0.rst and the four runs/power-budget-4.0 files)::
 
     unit                                    3.0       4.0       4.0       4.0 line  4.0 line
                                             0.909 ns  0.909 ns  0.800 ns  0.909 ns  0.800 ns
