@@ -9,7 +9,7 @@ register map are in the interface specification. The layout of record is
 release 4.0's, a layout of release 3.0's RTL for ``clk`` at 0.800 ns that
 ``make signoff`` builds into ``build/flow/final/`` and signs off at both
 grades, in ``build/signoff/full_1250/`` and ``build/signoff/full_1100/`` (run
-r35 in the working checkout). Its pins, pin
+r35 in the working checkout, r36 from a clean clone of commit 08f0383). Its pins, pin
 order and outline are those of every release since 1.0, and the abstract is
 release 3.0's file byte for byte. Figures of earlier layouts are marked with
 their release and run. Every figure names the run that made it.
@@ -720,7 +720,8 @@ row of the interface. For the chip only these change:
 Release 4.0 for the top level
 -----------------------------
 
-Release 4.0 (signed off in run r35) adds a 1.25 GHz speed grade of release 3.0's function.
+Release 4.0 (commit 08f0383, tag ``v4.0``, signed off in run r35 and again
+from a clean clone in run r36) adds a 1.25 GHz speed grade of release 3.0's function.
 The LEF is release 3.0's file byte for byte, and so are the ports, pins, pin
 order, outline and notch. The RTL, the ring register map, the crossings and
 their usage rules and every row of the interface are release 3.0's. For the

@@ -23,7 +23,7 @@ Ports
      - 1
      -
      - south, near the middle
-     - core clock, 1.1 GHz
+     - core clock, 1.1 GHz, or 1.25 GHz in the faster grade
    * - ``rst_n``
      - in
      - 1
@@ -212,7 +212,7 @@ event at that same edge shows in the next capture. For ``clamped`` and
 ``refused`` the event is the update that sets them. For ``fs_close`` it is the
 arrival in the ring of a frame-start error. With ``R`` the ``ring_clk``
 period and ``T`` the ``clk`` period, the arrival follows the error by at least
-3 R + T and at most 13 R + 8 T (3 to 14 ``ring_clk`` cycles at 1.1 GHz and
+3 R + T and at most 13 R + 8 T (3 to 14 ``ring_clk`` cycles at 1.1 or 1.25 GHz and
 100 MHz), so at the ports two rules hold while both clocks run and no reset
 comes (specification, section Status crossing):
 

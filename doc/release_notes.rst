@@ -17,8 +17,11 @@ both periods.
 ``make signoff`` builds release 3.0's routed layout from its commit for the
 frozen abstract (``make release-3.0``), lays out release 4.0 from synthesis,
 signs it off at both grades, measures both grades' power at line rate, and
-runs every step after sign-off at each period. Run r35 signed it off in the
-working checkout.
+runs every step after sign-off at each period. Release 4.0 is commit 08f0383
+(tag ``v4.0``). Run r35 signed it off in the working checkout, and in run r36
+a clean clone of the release commit passed ``make signoff`` (``SIGNOFF PASS``
+for both configurations and every step after them), ``--release`` of both
+configurations and the hand-off check, with r35's layout byte for byte.
 
 What changed
 ~~~~~~~~~~~~

@@ -13,7 +13,8 @@ The slice handles ``LANES`` real dimensions per cycle at 1.1 GHz, and at
 1.25 GHz in its faster speed grade. ``LANES`` is a parameter of the RTL (6 to
 8, default 8). At 8 lanes the sample and LLR buses are 48 bits wide and the
 chip needs 64 slices for 140.8 GBd (512 real dimensions per cycle) at
-1.1 GHz, or 57 at 1.25 GHz (section Speed grade). The block is one flat hard macro on ASAP7, with four
+1.1 GHz, or 57 at 1.25 GHz (section Speed grade). The block is one flat hard
+macro on ASAP7, with four
 ``fakeram_256x64`` SRAMs.
 
 The port list, the ring register map and the outcome of every collision of

@@ -139,6 +139,37 @@ the workload, 58.08 mW at line rate), in folders of its own.
 Figures against release 3.0
 ---------------------------
 
+Worst setup by class of endpoint at SS on sign-off's parasitics (``make grade-budget`` at each grade), against
+release 3.0 at 0.800 ns (r34)::
+
+    class                               endpoints  3.0 at 0.800  4.0 at 0.800  4.0 at 0.909
+    level-1 lane arithmetic                  2292        -56.3        +15.4       +124.4
+    level-2 lane arithmetic                  2803        -55.9        +18.3       +127.3
+    level-3 lane arithmetic                  1363        -69.4        +13.5       +122.5
+    into level-1 lanes                        119        -61.8        +34.6       +143.6
+    into level-2 lanes                        120        -60.9        +31.5       +140.5
+    into level-3 lanes                        143        -60.3        +35.1       +144.1
+    bias table broadcast                     1282        -54.1        +24.9       +133.9
+    controller, bias unit and ring           2349         +5.2        +44.2       +153.2
+    level 2 and 3 to the east pins            292        +37.4        +56.7       +165.7
+    clock-gate enables                         21        +66.6        +95.7       +204.7
+    delay stage logic                        1364       +121.0       +178.2       +287.2
+    stall, port to copies                       4       +161.7       +155.5       +264.5
+    stall, copies to enables                  118       +295.0       +225.1       +334.1
+    level 1 to the notch pins                 146       +300.6       +275.5       +384.5
+    level-1 decision return                    49       +458.0       +505.9       +614.9
+    out of level-1 lanes                       55       +523.3       +530.6       +639.6
+    out of level-2 lanes                       56       +560.3       +548.9       +657.9
+    out of level-3 lanes                       54       +569.1       +585.6       +694.6
+    SRAM write                                279       +374.5       +320.1       +429.1
+    SRAM read                                 486       +562.5       +562.1       +671.1
+    transport to level 3                      193       +599.7       +152.6       +261.6
+    input ports                                85        +73.4       +122.0       +231.0
+    other                                     700       +481.3       +513.5       +622.5
+
+No endpoint fails at either period (658 failed in r34).
+
+
 =========================================== =============== =============== ===============
 figure                                      release 3.0     release 4.0     release 4.0
                                             0.909 ns (r32)  0.909 ns        0.800 ns
@@ -153,6 +184,7 @@ logic: hold buffers                         0.32 mW         0.21 mW         0.24
 line-rate power                             48.68 mW        48.64 mW        58.10 mW
 static drop, VDD and VSS                    1.85%, 1.61%    1.83%, 1.61%    2.10%, 1.85%
 cells, synthesized and placed               31,531; 35,450  31,531; 35,905  the same layout
+flip-flops                                  6,958           6,958           the same layout
 cell area                                   5,535.2 um2     5,569.1 um2     the same layout
 clock buffers and gates                     563             476             the same layout
 hold buffers                                1,458           776             the same layout

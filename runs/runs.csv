@@ -53,3 +53,4 @@ r34,3d4baa2,budget,func,-69.4,-20627.9,,,,5535.2,35450,release 3.0's routed layo
 r35,3d4baa2,global_route,estimate,19.6,0,15.0,1,,,,trial g40a: release 3.0's flow with synthesis at 0.800 ns; routed and signed off at +27.1 ps but 51.22 mW against the grade's 50.5 mW
 r35,3d4baa2,global_route,estimate,8.2,0,10.1,,,,,trials g40b to g40i: synthesis at 0.909 ns; no setup margin and 10 ps hold margin; scan flops up to x2; tree leaves at 45 ps; logic estimate 26.21 to 25.20 mW
 r35,3d4baa2,release,signoff,13.7,0,9.3,,0,5569.1,35905,release 4.0 layout of record: SIGNOFF PASS at 0.800 ns (50.22 mW) and at 0.909 ns (+122.7 ps; 43.02 mW) with --record; every step after passes; LEF equal to release 3.0's
+r36,08f0383,release,func,13.7,0,9.3,,0,5569.1,35905,release 4.0 (commit 08f0383) from a clean clone: make signoff passes both grades and line rate with every step after them (37 min 37 s); --release of both configurations; handoff-check 13/0; DEF equal to r35; LEF equal to release 3.0's; .ci/run 10 passed in 16 min 59 s
