@@ -101,8 +101,8 @@ figure = "bench_max_latency_l3_cycles"
 max = 7
 
 # POWER OF THE GRADE
-# The chip's demapper budget is 64 slices at 45.0 mW, 2.88 W. At 1.25 GHz the chip needs 57 slices, so a
-# slice may draw 50.5 mW at the workload.
+# The chip's demapper budget is 64 slices at 45.0 mW, 2.88 W, with a symbol in every cycle. At 1.25 GHz the
+# chip needs 57 slices, so a slice may draw 50.5 mW at line rate.
 [[goal]]
 figure = "power_mw"
 max = 50.5
