@@ -39,7 +39,7 @@ include scripts/power_estimate.mk
 include scripts/decap.mk
 include scripts/line_rate.mk
 
-.PHONY: grade-budget grade-budget-3.0 route_hold pin-table region-trials release-3.0 bench lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
+.PHONY: grade-budget route_hold pin-table region-trials release-4.0 bench sdc-grade-selftest lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
         handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-run early ci-flow ci versions FORCE
@@ -130,30 +130,32 @@ $(FINAL_DIR)/$(DESIGN).gds: $(STAMPS)/gds.sha
 	$(PYTHON_EXE) scripts/merge_gds.py --platform $(FLOW_HOME)/platforms/asap7 --def $(FINAL_DIR)/$(DESIGN).def \
 	    --out $@ > $(PNR_DIR)/logs/gds.log 2>&1 || { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
 
-# RELEASE 3.0
-# Release 4.0 keeps release 3.0's abstract, and sign-off holds its pins and outline to release 3.0's routed
-# layout. That layout and its abstract are built from release 3.0's commit (tag v3.0) in a folder of its own,
-# by its own Makefile, without its sign-off run.
-RELEASE_3_0     := 3d4baa2b5b1ed3b70546f327c53b17c59ca692f6
-RELEASE_3_0_DIR := build/release_3.0
-RELEASE_3_0_DEF := $(RELEASE_3_0_DIR)/build/flow/final/$(DESIGN).def
-RELEASE_3_0_LEF := $(RELEASE_3_0_DIR)/build/handoff/$(DESIGN).lef
+# RELEASE 4.0
+# Release 5.0 keeps release 4.0's abstract (which equals release 3.0's), and sign-off holds its pins and
+# outline to release 4.0's routed layout. That layout and its abstract are built from release 4.0's commit
+# (tag v4.0) in a folder of its own, by its own Makefile, without its sign-off run. Its flow pins its own
+# thread counts.
+RELEASE_4_0     := 08f03831e686c7e2f1f9b942d2935b466c151e2a
+RELEASE_4_0_DIR := build/release_4.0
+RELEASE_4_0_DEF := $(RELEASE_4_0_DIR)/build/flow/final/$(DESIGN).def
+RELEASE_4_0_LEF := $(RELEASE_4_0_DIR)/build/handoff/$(DESIGN).lef
 
-release-3.0: $(RELEASE_3_0_LEF)
-$(RELEASE_3_0_DEF):
-	rm -rf $(RELEASE_3_0_DIR) && mkdir -p $(RELEASE_3_0_DIR)
-	git archive $(RELEASE_3_0) | tar -x -C $(RELEASE_3_0_DIR)
-	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory gds > $(RELEASE_3_0_DIR).log 2>&1 \
-	    || { tail -20 $(RELEASE_3_0_DIR).log; exit 1; }
+release-4.0: $(RELEASE_4_0_LEF)
+$(RELEASE_4_0_DEF):
+	rm -rf $(RELEASE_4_0_DIR) && mkdir -p $(RELEASE_4_0_DIR)
+	git archive $(RELEASE_4_0) | tar -x -C $(RELEASE_4_0_DIR)
+	$(MAKE) -C $(RELEASE_4_0_DIR) --no-print-directory gds > $(RELEASE_4_0_DIR).log 2>&1 \
+	    || { tail -20 $(RELEASE_4_0_DIR).log; exit 1; }
 
-$(RELEASE_3_0_LEF): $(RELEASE_3_0_DEF)
-	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory build/handoff/$(DESIGN).lef >> $(RELEASE_3_0_DIR).log 2>&1 \
-	    || { tail -20 $(RELEASE_3_0_DIR).log; exit 1; }
+$(RELEASE_4_0_LEF): $(RELEASE_4_0_DEF)
+	$(MAKE) -C $(RELEASE_4_0_DIR) --no-print-directory build/handoff/$(DESIGN).lef >> $(RELEASE_4_0_DIR).log 2>&1 \
+	    || { tail -20 $(RELEASE_4_0_DIR).log; exit 1; }
 
 # BENCH OF RECORD
 # Release 2.2's bench: tb/ with release 2.1's and release 2.2's patches applied in that order, in a copy under
 # build/bench, and a copy of the design file that names the copy's bench and model. The 1.25 GHz grade's copy
-# gives clk 0.800 ns, and sign-off passes each clock's period to every bench run as +period_ns.
+# gives clk 0.800 ns and names that grade's mode files, and sign-off passes each clock's period to every bench
+# run as +period_ns.
 BENCH         := build/bench
 BENCH_PATCHES := eco/tb.patch eco/2.2/tb.patch
 BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv)) design.json $(BENCH_PATCHES)
@@ -171,9 +173,50 @@ $(BENCH)/design.json: $(STAMPS)/bench.sha
 
 $(BENCH)/design_1250.json: $(BENCH)/design.json
 	sed -E -e 's#"(period|target)_ns": 0\.909#"\1_ns": 0.8#' \
-	    -e 's#constraints/mld_slice_func\.sdc#constraints/mld_slice_1250_func.sdc#' $< > $@
+	    -e 's#constraints/mld_slice_(func|shift)\.sdc#constraints/mld_slice_1250_\1.sdc#' $< > $@
 	test $$(grep -c '"[a-z]*_ns": 0\.8,\?$$' $@) = 2
 	test $$(grep -c 'mld_slice_1250_func\.sdc' $@) = 1
+	test $$(grep -c 'mld_slice_1250_shift\.sdc' $@) = 1
+
+# CONSTRAINTS BY GRADE
+# Each mode's file is read in the timer on the netlist as it stands, which is no prerequisite, and the
+# period of clk and the crossing bound are read back from the timer. So are the reads of synthesis and the
+# layout, at their own grades. The body of the constraints with no grade, or an unknown one, must stop with
+# the message that says how to set it, and a mode file held to the other grade's period must fail.
+SDC_CHECK_DIR     ?= build/sdc_grade
+SDC_CHECK_NETLIST ?= $(NETLIST)
+GRADE_PERIOD_1100 := 909.0
+GRADE_PERIOD_1250 := 800.0
+SHIFT_PERIOD      := 10000.0
+
+# $(call sdc_check,LOG,FILE,ENVIRONMENT)
+define sdc_check
+env -u SDC_GRADE -u SIGNOFF_MODE $(3) FLOW_HOME=$(FLOW_HOME) SDC_CHECK_DIR=$(SDC_CHECK_DIR) \
+	    SDC_CHECK_NETLIST=$(SDC_CHECK_NETLIST) SDC_CHECK_FILE=$(2) sta -no_init -exit scripts/sdc_grade_check.tcl \
+	    > $(SDC_CHECK_DIR)/$(1).log 2>&1; status=$$?; grep '^sdc grade check: ' $(SDC_CHECK_DIR)/$(1).log; \
+	    test $$status -eq 0 && grep -q '^sdc grade check: PASS' $(SDC_CHECK_DIR)/$(1).log
+endef
+
+sdc-grade-selftest: scripts/sdc_grade_check.tcl
+	mkdir -p $(SDC_CHECK_DIR)
+	$(call sdc_check,no_grade,$(SDC),SDC_CHECK_ERROR='no speed grade given. Set the Tcl variable sdc_grade')
+	$(call sdc_check,unknown_grade,$(SDC),SDC_GRADE=1000 SDC_CHECK_ERROR='unknown speed grade 1000. Set sdc_grade')
+	$(call sdc_check,func_1100,constraints/mld_slice_func.sdc,SDC_CHECK_PERIOD=$(GRADE_PERIOD_1100) \
+	    SDC_CHECK_BOUND=$(GRADE_PERIOD_1100))
+	$(call sdc_check,func_1250,constraints/mld_slice_1250_func.sdc,SDC_CHECK_PERIOD=$(GRADE_PERIOD_1250) \
+	    SDC_CHECK_BOUND=$(GRADE_PERIOD_1250))
+	$(call sdc_check,shift_1100,constraints/mld_slice_shift.sdc,SDC_CHECK_PERIOD=$(SHIFT_PERIOD) \
+	    SDC_CHECK_BOUND=$(GRADE_PERIOD_1100))
+	$(call sdc_check,shift_1250,constraints/mld_slice_1250_shift.sdc,SDC_CHECK_PERIOD=$(SHIFT_PERIOD) \
+	    SDC_CHECK_BOUND=$(GRADE_PERIOD_1250))
+	$(call sdc_check,synthesis,$(SDC),SDC_GRADE=$(SYNTH_GRADE) SDC_CHECK_MODE=func \
+	    SDC_CHECK_PERIOD=$(GRADE_PERIOD_$(SYNTH_GRADE)) SDC_CHECK_BOUND=$(GRADE_PERIOD_$(SYNTH_GRADE)))
+	$(call sdc_check,layout,$(SDC),SDC_GRADE=$(LAYOUT_GRADE) SDC_CHECK_MODE=flow \
+	    SDC_CHECK_PERIOD=$(GRADE_PERIOD_$(LAYOUT_GRADE)) SDC_CHECK_BOUND=$(GRADE_PERIOD_$(LAYOUT_GRADE)))
+	if $(call sdc_check,func_1100_at_800,constraints/mld_slice_func.sdc,SDC_CHECK_PERIOD=$(GRADE_PERIOD_1250) \
+	    SDC_CHECK_BOUND=$(GRADE_PERIOD_1250)); then \
+	    echo "selftest: mld_slice_func.sdc passed as 800 ps"; exit 1; fi
+	@echo "selftest: the constraints stop without a grade, and every mode file sets its grade's period"
 
 # ECO
 # A round on the final layout at one grade's period, with the parasitics that sign-off extracted from it; its
@@ -203,12 +246,11 @@ KIT_LEF          := $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_CORNERS  := slow fast
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib \
                         $(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
-HANDOFF_PLAIN    := $(HANDOFF)/$(DESIGN)_func_plain.sdc $(HANDOFF)/$(DESIGN)_1250_func_plain.sdc \
-                    $(HANDOFF)/$(DESIGN)_shift_plain.sdc
+HANDOFF_PLAIN    := $(foreach mode,func 1250_func shift 1250_shift,$(HANDOFF)/$(DESIGN)_$(mode)_plain.sdc)
 HANDOFF_LAYOUT   := $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(addprefix $(HANDOFF)/$(DESIGN),.v _slow.spef _fast.spef)
 HANDOFF_VIEWS    := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) \
                     $(HANDOFF_PLAIN) $(addprefix $(HANDOFF)/,mld_slice.sdc mld_slice_func.sdc mld_slice_1250_func.sdc \
-                    mld_slice_shift.sdc) \
+                    mld_slice_shift.sdc mld_slice_1250_shift.sdc) \
                     $(HANDOFF)/ring_map.csv
 HANDOFF_ENV      := FINAL_DIR=$(SIGNED_DIR) HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(SIGNED_SDC)
 
@@ -231,7 +273,8 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(SIGNED_DIR)/$(DESI
 	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef --out $@
 
 # Mean clock arrivals at the registers, by the sign-off helper, one session a mode and corner, with the
-# same parasitics and without the driving cell, as the timing views see the layout.
+# same parasitics and without the driving cell, as the timing views see the layout. The sessions read the
+# constraints at the layout's grade, which the arrivals do not depend on.
 $(HANDOFF_WORK)/$(DESIGN).sdc: $(CONSTRAINTS)/mld_slice.sdc
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
@@ -254,19 +297,20 @@ $(1): $(CONSTRAINTS)/mld_slice.sdc scripts/plain_sdc.py $(HANDOFF_WORK)/arrival_
 endef
 $(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_func_plain.sdc,func,1100))
 $(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_1250_func_plain.sdc,func,1250))
-$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_shift_plain.sdc,shift,1250))
+$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_shift_plain.sdc,shift,1100))
+$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_1250_shift_plain.sdc,shift,1250))
 
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
 
-# $(call handoff_view,LIB,MODE,CORNER,PLAIN): the functional views come from the 1.25 GHz grade's constraints,
-# for which the layout is built; their arcs do not depend on the period.
+# $(call handoff_view,LIB,MODE,CORNER,PLAIN): the views of both modes come from the 1.25 GHz grade's
+# constraints, for which the layout is built. Their arcs do not depend on the period.
 define handoff_view
 $(1): $(HANDOFF)/$(DESIGN)_$(3).spef $(HANDOFF)/$(DESIGN)_$(4)_plain.sdc flow/handoff_timing.tcl
 	$$(call layout_stage,flow/handoff_timing.tcl,handoff_$(2)_$(3),$$(HANDOFF_ENV) HANDOFF_MODE=$(2) \
 	    HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$(4)_plain.sdc HANDOFF_LIB=$(1))
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_$(corner).lib,func,$(corner),1250_func)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_shift_$(corner).lib,shift,$(corner),shift)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_shift_$(corner).lib,shift,$(corner),1250_shift)))
 
 $(HANDOFF)/%.sdc: $(CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
@@ -291,14 +335,14 @@ handoff-check:
 handoff-check-selftest:
 	$(HANDOFF_CHECK) --selftest
 
-# The pin table of the floorplan, written from release 3.0's routed layout.
-pin-table: $(RELEASE_3_0_DEF) scripts/pin_table.py
-	$(PYTHON) scripts/pin_table.py --def $(RELEASE_3_0_DEF) --source "release 3.0's routed layout" --out flow/pins.tcl
+# The pin table of the floorplan, written from release 4.0's routed layout.
+pin-table: $(RELEASE_4_0_DEF) scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --def $(RELEASE_4_0_DEF) --source "release 4.0's routed layout" --out flow/pins.tcl
 
-# The abstract of release 4.0 must equal release 3.0's.
-lef-check: $(HANDOFF)/$(DESIGN).lef $(RELEASE_3_0_LEF)
-	cmp $(RELEASE_3_0_LEF) $(HANDOFF)/$(DESIGN).lef
-	@echo "lef-check: the abstract equals that of release 3.0"
+# The abstract of release 5.0 must equal release 4.0's.
+lef-check: $(HANDOFF)/$(DESIGN).lef $(RELEASE_4_0_LEF)
+	cmp $(RELEASE_4_0_LEF) $(HANDOFF)/$(DESIGN).lef
+	@echo "lef-check: the abstract equals that of release 4.0"
 
 # The delivered abstract and, as the case that must block, the layout tool's own, each read into a top
 # block of its own with one slice, nets through the notch, cells and a memory placed in it.
@@ -410,8 +454,8 @@ hold-report: $(PNR_DIR)/$(HOLD_STAGE).odb
 
 # GRADE BUDGET
 # Setup at SS of a routed layout at one grade's period, with the parasitics of a sign-off run, by class of
-# endpoint: the count, the failing count and the worst slack of each class. Release 3.0's budget at 0.800 ns
-# is `make grade-budget-3.0`, on its layout rebuilt from its commit and sign-off's extraction of it.
+# endpoint: the count, the failing count and the worst slack of each class. Another layout is named by
+# SIGNED_DIR and BUDGET_SPEF.
 BUDGET_DIR  ?= build/grade_budget
 BUDGET_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 BUDGET_SDC   = $(CONSTRAINTS)/$(if $(filter 1250,$(GRADE)),mld_slice_1250_func.sdc,mld_slice_func.sdc)
@@ -422,19 +466,6 @@ grade-budget:
 	$(call layout_stage,scripts/grade_budget.tcl,budget_$(GRADE),FINAL_DIR=$(SIGNED_DIR) BUDGET_SPEF=$(BUDGET_SPEF) \
 	    BUDGET_SDC=$(BUDGET_SDC) BUDGET_OUT=$(BUDGET_DIR)/budget_$(GRADE).txt)
 	cat $(BUDGET_DIR)/budget_$(GRADE).txt
-
-RELEASE_3_0_SIGNOFF := $(RELEASE_3_0_DIR)/build/signoff/parasitics
-
-$(RELEASE_3_0_SIGNOFF)/parasitics/SS.spef: $(RELEASE_3_0_DEF)
-	$(MAKE) -C $(RELEASE_3_0_DIR) --no-print-directory bench >> $(RELEASE_3_0_DIR).log 2>&1
-	cd $(RELEASE_3_0_DIR) && signoff run signoff/mld_slice.toml --only parasitics --out build/signoff/parasitics \
-	    > build/signoff_parasitics.log 2>&1 || { tail -20 build/signoff_parasitics.log; exit 1; }
-
-grade-budget-3.0: $(RELEASE_3_0_SIGNOFF)/parasitics/SS.spef
-	for grade in $(GRADES); do \
-	    $(MAKE) --no-print-directory grade-budget GRADE=$$grade SIGNED_DIR=$(RELEASE_3_0_DIR)/build/flow/final \
-	        BUDGET_SPEF=$(RELEASE_3_0_SIGNOFF)/parasitics/SS.spef BUDGET_DIR=build/grade_budget_3.0 || exit 1; \
-	done
 
 # STALL PATH
 # The registered stall's setup at SS and hold at SS and FF, from the port to its copies and from the copies
@@ -511,23 +542,31 @@ early: $(PNR_DIR)/7_place.odb $(BENCH)/design.json $(BENCH)/design_1250.json
 	signoff run signoff/$(GRADE_CONFIG).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/early_$(GRADE) \
 	    > $(BUILD)/early_$(GRADE).log 2>&1; status=$$?; cat $(BUILD)/early_$(GRADE).log; exit $$status
 
-ci-flow: place timing check-floorplan check-floorplan-selftest check-place-selftest
+ci-flow: place sdc-grade-selftest timing check-floorplan check-floorplan-selftest check-place-selftest
 
 # SIGN-OFF
-# From a clean checkout: release 3.0's routed layout for the frozen abstract, the layout from synthesis to GDS,
-# the sign-off runs of both grades and their power at line rate, then on the signed layout at each grade's
-# period the ECO stage on sign-off's parasitics and our own reports, the checks that do not depend on the
-# period, the hand-off views and the abstract against release 3.0's. The first step that fails stops it.
+# From a clean checkout: release 4.0's routed layout for the frozen abstract, the power windows against their
+# table, the layout from synthesis to GDS, the sign-off runs of both grades with their power at line rate and
+# its check, the power of the whole workload, against which the check must fail, then on the signed layout at
+# each grade's period the ECO stage on sign-off's parasitics and our own reports, the checks that do not
+# depend on the period, the hand-off views and the abstract against release 4.0's. The first step that fails
+# stops it.
 GRADES := 1250 1100
 comma  := ,
 
 signoff:
-	$(MAKE) --no-print-directory release-3.0
+	$(MAKE) --no-print-directory release-4.0
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory line-rate-window-check
+	$(MAKE) --no-print-directory line-rate-window-check-selftest
 	$(MAKE) --no-print-directory gds
 	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade || exit 1; done
+	for grade in $(GRADES); do $(MAKE) --no-print-directory line-rate-check GRADE=$$grade || exit 1; done
 	for name in $(DESIGN)_1250 $(DESIGN); do \
-	    $(MAKE) --no-print-directory line-rate-power NAME=$$name FLOW=$(BUILD) || exit 1; \
+	    $(MAKE) --no-print-directory workload-power NAME=$$name FLOW=$(BUILD) || exit 1; \
+	done
+	for grade in $(GRADES); do \
+	    $(MAKE) --no-print-directory line-rate-check-selftest GRADE=$$grade FLOW=$(BUILD) || exit 1; \
 	done
 	for grade in $(GRADES); do \
 	    $(MAKE) --no-print-directory eco-check GRADE=$$grade && \
@@ -543,7 +582,7 @@ signoff:
 
 SIGNOFF_LOG = build/signoff/full_$(GRADE).log
 
-signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_3_0_DEF) $(BENCH)/design.json $(BENCH)/design_1250.json
+signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_4_0_DEF) $(BENCH)/design.json $(BENCH)/design_1250.json
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	signoff run signoff/$(GRADE_CONFIG).toml --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	    status=$$?; tail -30 $(SIGNOFF_LOG); exit $$status

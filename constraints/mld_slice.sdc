@@ -1,7 +1,7 @@
 # MODE
-# The mode comes from the Tcl variable sdc_mode (set by mld_slice_func.sdc, mld_slice_shift.sdc and the
-# flow), else from SIGNOFF_MODE, else func. The flow's own mode is func with scan_en left free, so that
-# scan paths are timed and repaired during placement.
+# The mode comes from the Tcl variable sdc_mode (set by each mode's file and by the flow), else from
+# SIGNOFF_MODE, else func. The flow's own mode is func with scan_en left free, so that scan paths are
+# timed and repaired during placement.
 if {[info exists ::sdc_mode]} {
     set mode $::sdc_mode
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -15,19 +15,21 @@ if {$mode ni {func shift flow}} {
 
 # CLOCKS
 # Times are in ps and loads in fF, the units of the kit's libraries. The speed grade sets the functional
-# period of clk, here alone. It comes from the Tcl variable sdc_grade (set by mld_slice_func.sdc and
-# mld_slice_1250_func.sdc), else from SDC_GRADE, else 1250: the layout is built for the 1.25 GHz grade and
-# signed off at both.
+# period of clk, here alone, and with it the crossing bound of every mode. It comes from the Tcl variable
+# sdc_grade, which each mode's file sets, else from SDC_GRADE, which the flow sets. A read that names no
+# grade stops, because the layout is signed off at both grades and a default would time it at one of them
+# unnoticed.
 if {[info exists ::sdc_grade]} {
     set grade $::sdc_grade
 } elseif {[info exists ::env(SDC_GRADE)]} {
     set grade $::env(SDC_GRADE)
 } else {
-    set grade 1250
+    error "mld_slice.sdc: no speed grade given. Set the Tcl variable sdc_grade or the environment variable\
+        SDC_GRADE to 1100 or 1250, or read a mode file such as mld_slice_1250_func.sdc."
 }
 set grade_periods {1100 909.0 1250 800.0}
 if {![dict exists $grade_periods $grade]} {
-    error "mld_slice.sdc: unknown speed grade $grade"
+    error "mld_slice.sdc: unknown speed grade $grade. Set sdc_grade or SDC_GRADE to 1100 or 1250."
 }
 set func_period [dict get $grade_periods $grade]
 set clk_period [expr {$mode eq "shift" ? 10000.0 : $func_period}]

@@ -15,9 +15,11 @@ from check_floorplan import FILL_CLASSES, TAP_CLASSES, read_lefs
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
-SDC_FILES = ("mld_slice.sdc", "mld_slice_func.sdc", "mld_slice_1250_func.sdc", "mld_slice_shift.sdc")
+SDC_FILES = ("mld_slice.sdc", "mld_slice_func.sdc", "mld_slice_1250_func.sdc", "mld_slice_shift.sdc",
+             "mld_slice_1250_shift.sdc")
 # Plain constraints: the name's middle, the mode and the speed grade.
-PLAIN = (("func", "func", "1100"), ("1250_func", "func", "1250"), ("shift", "shift", "1250"))
+PLAIN = (("func", "func", "1100"), ("1250_func", "func", "1250"), ("shift", "shift", "1100"),
+         ("1250_shift", "shift", "1250"))
 NOTCH_REACH = 0.5           # um from a notch edge within which a signal pin counts as a notch pin
 # Commands whose comment above them gives their reason.
 EXCEPTIONS = ("set_false_path", "set_max_delay", "set_min_delay", "set_multicycle_path", "set_case_analysis",
@@ -854,6 +856,10 @@ def grade_left_open(files):
                                                               "set grade [expr {[info exists ::sdc_grade] ? $::sdc_grade : 1250}]\n", 1))
 
 
+def shift_at_other_grade(files):
+    edit(files["plain_1250_shift"], lambda text: text.replace("set grade 1250\n", "set grade 1100\n", 1))
+
+
 def reason_lost(files):
     edit(files["plain_shift"], lambda text: re.sub(r"(?m)^#[^\n]*\n(?=set_false_path )", "", text, count=1))
 
@@ -898,6 +904,8 @@ def selftest(args, layout, masters, kit):
         ("reason comment lost", "plain_sdc", "plain_shift", reason_lost, "lost the"),
         ("1.25 GHz plain constraints take the grade from the session", "plain_sdc", "plain_1250_func",
          grade_left_open, "speed grade 1250"),
+        ("1.25 GHz shift plain constraints at the 1.1 GHz grade", "plain_sdc", "plain_1250_shift",
+         shift_at_other_grade, "speed grade 1250"),
         ("ring map without its status byte", "ring_map", "ring_map", ring_byte_missing, "against 13 in the RTL"),
         ("ring map with a byte too many", "ring_map", "ring_map", ring_byte_extra, "against 13 in the RTL"),
         ("top cell renamed in the GDS", "gds", "gds", renamed_gds, ""),

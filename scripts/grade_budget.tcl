@@ -95,6 +95,7 @@ foreach path $paths {
 if {![llength $paths]} { error "grade budget: no timed endpoint" }
 
 set out [open $out_file w]
+puts $out [format "clk %.1f ps from %s" [get_property [get_clocks clk] period] $::env(BUDGET_SDC)]
 puts $out [format "failing endpoints: %d of %d, worst setup slack %.1f ps, total %.1f ps" [llength $rows] \
     [llength $paths] [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $out [format "%-34s %9s %9s %9s  %s" class endpoints failing worst "worst path"]

@@ -1,9 +1,9 @@
 # LINE-RATE POWER
-# Power and IR drop of a layout over a window of the workload run in which every level's output valid is high
-# in every cycle, e.g. make line-rate-power NAME=mld_slice FLOW=build/flow.
-# The windows are kept in signoff/line_rate_window.toml alone, one table for each sign-off configuration, and
-# make line-rate-window writes that file from RTL runs. The line-rate configurations are generated from it, so
-# no window figure is typed by hand.
+# The release configurations count power and IR drop over a window of the workload run in which every level's
+# output valid is high in every cycle. make line-rate-window writes the windows from RTL runs into
+# signoff/line_rate_window.toml, one table for each configuration, and make line-rate-window-check holds each
+# configuration's [power] window to its table. The power of the whole workload comes from a
+# configuration generated from the release's, e.g. make workload-power NAME=mld_slice FLOW=build/flow.
 NAME := mld_slice
 FLOW := build/flow
 
@@ -11,58 +11,78 @@ LINE_RATE_DIR     := build/line_rate
 LINE_RATE_WINDOW  := signoff/line_rate_window.toml
 LINE_RATE_PERIODS := mld_slice=0.909 mld_slice_1250=0.8
 LINE_RATE_BENCH   := build/bench
-LINE_RATE_GROUPS  := power,ir          # ir alone runs the power analysis but reports no power figure
-LINE_RATE_OUT      = build/signoff/line_$(NAME)_$(subst /,_,$(patsubst build/%,%,$(FLOW)))
+LINE_RATE_CONFIGS := signoff/mld_slice.toml signoff/mld_slice_1250.toml
 LINE_RATE_CHECK    = $(PYTHON) scripts/line_rate_check.py
-LINE_RATE_FIGURES  = $(PYTHON) -c 'import sys, tomllib; table = tomllib.load(open(sys.argv[1], "rb"))[sys.argv[2]]; \
-    print(table["from_ns"], table["to_ns"])'
+LINE_RATE_CONFIG   = $(PYTHON) scripts/line_rate_config.py --table $(LINE_RATE_WINDOW)
 
-.PHONY: line-rate-window line-rate-power line-rate-check line-rate-check-selftest
+WORKLOAD_DIR     := build/workload_power
+WORKLOAD_SOURCE  := signoff
+WORKLOAD_SIGNOFF := build/signoff
+WORKLOAD_FROM_NS := 20
+WORKLOAD_TO_NS   := "workload_end_ns"
+# ir alone runs the power analysis but reports no power figure.
+WORKLOAD_GROUPS  := power,ir
+
+# $(call workload_out,NAME,FLOW): the run folder of one configuration's workload power on one layout
+workload_out = $(WORKLOAD_SIGNOFF)/workload_$(1)_$(subst /,_,$(patsubst build/%,%,$(2)))
+WORKLOAD_OUT = $(call workload_out,$(NAME),$(FLOW))
+
+.PHONY: line-rate-window line-rate-window-check line-rate-window-check-selftest line-rate-check \
+        line-rate-check-selftest workload-power
 
 # WINDOWS
 # The simulator is sign-off's own for activity, so that the RTL runs see the same timeline as its
-# gate-level run.
+# gate-level run. Once the tables change, each configuration's from_ns and to_ns must be copied from its
+# table, or line-rate-window-check fails.
 line-rate-window: $(LINE_RATE_BENCH)/design.json scripts/line_rate_window.py
 	$(PYTHON) scripts/line_rate_window.py --design $(LINE_RATE_BENCH)/design.json \
 	    --cell-models $(LINE_RATE_BENCH)/tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
 	    $(addprefix --config ,$(LINE_RATE_PERIODS)) --margin-cycles 4 --workdir $(LINE_RATE_DIR)/window \
 	    --out $(LINE_RATE_WINDOW)
 
-# CONFIGURATIONS
+line-rate-window-check: $(LINE_RATE_WINDOW) $(LINE_RATE_CONFIGS) scripts/line_rate_config.py
+	$(LINE_RATE_CONFIG) $(LINE_RATE_CONFIGS)
+
+# Copies of the configurations with the window's end a cycle late, at the workload's end, or without a
+# window must each fail.
+line-rate-window-check-selftest: $(LINE_RATE_WINDOW) $(LINE_RATE_CONFIGS) scripts/line_rate_config.py
+	$(LINE_RATE_CONFIG) --selftest --workdir $(LINE_RATE_DIR)/window_selftest $(LINE_RATE_CONFIGS)
+
+# LINE RATE OF A SIGN-OFF RUN
+# The activity of one grade's sign-off run must have every valid high throughout its window.
+line-rate-check:
+	$(LINE_RATE_CHECK) --run $(SIGNOFF_DIR) --config signoff/$(GRADE_CONFIG).toml --figures
+
+# The workload run of the same configuration and layout, whose window holds the workload's start and drain,
+# must fail the check.
+line-rate-check-selftest: $(WORKLOAD_DIR)/$(GRADE_CONFIG)_workload.toml
+	$(LINE_RATE_CHECK) --selftest --run $(SIGNOFF_DIR) --config signoff/$(GRADE_CONFIG).toml \
+	    --workload-run $(call workload_out,$(GRADE_CONFIG),$(FLOW)) --workload-config $< \
+	    --workdir $(LINE_RATE_DIR)/selftest_$(GRADE)
+
+# WORKLOAD CONFIGURATIONS
 # Only the [power] window differs from the release's configuration. Any other difference stops the rule.
-$(LINE_RATE_DIR)/%_line.toml: signoff/%.toml $(LINE_RATE_WINDOW)
+$(WORKLOAD_DIR)/%_workload.toml: $(WORKLOAD_SOURCE)/%.toml
 	mkdir -p $(@D)
-	set -e; \
-	window=$$($(LINE_RATE_FIGURES) $(LINE_RATE_WINDOW) $*); \
-	set -- $$window; \
-	sed -E '/^\[power\]$$/,/^\[/ s/^from_ns = .*/from_ns = '"$$1"'/; /^\[power\]$$/,/^\[/ s/^to_ns = .*/to_ns = '"$$2"'/' \
-	    $< > $@.new; \
-	diff --unchanged-line-format= --old-line-format='< %L' --new-line-format='> %L' $< $@.new > $@.diff || true; \
-	cat $@.diff; \
-	test $$(wc -l < $@.diff) -eq 4; \
-	if grep -Ev '^[<>] (from|to)_ns = ' $@.diff; then exit 1; fi; \
-	grep -qx "> from_ns = $$1" $@.diff; \
-	grep -qx "> to_ns = $$2" $@.diff
+	sed -E -e '/^\[power\]$$/,/^\[/ s/^from_ns = .*/from_ns = $(WORKLOAD_FROM_NS)/' \
+	    -e '/^\[power\]$$/,/^\[/ s/^to_ns = .*/to_ns = $(WORKLOAD_TO_NS)/' $< > $@.new
+	diff --unchanged-line-format= --old-line-format='< %L' --new-line-format='> %L' $< $@.new > $@.diff; \
+	    test $$? -eq 1
+	cat $@.diff
+	test $$(wc -l < $@.diff) -eq 4
+	! grep -Ev '^[<>] (from|to)_ns = ' $@.diff
+	grep -qx '> from_ns = $(WORKLOAD_FROM_NS)' $@.diff
+	grep -qx '> to_ns = $(WORKLOAD_TO_NS)' $@.diff
 	signoff validate $@.new
 	mv $@.new $@
 
-# POWER AND IR
-# A sign-off run of its own for each configuration and layout, then the check that its activity has every
-# valid high throughout, and the figures.
-line-rate-power: $(LINE_RATE_DIR)/$(NAME)_line.toml
-	mkdir -p $(dir $(LINE_RATE_OUT))
-	signoff run $< --only $(LINE_RATE_GROUPS) -j 4 -D flow=$(FLOW) --out $(LINE_RATE_OUT) \
-	    > $(LINE_RATE_OUT).log 2>&1; status=$$?; tail -20 $(LINE_RATE_OUT).log; exit $$status
-	grep -q '^SIGNOFF PARTIAL' $(LINE_RATE_OUT).log
-	! grep -Eq '^(FAIL|OPEN) ' $(LINE_RATE_OUT).log
-	$(LINE_RATE_CHECK) --run $(LINE_RATE_OUT) --config $< --figures
-
-line-rate-check: $(LINE_RATE_DIR)/$(NAME)_line.toml
-	$(LINE_RATE_CHECK) --run $(LINE_RATE_OUT) --config $< --figures
-
-# The release's own run, whose window holds the workload's start and drain, must fail the check.
-LINE_RATE_RELEASE_RUN ?= $(SIGNOFF_DIR)
-
-line-rate-check-selftest: $(LINE_RATE_DIR)/$(NAME)_line.toml
-	$(LINE_RATE_CHECK) --selftest --run $(LINE_RATE_OUT) --config $< --release-run $(LINE_RATE_RELEASE_RUN) \
-	    --release-config signoff/$(NAME).toml --workdir $(LINE_RATE_DIR)/selftest
+# WORKLOAD POWER
+# A sign-off run of its own for each configuration and layout, then its window against the configuration's,
+# and the figures.
+workload-power: $(WORKLOAD_DIR)/$(NAME)_workload.toml
+	mkdir -p $(dir $(WORKLOAD_OUT))
+	signoff run $< --only $(WORKLOAD_GROUPS) -j 4 -D flow=$(FLOW) --out $(WORKLOAD_OUT) \
+	    > $(WORKLOAD_OUT).log 2>&1; status=$$?; tail -20 $(WORKLOAD_OUT).log; exit $$status
+	grep -q '^SIGNOFF PARTIAL' $(WORKLOAD_OUT).log
+	! grep -Eq '^(FAIL|OPEN) ' $(WORKLOAD_OUT).log
+	$(LINE_RATE_CHECK) --workload --run $(WORKLOAD_OUT) --config $< --figures

@@ -121,7 +121,7 @@ def figures(run):
 
 
 # SELF-TEST
-# The release's run, whose window holds the workload's start and drain, must fail on the valids' duty. Copies of
+# The workload run, whose window holds the workload's start and drain, must fail on the valids' duty. Copies of
 # the line-rate run without a valid's activity, or with a window other than the configuration's, must fail too.
 def damaged_copy(run, workdir, name, edit):
     copy = workdir / name / "activity"
@@ -146,17 +146,17 @@ def shift_window(activity):
                            path.read_text()))
 
 
-def selftest(run, config, release_run, release_config, workdir):
+def selftest(run, config, workload_run, workload_config, workdir):
     lines, idle = check(run, config)
     if idle:
         raise Failure(f"the line-rate run itself fails: {', '.join(idle)}")
     print(f"selftest: {run} passes")
 
-    lines, idle = check(release_run, release_config)
+    lines, idle = check(workload_run, workload_config)
     print("\n".join(lines))
     if idle != list(VALIDS):
-        raise Failure(f"the release's window was not refused on every valid's duty: {idle}")
-    print(f"selftest: the release's window fails on the duty of {', '.join(idle)}, as it must")
+        raise Failure(f"the workload's window was not refused on every valid's duty: {idle}")
+    print(f"selftest: the workload's window fails on the duty of {', '.join(idle)}, as it must")
 
     for name, edit, reason in (("no_llr2_valid", drop_valid, "no activity for llr2_valid"),
                                ("shifted_window", shift_window, "the activity was counted with to_ns")):
@@ -175,17 +175,19 @@ def main():
     parser.add_argument("--run", type=pathlib.Path, required=True)
     parser.add_argument("--config", type=pathlib.Path, required=True)
     parser.add_argument("--figures", action="store_true")
+    parser.add_argument("--workload", action="store_true", help="a run over the whole workload: no duty is required")
     parser.add_argument("--selftest", action="store_true")
-    parser.add_argument("--release-run", type=pathlib.Path)
-    parser.add_argument("--release-config", type=pathlib.Path)
+    parser.add_argument("--workload-run", type=pathlib.Path)
+    parser.add_argument("--workload-config", type=pathlib.Path)
     parser.add_argument("--workdir", type=pathlib.Path)
     args = parser.parse_args()
+    label = "workload power" if args.workload else "line rate check"
 
     try:
         if args.selftest:
-            if not (args.release_run and args.release_config and args.workdir):
-                raise Failure("--selftest needs --release-run, --release-config and --workdir")
-            selftest(args.run, args.config, args.release_run, args.release_config, args.workdir)
+            if not (args.workload_run and args.workload_config and args.workdir):
+                raise Failure("--selftest needs --workload-run, --workload-config and --workdir")
+            selftest(args.run, args.config, args.workload_run, args.workload_config, args.workdir)
             print("line rate check selftest: PASS")
             return 0
         lines, idle = check(args.run, args.config)
@@ -193,8 +195,11 @@ def main():
         if args.figures:
             print("\n".join(figures(args.run)))
     except (Failure, OSError, KeyError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
-        print(f"line rate check: FAIL: {error}")
+        print(f"{label}: FAIL: {error}")
         return 1
+    if args.workload:
+        print(f"{label}: PASS")
+        return 0
     if idle:
         print(f"line rate check: FAIL: {', '.join(idle)} not high in every cycle of the window")
         return 1

@@ -1,7 +1,7 @@
-# Both speed grades sign off the same routed layout, which keeps release 3.0's abstract. make builds release
-# 3.0's routed layout from its commit into build/release_3.0, without its sign-off run.
+# Both speed grades sign off the same routed layout, which keeps release 4.0's abstract. make builds release
+# 4.0's routed layout from its commit into build/release_4.0, without its sign-off run.
 [frozen]
-start = "build/release_3.0/build/flow/final/mld_slice.def"
+start = "build/release_4.0/build/flow/final/mld_slice.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # The status sequences of the runs ring, frames, resets and reset_sweep, repeated from other seeds, the two

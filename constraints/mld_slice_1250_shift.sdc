@@ -1,0 +1,3 @@
+set ::sdc_mode shift
+set ::sdc_grade 1250
+source [file join [file dirname [info script]] mld_slice.sdc]
