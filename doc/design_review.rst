@@ -1088,3 +1088,75 @@ not run.
      - Synthesis aims at 0.909 ns, so the floorplan holds 53.00% again
        (run r35), and the check keeps its bound of 53.0 +/- 0.5%.
      - ``make check-floorplan``
+
+Review of release 5.0's lanes
+-----------------------------
+
+Release 5.0 computes levels 2 and 3 from bias differences and pair thresholds
+instead of metrics (specification, sections Levels 2 and 3 and Line rate). The
+change was reviewed before the RTL work, against the requirements and the
+change's text alone, with release 4.0's RTL for the parts that the change
+keeps. The arithmetic was checked with a model of the change's formulas
+against the metric definition for every scale and sample and 3,197 prior sets
+(corner and random ones, 242,714 ties among them), and against a bit-exact
+model of release 4.0's lanes and builder. A model of the new lanes and tables,
+bound into release 4.0's slice so that it ran beside the controller, delay
+stages and queues that the change keeps, was compared with release 4.0's
+outputs at every valid LLR in all 12 runs of the bench of record (about 2.5
+million level-2 and 2.4 million level-3 lane values). Timing at 0.800 ns and
+power were not estimated by the review, and the simulator is two-state, so X
+propagation was not looked at. It found M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The text did not say where the level-2 builder's second register (the
+       half differences, loaded one transfer after the thresholds) takes its
+       priors. Taken from the priors copy, it fails when the next frame
+       start, two transfers behind and with a new set, loads that copy first:
+       the differences then belong to the next set and the thresholds to the
+       right one. In the bench run ``frames`` this hit 4 of 5,889 frame
+       starts and gave 42 wrong lane LLRs (-27 where release 4.0 gives -2),
+       and ``set_in_stall`` gave 19.
+     - serious
+     - The thresholds' edge also takes a second copy of the priors, and the
+       differences load from it and from the scale then in the third hop,
+       which belongs to the frame's second symbol and so to the same frame.
+       With it the model gave no wrong LLR in the 12 runs.
+     - bench runs ``frames`` and ``set_in_stall`` on the RTL at both periods
+       (run r37)
+   * - M2
+     - The gate enables of the new and moved registers were not given, and
+       keeping release 4.0's rows would load them a stage off: the level-3
+       candidates opened by ``level3_valid[2]`` keep a stale value for the
+       first symbol of a burst (8 wrong LLRs in ``workload500``).
+     - minor
+     - The specification's table of data registers and the valid bits that
+       open their gates gives every new and moved register (section
+       Enables by valid), and the RTL follows it.
+     - every bench run at both periods, ``workload500`` and ``workload64``
+       for the first symbol of a burst (run r37)
+   * - M3
+     - The text indexed the priors by label in the threshold rows and by
+       amplitude in the bias differences, so N(1) meant label 1 in one row
+       and label 4 in another. Read the wrong way, S = 0, y = 0 and
+       N(label 1) = 255 give a level-3 LLR of 31 where 0 is right.
+     - minor
+     - N is indexed by label throughout, and the tables name the labels.
+     - lane equivalence proof against release 4.0 (run r37)
+   * - M4
+     - The gains in the table of measures counted the repeaters twice, and
+       the unit targets (21.6 mW) did not follow from the rows (20.9 mW);
+       the builders' new registers were not named.
+     - minor
+     - Each measure counts its flip-flops once, net, and the builders' rows
+       name theirs (each loaded once a frame).
+     - power estimate at global route and sign-off power at line rate
+       (run r37)

@@ -190,9 +190,38 @@ table.
 Levels 2 and 3
 ~~~~~~~~~~~~~~
 
-Levels 2 and 3 never wait for the decision before they compute. The delayed
-sample is read early, both candidate LLRs are registered before the decision
-arrives, and the returned bit only drives a 6-bit 2:1 mux for each lane.
+Each level-2 and level-3 candidate set holds two amplitudes eight apart (or
+one at level 3), so the lanes never form the metrics themselves. For a pair
+k and k+8,
+
+.. code-block:: text
+
+   M(k) - M(k+8) = 8*P - (B(k+8) - B(k))        P = S*y
+
+so M(k) <= M(k+8) exactly when P <= T, with the threshold
+T = floor((B(k+8) - B(k))/8) = 4*S*(k+4) + floor((N(i+4) - N(i))/4), where
+i = (k+7)/2 is the label of k and N is indexed by label, as everywhere in this
+document. The
+difference of the two chosen metrics is then a bias difference less a small
+multiple of P:
+
+.. code-block:: text
+
+   level 3:  d = B(k1) - B(k0) - 8*P                      k1 = k0 + 8
+   level 2:  d = B(kb) - B(ka) - (kb - ka)*P              kb - ka in {-4, 4, 12}
+
+where ka is the chosen point of the bit-0 pair and kb that of the bit-1 pair.
+The bias differences and thresholds depend on the scale and the priors alone,
+so each level's builder computes them once a frame, and a lane holds the
+product, a few select bits and one sum.
+
+- Level 3 forms both candidate LLRs from the product before the decision
+  arrives, one adder each, and the returned bit selects one of them.
+- Level 2 uses the returned level-1 bit first. It chooses the pair of each
+  subset, compares the product with the two thresholds of that pair, and
+  registers the multiple of the product that the two comparisons select with
+  the three select bits. The next stage adds the selected bias difference,
+  rounds and saturates.
 
 .. list-table:: Level-2 and level-3 stages (decision taken at edge y)
    :header-rows: 1
@@ -203,32 +232,68 @@ arrives, and the returned bit only drives a 6-bit 2:1 mux for each lane.
    * - y-6 or earlier
      - stage-1 read, capture register
      - stage-2 read, capture register
-   * - y-2
-     - lane product, level-2 table
-     -
    * - y-1
-     - metrics
+     -
      - lane product, level-3 table
    * - y
-     - four minima, decision port register
-     - metrics, decision port register
+     - decision port register, third sample hop
+     - both candidate LLRs, decision port register
    * - y+1
-     - candidates, decision repeater
-     - candidates, decision repeater
+     - lane product, level-2 thresholds, decision repeater
+     - select
    * - y+2
-     - select
-     - select
+     - comparisons and selected multiple, level-2 bias differences
+     - repeater toward the east edge
    * - y+3
-     - repeater toward the east edge
-     - repeater toward the east edge
+     - LLR
+     - second repeater toward the east edge
    * - y+4
      - output register, taken at y+5
      - output register, taken at y+5
 
-The level-2 builder and the level-3 builder load at the same edge as their
-lanes' product registers, from the scale and flag that the stage returns with
-the sample. The table path and the sample path have the same depth at every
-level.
+The level-2 lane takes its sample and scale from the last of the three hops
+that carry the sample to stage 2, so it starts in step with its decision and
+no register is added to the sample path. Its builder loads the thresholds at
+the same edge as the lane product, from the scale in that hop and a copy of
+the level-2 priors taken two transfers earlier (the active set can change two
+transfers after a frame start, so the copy holds the frame's set for its
+builder edge). The same edge takes a second copy of those priors, and the
+bias differences load one transfer later, with the comparisons, from that
+second copy and the scale then in the hop, which belongs to the frame's second
+symbol and so to the same frame. Without the second copy a frame start two
+transfers behind, with a new set, would reach the differences before they
+load. The level-3 builder loads
+at the same edge as its lanes' product registers, as before. The table path
+and the sample path have the same depth at every level, and every lane of a
+level switches tables at the frame-start symbol.
+
+.. list-table:: Level-2 table, for a returned bit b1 (pairs k, k+8)
+   :header-rows: 1
+
+   * - entry
+     - b1 = 0
+     - b1 = 1
+   * - bit-0 pair and threshold
+     - (-7, 1), T = -12*S + floor((N(4) - N(0))/4)
+     - (-5, 3), T = -4*S + floor((N(5) - N(1))/4)
+   * - bit-1 pair and threshold
+     - (-3, 5), T = 4*S + floor((N(6) - N(2))/4)
+     - (-1, 7), T = 12*S + floor((N(7) - N(3))/4)
+   * - half bias difference (B(kb) - B(ka))/2
+     - S*(kb^2 - ka^2) + N(ib) - N(ia), four entries
+     - four entries
+
+Here ia and ib are the labels of ka and kb, and the entry is selected by b1
+and the two comparisons. The multiple is (kb - ka)*P/2: 2P when both comparisons choose the same end
+of their pairs, 6P when the bit-0 pair takes its lower point and the bit-1
+pair its upper one, and -2P in the opposite case. The LLR is
+((B(kb) - B(ka))/2 - (kb - ka)*P/2 + 4) >>> 3, saturated, which equals
+(d + 8) >>> 4.
+
+At level 3 the builder holds the four half differences
+(B(k1) - B(k0))/2 = 16*S*(k1 - 4) + N(j+4) - N(j) for j = b1 + 2*b2 and
+k1 = 2*j + 1 (labels j+4 and j), and a candidate LLR is
+((B(k1) - B(k0))/2 - 4*P + 4) >>> 3, saturated.
 
 Memories
 --------
@@ -1602,14 +1667,23 @@ copy in one cycle with no exception.
    * - ``carry_sample``, ``carry_scale`` (three hops)
      - ``stage1_sample``
      - ``level2_valid[0]``, ``[1]`` or ``[2]``
-   * - level-2 lane product, metrics, minima
-     - ``stage1_sample``, product, metrics
-     - ``level2_valid[0]``, ``[1]``, ``[2]``
-   * - level-2 lane candidates and LLR
-     - minima, candidates
-     - ``level2_valid[3]`` or ``level2_late_valid[4]``
-   * - ``level2_repeat``, ``llr2_data``
-     - lane LLR, ``level2_repeat``
+   * - level-2 priors copy
+     - active level-2 set
+     - ``level2_fs[1]``
+   * - level-2 thresholds and second priors copy
+     - scale in ``carry_scale[2]``, priors copy
+     - ``level2_fs[3]``
+   * - level-2 half bias differences
+     - scale in ``carry_scale[2]``, second priors copy
+     - ``level2_late_fs[4]``
+   * - level-2 lane product
+     - ``carry_sample[2]``, ``carry_scale[2]``
+     - ``level2_valid[3]``
+   * - level-2 lane comparisons, selected multiple, select bits
+     - product, ``decision1_repeat``, thresholds
+     - ``level2_late_valid[4]``
+   * - level-2 lane LLR, ``llr2_data``
+     - selected multiple and difference, lane LLR
      - ``level2_late_valid[5]``, ``[6]``
    * - ``transport_sample``, ``transport_level1_bits``, ``transport_scale``
      - stage 2
@@ -1617,15 +1691,12 @@ copy in one cycle with no exception.
    * - ``stage2_sample``, ``stage2_level1_bits``
      - transport registers
      - ``transport_valid``
-   * - level-3 lane product, metrics
-     - ``stage2_sample``, product
-     - ``level3_valid[0]``, ``[1]``
-   * - level-3 lane candidates and LLR
-     - metrics, candidates
-     - ``level3_valid[2]`` or ``[3]``
-   * - ``level3_repeat``, ``llr3_data``
-     - lane LLR, ``level3_repeat``
-     - ``level3_valid[4]``, ``[5]``
+   * - level-3 lane product, candidates, LLR
+     - ``stage2_sample``, product, candidates
+     - ``level3_valid[0]``, ``[1]``, ``[2]``
+   * - ``level3_repeat``, ``level3_east``, ``llr3_data``
+     - lane LLR, ``level3_repeat``, ``level3_east``
+     - ``level3_valid[3]``, ``[4]``, ``[5]``
 
 The valid indices count as the controller's pipelines do: level 1 from the
 port register (the product is stage 2), level 2 from the copy of stage 1's
@@ -1635,11 +1706,155 @@ data is 56 bits (48 sample bits and the scale), stage 2's 56 bits with a
 that carries the frame start.
 
 Left on the stall enable: the decision port and repeater registers (their
-symbol's valid is known one transfer ahead, but they hold 32 bits and would
+symbol's valid is known one transfer ahead, but they hold 24 bits and would
 save 0.1 mW at most), the delay stages' write assembly, which writes a word
 with its control bits every second cycle, the capture registers, which must
 take every read, the scale port register, which loads at a taken frame start,
 and every control register.
+
+Line rate
+~~~~~~~~~
+
+A coherent DSP carries a symbol in every cycle, so from release 5.0 the power
+of record is the line-rate figure: sign-off's power check over the window of
+the workload run in which every level's output valid is high in every cycle
+(signoff/line_rate_window.toml, written by scripts/line_rate_window.py), in
+both configurations. The chip's demapper budget of 2.88 W gives 45.0 mW a
+slice at 1.1 GHz (64 slices) and 50.5 mW at 1.25 GHz (57 slices). The SRAMs
+take 22.5 and 25.6 mW of that, so the logic may draw 22.5 and 24.9 mW.
+The workload figure over the old window is still measured, by a
+configuration that differs from the release's only in the window
+(``make workload-power``).
+
+.. list-table:: Logic at line rate, release 4.0's layout (mW, runs r35 and power-budget-4.0-*-line)
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - at 0.909 ns
+     - at 0.800 ns
+     - target at 0.800 ns
+   * - level-1 lanes
+     - 1,472
+     - 6.58
+     - 8.56
+     - 8.6
+   * - level-2 lanes
+     - 1,824
+     - 7.11
+     - 9.30
+     - 2.5
+   * - level-3 lanes
+     - 792
+     - 4.27
+     - 5.37
+     - 2.0
+   * - clock tree (``clk``)
+     -
+     - 4.08
+     - 4.64
+     - 3.8
+   * - port and transport registers
+     - 720
+     - 2.30
+     - 2.66
+     - 2.6
+   * - delay stages, controller, bias unit, ring
+     - 2,102
+     - 1.74
+     - 1.98
+     - 2.1
+   * - logic
+     - 6,910
+     - 26.10
+     - 32.51
+     - 21.6 (limit 24.9)
+
+Flip-flops and the clock tree take 57% of the logic, and a lane flip-flop
+costs about 2.7 uW at 1.25 GHz plus 0.7 uW of tree. The lanes' metric
+registers alone are 2,376 of the 6,910 flip-flops, and levels 2 and 3 form
+both decision hypotheses, so half of their metrics are thrown away in every
+cycle.
+
+.. list-table:: Measures weighed (estimates from the budget at 0.800 ns, before layout; each flip-flop counted once)
+   :header-rows: 1
+
+   * - measure
+     - flip-flops
+     - estimated gain
+     - timing at 0.800 ns
+     - latency
+     - decision
+   * - level 3 from bias differences (section Levels 2 and 3): both
+       candidates are one adder from the product, no metrics
+     - -528 in the lanes (99 to 33 a lane)
+     - -3.6 mW, with three quarters of the lanes' adders
+     - removes the product-to-metric path (+13.5 ps, the worst class);
+       new path product to candidate about 550 ps
+     - none
+     - kept
+   * - level 2 on the returned bit, with pair thresholds: the decision
+       picks the pairs, two comparisons pick the points
+     - -1,504 in the lanes (228 to 40 a lane)
+     - -7.8 mW
+     - removes the level-2 metric and minimum paths (+18.3 ps); new paths
+       about 450 and 650 ps; the decision repeater now drives the
+       threshold select, about 250 ps
+     - none, the lane starts at the third sample hop
+     - kept
+   * - level 2 on the returned bit, with four metrics and two minima
+     - -864 in the lanes
+     - -4.8 mW
+     - a decision-controlled negation in the metric adder
+     - none
+     - dropped for the thresholds, which save 3 mW more
+   * - level 1 with a cut inside the minimum trees (pair minima by
+       threshold, four sums instead of eight metrics)
+     - -528
+     - -1.8 mW
+     - a 2:1 mux on the product-to-metric path (+15 ps now), or a cycle
+     - 0 or +1 (7 to 8)
+     - dropped, the budget is met without it
+   * - metric widths bounded by the saturated LLR
+     - -528 at level 1
+     - -1.8 mW
+     - metrics relative to the quadratic term of the sliced point fit
+       9 bits (none is below it, the least is at most 510 above it, and
+       any value clamped at 999 above it changes no LLR), but the reference
+       costs a third adder in the metric stage
+     - none
+     - dropped; levels 2 and 3 no longer register metrics
+   * - transport: level-2 repeater removed (the lane's LLR reaches the east
+       output register in one transfer), level-3 decision repeater removed,
+       a second level-3 repeater added
+     - -8
+     - none
+     - lane to east edge in one transfer, about 150 um
+     - none
+     - kept
+   * - builders: level-2 thresholds (52), half differences (120) and two
+       priors copies (128) for 96 half biases; level 3 60 for 96
+     - +168, each loaded once a frame
+     - none
+     - none, the tables are static within a frame
+     - none
+     - kept, with the lane measures
+   * - clock tree and flip-flop sizes at line rate
+     - none
+     - the tree follows the flip-flops (about 0.7 uW each); leaves at
+       45 ps and scan flip-flops up to x2, as release 4.0
+     - none
+     - none
+     - kept as release 4.0's settings, judged at global route
+
+The two lane measures come to -11.4 mW and 1,864 fewer flip-flops clocked in
+every cycle, so the logic should draw about 21.1 mW at 0.800 ns and 17.6 mW
+at 0.909 ns. The unit targets in the table above (21.6 mW) leave 0.5 mW for
+the estimate's error.
+
+Each measure is judged at global route with the power estimate at line rate,
+by the difference of two estimates at the same stage, and detailed routing
+starts only when 0.800 ns is nearly met there.
 
 Speed grade
 -----------

@@ -26,13 +26,16 @@ module bias_unit (
   output logic [119:0] level1_bias,
 
   // LEVEL 2
+  input  logic         level2_copy,
   input  logic         level2_frame_start,
+  input  logic         level2_stage,
   input  logic [7:0]   level2_scale,
   input  logic         pop1,
   output logic         drain2,
   output logic         pop1_tag,
   output logic [8:0]   active_d2,
-  output logic [119:0] level2_bias,
+  output logic [51:0]  level2_threshold,
+  output logic [119:0] level2_difference,
 
   // LEVEL 3
   input  logic         transport_frame_start,
@@ -41,7 +44,7 @@ module bias_unit (
   input  logic         level3_frame_start,
   input  logic         pop2,
   output logic [7:0]   level3_scale,
-  output logic [119:0] level3_bias,
+  output logic [59:0]  level3_difference,
 
   // DRAINS
   input  logic         clear1,
@@ -54,6 +57,7 @@ module bias_unit (
   logic        control_clk;
   logic        active1_clk;
   logic        active2_clk;
+  logic        level2_copy_clk;
   logic        active3_clk;
   logic        level3_scale_clk;
   logic [63:0] pending_priors;
@@ -62,6 +66,7 @@ module bias_unit (
   logic        set_tag;
   logic [63:0] active1_priors;
   logic [63:0] active2_priors;
+  logic [63:0] level2_priors;
   logic        active2_valid;
   logic [63:0] active3_priors;
   logic [1:0]  queue1_count;
@@ -102,6 +107,13 @@ module bias_unit (
     .enable   (~stall_ctrl & pop1),
     .scan_en  (scan_en),
     .gated_clk(active2_clk)
+  );
+
+  clock_gate u_level2_copy_gate (
+    .clk      (clk),
+    .enable   (~stall_l2 & level2_copy),
+    .scan_en  (scan_en),
+    .gated_clk(level2_copy_clk)
   );
 
   clock_gate u_active3_gate (
@@ -202,8 +214,8 @@ module bias_unit (
   );
 
   // LEVEL 2
-  // A frame start pops when stage 1 returns it, a transfer before its lane product, so the builder reads
-  // the active set.
+  // A frame start pops when stage 1 returns it, four transfers before its lane product. The next pop can
+  // come two transfers later, so the builder reads a copy of the active set taken in between.
   assign drain2 = ~active2_valid | (queue1_head[72:64] != active_d2);
 
   always_ff @(posedge active2_clk) begin
@@ -219,14 +231,20 @@ module bias_unit (
     end
   end
 
-  bias_builder u_level2_builder (
-    .clk    (clk),
-    .stall  (stall_l2),
-    .scan_en(scan_en),
-    .load   (level2_frame_start),
-    .scale  (level2_scale),
-    .priors (active2_priors),
-    .bias   (level2_bias)
+  always_ff @(posedge level2_copy_clk) begin
+    level2_priors <= active2_priors;
+  end
+
+  pair_builder u_level2_builder (
+    .clk       (clk),
+    .stall     (stall_l2),
+    .scan_en   (scan_en),
+    .load      (level2_frame_start),
+    .stage     (level2_stage),
+    .scale     (level2_scale),
+    .priors    (level2_priors),
+    .threshold (level2_threshold),
+    .difference(level2_difference)
   );
 
   prior_queue #(
@@ -261,14 +279,14 @@ module bias_unit (
     active3_priors <= pop2 ? queue2_second : queue2_head;
   end
 
-  bias_builder u_level3_builder (
-    .clk    (clk),
-    .stall  (stall_l3),
-    .scan_en(scan_en),
-    .load   (level3_frame_start),
-    .scale  (level3_scale),
-    .priors (active3_priors),
-    .bias   (level3_bias)
+  difference_builder u_level3_builder (
+    .clk       (clk),
+    .stall     (stall_l3),
+    .scan_en   (scan_en),
+    .load      (level3_frame_start),
+    .scale     (level3_scale),
+    .priors    (active3_priors),
+    .difference(level3_difference)
   );
 
 endmodule

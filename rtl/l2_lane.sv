@@ -1,37 +1,38 @@
-// Soft demapper lane for the second bit of a PAM-8 sample, chosen by the decoded first bit.
+// Soft demapper lane for the second bit of a PAM-8 sample, on the pairs of its decoded first bit.
 module l2_lane (
   input  logic         clk,
-  input  logic [3:0]   load,  // gate enables: product, metrics, minima, candidates and LLR
+  input  logic [2:0]   load,  // gate enables: product, comparisons and LLR
   input  logic         scan_en,
   input  logic [5:0]   sample,
   input  logic [7:0]   scale,
-  input  logic [119:0] bias,
+  input  logic [51:0]  threshold,   // pair thresholds, 13 bits each, pairs (k, k+8) for k = -7, -5, -3, -1
+  input  logic [119:0] difference,  // half bias differences, 15 bits each, by {b1, bit-0 low, bit-1 low}
   input  logic         decision,
   output logic [5:0]   llr
 );
 
   logic               product_clk;
-  logic               metric_clk;
-  logic               minimum_clk;
+  logic               compare_clk;
   logic               decide_clk;
   logic signed [13:0] product;
-  logic signed [16:0] times_three;
-  logic signed [16:0] times_five;
-  logic signed [16:0] times_seven;
-  logic signed [16:0] multiple [8];  // k*P for idx 0 to 7
-  logic signed [17:0] full_metric [8];
-  logic signed [16:0] metric [8];  // sign-extended from the registers
-  logic signed [15:0] minimum_one [2];   // b2 = 1 points, by b1
-  logic signed [15:0] minimum_zero [2];  // b2 = 0 points, by b1
-  logic [5:0]         candidate [2];
+  logic signed [12:0] threshold_zero;
+  logic signed [12:0] threshold_one;
+  logic               zero_low;
+  logic               one_low;
+  logic signed [16:0] twice_product;
+  logic signed [16:0] six_times_product;
+  logic signed [16:0] multiple;
+  logic signed [16:0] multiple_q;
+  logic               hypothesis;
+  logic               zero_low_q;
+  logic               one_low_q;
+  logic [2:0]         select;
+  logic signed [14:0] selected_difference;
+  logic signed [16:0] half_difference;
 
-  function automatic logic signed [16:0] smaller(input logic signed [16:0] left, input logic signed [16:0] right);
-    return (left < right) ? left : right;
-  endfunction
-
-  function automatic logic [5:0] saturated_llr(input logic signed [16:0] half_difference);
+  function automatic logic [5:0] saturated_llr(input logic signed [16:0] sum);
     logic signed [16:0] rounded;
-    rounded = (half_difference + 17'sd4) >>> 3;
+    rounded = (sum + 17'sd4) >>> 3;
     if (rounded > 17'sd31) begin
       return 6'd31;
     end
@@ -49,23 +50,16 @@ module l2_lane (
     .gated_clk(product_clk)
   );
 
-  clock_gate u_metric_gate (
+  clock_gate u_compare_gate (
     .clk      (clk),
     .enable   (load[1]),
     .scan_en  (scan_en),
-    .gated_clk(metric_clk)
-  );
-
-  clock_gate u_minimum_gate (
-    .clk      (clk),
-    .enable   (load[2]),
-    .scan_en  (scan_en),
-    .gated_clk(minimum_clk)
+    .gated_clk(compare_clk)
   );
 
   clock_gate u_decide_gate (
     .clk      (clk),
-    .enable   (load[3]),
+    .enable   (load[2]),
     .scan_en  (scan_en),
     .gated_clk(decide_clk)
   );
@@ -75,61 +69,44 @@ module l2_lane (
     product <= signed'({1'b0, scale}) * signed'(sample);
   end
 
-  // MULTIPLES OF THE PRODUCT
+  // PAIR COMPARISONS
+  // The product at or under a pair's threshold means that the pair's lower point has the lesser metric.
   always_comb begin
-    times_three = 17'(product) + (17'(product) <<< 1);
-    times_five = 17'(product) + (17'(product) <<< 2);
-    times_seven = (17'(product) <<< 3) - 17'(product);
-    multiple[0] = -times_seven;
-    multiple[1] = -times_five;
-    multiple[2] = -times_three;
-    multiple[3] = -17'(product);
-    multiple[4] = 17'(product);
-    multiple[5] = times_three;
-    multiple[6] = times_five;
-    multiple[7] = times_seven;
+    threshold_zero = decision ? threshold[13*1 +: 13] : threshold[13*0 +: 13];
+    threshold_one = decision ? threshold[13*3 +: 13] : threshold[13*2 +: 13];
+    zero_low = (product <= 14'(threshold_zero));
+    one_low = (product <= 14'(threshold_one));
   end
 
-  // METRICS
+  // SELECTED MULTIPLE
+  // Half of (kb - ka)*P: 6P when the bit-0 pair takes its lower point and the bit-1 pair its upper one,
+  // -2P in the opposite case and 2P otherwise. The sign is applied in the next stage.
   always_comb begin
-    for (int idx = 0; idx < 8; idx++) begin
-      full_metric[idx] = signed'({3'b000, bias[15*idx +: 15]}) - 18'(multiple[idx]);
+    twice_product = 17'(product) <<< 1;
+    six_times_product = (17'(product) <<< 2) + (17'(product) <<< 1);
+    multiple = (zero_low & ~one_low) ? six_times_product : twice_product;
+  end
+
+  always_ff @(posedge compare_clk) begin
+    hypothesis <= decision;
+    zero_low_q <= zero_low;
+    one_low_q <= one_low;
+    multiple_q <= multiple;
+  end
+
+  // LLR
+  always_comb begin
+    select = {hypothesis, zero_low_q, one_low_q};
+    selected_difference = difference[15*select +: 15];
+    if (~zero_low_q & one_low_q) begin
+      half_difference = 17'(selected_difference) + multiple_q;
+    end else begin
+      half_difference = 17'(selected_difference) - multiple_q;
     end
   end
 
-  // Every bias is even and every k is odd, so all eight metrics share their LSB.
-  // The registers drop it, which leaves each difference below at half of d.
-  // Metrics of |k| = 1 and 3 need one bit fewer than those of |k| = 5 and 7, for any 15-bit bias.
-  for (genvar idx = 0; idx < 8; idx++) begin : g_metric
-    localparam int Width = (idx >= 2 && idx <= 5) ? 16 : 17;
-
-    logic signed [Width-1:0] metric_q;
-
-    always_ff @(posedge metric_clk) begin
-      metric_q <= full_metric[idx][Width:1];
-    end
-
-    assign metric[idx] = 17'(metric_q);
-  end
-
-  // MINIMA BY SECOND BIT
-  // Each pair holds a metric of |k| = 1 or 3, so its minimum fits 16 bits.
-  always_ff @(posedge minimum_clk) begin
-    minimum_one[0] <= 16'(smaller(metric[2], metric[6]));
-    minimum_zero[0] <= 16'(smaller(metric[0], metric[4]));
-    minimum_one[1] <= 16'(smaller(metric[3], metric[7]));
-    minimum_zero[1] <= 16'(smaller(metric[1], metric[5]));
-  end
-
-  // CANDIDATES
   always_ff @(posedge decide_clk) begin
-    candidate[0] <= saturated_llr(17'(minimum_one[0]) - 17'(minimum_zero[0]));
-    candidate[1] <= saturated_llr(17'(minimum_one[1]) - 17'(minimum_zero[1]));
-  end
-
-  // SELECTED LLR
-  always_ff @(posedge decide_clk) begin
-    llr <= candidate[decision];
+    llr <= saturated_llr(half_difference);
   end
 
 endmodule

@@ -49,11 +49,11 @@ module mld_slice #(
   logic [1:0]         level1_out_load;
   logic               stage1_out_load;
   logic               carry_load;
-  logic [3:0]         level2_lane_load;
-  logic [1:0]         level2_out_load;
+  logic [2:0]         level2_lane_load;
+  logic               level2_out_load;
   logic [1:0]         stage2_out_load;
   logic [2:0]         level3_lane_load;
-  logic [1:0]         level3_out_load;
+  logic [2:0]         level3_out_load;
 
   logic               sample_clk;
   logic               scale_clk;
@@ -62,12 +62,12 @@ module mld_slice #(
   logic               stage1_repeat_clk;
   logic               carry_clk;
   logic               decision1_clk;
-  logic               level2_repeat_clk;
   logic               level2_output_clk;
   logic               transport_clk;
   logic               stage2_repeat_clk;
   logic               decision2_clk;
   logic               level3_repeat_clk;
+  logic               level3_east_clk;
   logic               level3_output_clk;
 
   logic               scale_enable;
@@ -96,8 +96,9 @@ module mld_slice #(
   logic               clear2;
   logic               clear2_tag;
   logic [119:0]       level1_bias;
-  logic [119:0]       level2_bias;
-  logic [119:0]       level3_bias;
+  logic [51:0]        level2_threshold;
+  logic [119:0]       level2_difference;
+  logic [59:0]        level3_difference;
 
   logic               phase;
   logic [7:0]         word_count;
@@ -116,9 +117,10 @@ module mld_slice #(
   logic [7:0]         carry_scale [3];
   logic [LANES-1:0]   decision1_port;
   logic [LANES-1:0]   decision1_repeat;
+  logic               level2_copy;
   logic               level2_frame_start;
+  logic               level2_stage;
   logic [SAMPLES-1:0] level2_llr;
-  logic [SAMPLES-1:0] level2_repeat;
 
   logic [1:0]         stage2_control;
   logic               stage2_new_set;
@@ -132,11 +134,11 @@ module mld_slice #(
   logic [SAMPLES-1:0] stage2_sample;
   logic [LANES-1:0]   stage2_level1_bits;
   logic [LANES-1:0]   decision2_port;
-  logic [LANES-1:0]   decision2_repeat;
   logic               level3_frame_start;
   logic [7:0]         level3_scale;
   logic [SAMPLES-1:0] level3_llr;
   logic [SAMPLES-1:0] level3_repeat;
+  logic [SAMPLES-1:0] level3_east;
 
   logic               handshake_idle;
   logic               want_seen;
@@ -201,7 +203,9 @@ module mld_slice #(
     .clear2_tag             (clear2_tag),
     .stage1_control         (stage1_control),
     .stage1_returned        (stage1_returned[2:0]),
+    .level2_copy            (level2_copy),
     .level2_frame_start     (level2_frame_start),
+    .level2_stage           (level2_stage),
     .stage2_control         (stage2_control),
     .stage2_new_set         (stage2_new_set),
     .stage2_returned        (stage2_returned[1:0]),
@@ -257,20 +261,23 @@ module mld_slice #(
     .apply_tag            (apply_tag),
     .active_d1            (active_d1),
     .level1_bias          (level1_bias),
+    .level2_copy          (level2_copy),
     .level2_frame_start   (level2_frame_start),
-    .level2_scale         (stage1_scale),
+    .level2_stage         (level2_stage),
+    .level2_scale         (carry_scale[2]),
     .pop1                 (pop1),
     .drain2               (drain2),
     .pop1_tag             (pop1_tag),
     .active_d2            (active_d2),
-    .level2_bias          (level2_bias),
+    .level2_threshold     (level2_threshold),
+    .level2_difference    (level2_difference),
     .transport_frame_start(transport_frame_start),
     .transport_scale      (transport_scale),
     .transport_new_set    (transport_new_set),
     .level3_frame_start   (level3_frame_start),
     .pop2                 (pop2),
     .level3_scale         (level3_scale),
-    .level3_bias          (level3_bias),
+    .level3_difference    (level3_difference),
     .clear1               (clear1),
     .clear1_tag           (clear1_tag),
     .clear2               (clear2),
@@ -369,16 +376,9 @@ module mld_slice #(
     .gated_clk(decision1_clk)
   );
 
-  clock_gate u_level2_repeat_gate (
-    .clk      (clk),
-    .enable   (level2_out_load[0]),
-    .scan_en  (scan_en),
-    .gated_clk(level2_repeat_clk)
-  );
-
   clock_gate u_level2_output_gate (
     .clk      (clk),
-    .enable   (level2_out_load[1]),
+    .enable   (level2_out_load),
     .scan_en  (scan_en),
     .gated_clk(level2_output_clk)
   );
@@ -404,12 +404,9 @@ module mld_slice #(
     decision1_repeat <= decision1_port;
   end
 
-  always_ff @(posedge level2_repeat_clk) begin
-    level2_repeat <= level2_llr;
-  end
-
+  // The lane's LLR goes straight to the east edge.
   always_ff @(posedge level2_output_clk) begin
-    llr2_data <= level2_repeat;
+    llr2_data <= level2_llr;
   end
 
   // STAGE 2
@@ -465,9 +462,16 @@ module mld_slice #(
     .gated_clk(level3_repeat_clk)
   );
 
-  clock_gate u_level3_output_gate (
+  clock_gate u_level3_east_gate (
     .clk      (clk),
     .enable   (level3_out_load[1]),
+    .scan_en  (scan_en),
+    .gated_clk(level3_east_clk)
+  );
+
+  clock_gate u_level3_output_gate (
+    .clk      (clk),
+    .enable   (level3_out_load[2]),
     .scan_en  (scan_en),
     .gated_clk(level3_output_clk)
   );
@@ -487,15 +491,19 @@ module mld_slice #(
 
   always_ff @(posedge decision2_clk) begin
     decision2_port <= dec2_bits;
-    decision2_repeat <= decision2_port;
   end
 
   always_ff @(posedge level3_repeat_clk) begin
     level3_repeat <= level3_llr;
   end
 
+  // The lane gives its LLR two transfers earlier than before, so it takes two repeaters to the east edge.
+  always_ff @(posedge level3_east_clk) begin
+    level3_east <= level3_repeat;
+  end
+
   always_ff @(posedge level3_output_clk) begin
-    llr3_data <= level3_repeat;
+    llr3_data <= level3_east;
   end
 
   // LANES
@@ -511,14 +519,15 @@ module mld_slice #(
     );
 
     l2_lane u_level2 (
-      .clk     (clk),
-      .load    (level2_lane_load),
-      .scan_en (scan_en),
-      .sample  (stage1_sample[6*lane +: 6]),
-      .scale   (stage1_scale),
-      .bias    (level2_bias),
-      .decision(decision1_repeat[lane]),
-      .llr     (level2_llr[6*lane +: 6])
+      .clk       (clk),
+      .load      (level2_lane_load),
+      .scan_en   (scan_en),
+      .sample    (carry_sample[2][6*lane +: 6]),
+      .scale     (carry_scale[2]),
+      .threshold (level2_threshold),
+      .difference(level2_difference),
+      .decision  (decision1_repeat[lane]),
+      .llr       (level2_llr[6*lane +: 6])
     );
 
     l3_lane u_level3 (
@@ -528,8 +537,8 @@ module mld_slice #(
       .sample    (stage2_sample[6*lane +: 6]),
       .level1_bit(stage2_level1_bits[lane]),
       .scale     (level3_scale),
-      .bias      (level3_bias),
-      .decision  (decision2_repeat[lane]),
+      .difference(level3_difference),
+      .decision  (decision2_port[lane]),
       .llr       (level3_llr[6*lane +: 6])
     );
   end

@@ -39,7 +39,9 @@ module pipe_ctrl (
   // LEVEL CONTROL
   output logic [2:0] stage1_control,    // {new set, frame start, valid} into stage 1
   input  logic [2:0] stage1_returned,
-  output logic       level2_frame_start,
+  output logic       level2_copy,        // the level-2 builder's copy of the active set
+  output logic       level2_frame_start, // level-2 thresholds, with the lane product
+  output logic       level2_stage,       // level-2 half differences, with the comparisons
   output logic [1:0] stage2_control,    // {frame start, valid} into stage 2
   output logic       stage2_new_set,
   input  logic [1:0] stage2_returned,
@@ -60,11 +62,11 @@ module pipe_ctrl (
   output logic [1:0] level1_out_load,    // repeat and output registers
   output logic       stage1_out_load,    // copy of stage 1's output
   output logic       carry_load,
-  output logic [3:0] level2_lane_load,   // product, metrics, minima, candidates and LLR
-  output logic [1:0] level2_out_load,    // repeat and output registers
+  output logic [2:0] level2_lane_load,   // product, comparisons and LLR
+  output logic       level2_out_load,    // output register
   output logic [1:0] stage2_out_load,    // transport, copy of stage 2's output
-  output logic [2:0] level3_lane_load,   // product, metrics, candidates and LLR
-  output logic [1:0] level3_out_load,    // repeat and output registers
+  output logic [2:0] level3_lane_load,   // product, candidates and LLR
+  output logic [2:0] level3_out_load,    // two repeaters and the output register
 
   // MEMORY POINTERS
   output logic       phase,
@@ -103,7 +105,7 @@ module pipe_ctrl (
   logic [7:2] level1_drain;
   logic [7:2] level1_tag;
 
-  // Level-2 pipeline, index 0 = the lane's first cycle, from 4 on in the select region
+  // Level-2 pipeline, index 0 = the copy of stage 1's output, 4 = the lane product
   logic [3:0] level2_valid;
   logic [3:0] level2_fs;
   logic [3:0] level2_new;
@@ -113,7 +115,7 @@ module pipe_ctrl (
   logic [7:4] level2_late_drain;
   logic [7:0] level2_tag;
 
-  // Level-3 pipeline, index 0 = the lane's first cycle, after the transport register
+  // Level-3 pipeline, index 0 = the copy of stage 2's output, after the transport register
   logic       transport_valid;
   logic       transport_fs;
   logic       transport_new;
@@ -300,7 +302,10 @@ module pipe_ctrl (
   end
 
   // A frame start pops from the stage-1 queue when the stage returns it, so its entry is the head then.
-  assign level2_frame_start = level2_fs[0];
+  // The lane starts at the third hop, in step with the decision, and its tables follow it.
+  assign level2_copy = level2_fs[1];
+  assign level2_frame_start = level2_fs[3];
+  assign level2_stage = level2_late_fs[4];
   assign pop1 = stage1_returned[0] & stage1_returned[2];
   assign stage2_control = {level2_fs[3], level2_valid[3]};
   assign stage2_new_set = level2_new[3];
@@ -352,20 +357,19 @@ module pipe_ctrl (
 
   assign stage1_out_load = ~stall_copy_l2 & stage1_returned[0];
   assign carry_load = ~stall_copy_l2 & (level2_valid[0] | level2_valid[1] | level2_valid[2]);
-  assign level2_lane_load[0] = ~stall_copy_l2 & level2_valid[0];
-  assign level2_lane_load[1] = ~stall_copy_l2 & level2_valid[1];
-  assign level2_lane_load[2] = ~stall_copy_l2 & level2_valid[2];
-  assign level2_lane_load[3] = ~stall_copy_l2 & (level2_valid[3] | level2_late_valid[4]);
-  assign level2_out_load[0] = ~stall_copy_l3 & level2_late_valid[5];
-  assign level2_out_load[1] = ~stall_copy_l3 & level2_late_valid[6];
+  assign level2_lane_load[0] = ~stall_copy_l2 & level2_valid[3];
+  assign level2_lane_load[1] = ~stall_copy_l2 & level2_late_valid[4];
+  assign level2_lane_load[2] = ~stall_copy_l2 & level2_late_valid[5];
+  assign level2_out_load = ~stall_copy_l3 & level2_late_valid[6];
 
   assign stage2_out_load[0] = ~stall_copy_l3 & stage2_returned[0];
   assign stage2_out_load[1] = ~stall_copy_l3 & transport_valid;
   assign level3_lane_load[0] = ~stall_copy_l3 & level3_valid[0];
   assign level3_lane_load[1] = ~stall_copy_l3 & level3_valid[1];
-  assign level3_lane_load[2] = ~stall_copy_l3 & (level3_valid[2] | level3_valid[3]);
-  assign level3_out_load[0] = ~stall_copy_l3 & level3_valid[4];
-  assign level3_out_load[1] = ~stall_copy_l3 & level3_valid[5];
+  assign level3_lane_load[2] = ~stall_copy_l3 & level3_valid[2];
+  assign level3_out_load[0] = ~stall_copy_l3 & level3_valid[3];
+  assign level3_out_load[1] = ~stall_copy_l3 & level3_valid[4];
+  assign level3_out_load[2] = ~stall_copy_l3 & level3_valid[5];
 
   // WORD COUNTER AND PHASE
   always_ff @(posedge control_clk) begin
