@@ -154,7 +154,7 @@ proc check_stall_copies {reach} {
     set box [[lindex [$port getBPins] 0] getBBox]
     set copies {}
     set nets [list [$port getNet]]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 12 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {

@@ -5,10 +5,16 @@ POWER_STAGE      ?= 9_global_route
 POWER_BENCH_DIR  ?= build/bench/tb
 POWER_PARASITICS ?= global_route
 POWER_REFERENCE  ?=
-POWER_DIR         = $(PNR_DIR)/power_$(POWER_STAGE)
+POWER_WINDOW     ?= line
+POWER_DIR         = $(PNR_DIR)/power_$(POWER_STAGE)$(if $(filter workload,$(POWER_WINDOW)),_workload)
 POWER_SCOPE      := mld_slice_tb/dut
-POWER_FROM_NS    := 20
 POWER_PERIOD_NS  ?= $(if $(filter 1100,$(GRADE)),0.909,0.8)
+
+# The line-rate window (every output valid high) is the power of record, as in sign-off's configurations;
+# POWER_WINDOW=workload gives the window from 20 ns to the workload's end.
+POWER_WINDOW_FIGURE = $(shell $(PYTHON) -c 'import sys, tomllib; print(tomllib.load(open("signoff/line_rate_window.toml", "rb"))["$(GRADE_CONFIG)"]["$(1)"])')
+POWER_FROM_NS    = $(if $(filter workload,$(POWER_WINDOW)),20,$(call POWER_WINDOW_FIGURE,from_ns))
+POWER_TO_NS      = $(if $(filter workload,$(POWER_WINDOW)),,$(call POWER_WINDOW_FIGURE,to_ns))
 POWER_SDC        ?= constraints/$(if $(filter 1100,$(GRADE)),mld_slice_func.sdc,mld_slice_1250_func.sdc)
 POWER_SIM_ARGS    = +verilator+seed+1 +test=workload500 +period_ns=$(POWER_PERIOD_NS)
 VERILATOR        ?= verilator
@@ -57,7 +63,7 @@ $(POWER_DIR)/activity.saif: $(POWER_DIR)/obj/bench scripts/power_estimate.py
 	$< $(POWER_SIM_ARGS) +saif=$(@D)/start.saif +saif_to_ns=$(POWER_FROM_NS) > $(@D)/start.log 2>&1 \
 	    || { tail -20 $(@D)/start.log; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/start.log
-	end=$$(sed -n 's/^FIGURE workload_end_ns //p' $(@D)/start.log) && test -n "$$end" && \
+	end=$(if $(POWER_TO_NS),$(POWER_TO_NS),$$(sed -n 's/^FIGURE workload_end_ns //p' $(@D)/start.log)) && test -n "$$end" && \
 	$< $(POWER_SIM_ARGS) +saif=$(@D)/end.saif +saif_to_ns=$$end > $(@D)/end.log 2>&1 \
 	    || { tail -20 $(@D)/end.log; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/end.log

@@ -28,14 +28,14 @@ UNITS = [
     ("level2", "level-2 lanes and registers", "#30a030", [
         r"g_lane\[\d+\]\.u_level2\.",
         r"(stage1_sample|stage1_scale|carry_sample|carry_scale|decision1_port|decision1_repeat"
-        r"|level2_repeat|llr2_data)\[",
-        r"u_(stage1_repeat|carry|decision1|level2_repeat|level2_output)_gate\.",
+        r"|llr2_data)\[",
+        r"u_(stage1_repeat|carry|decision1|level2_output)_gate\.",
     ]),
     ("level3", "level-3 lanes and registers", "#d02828", [
         r"g_lane\[\d+\]\.u_level3\.",
         r"(transport_sample|transport_level1_bits|transport_scale|stage2_sample|stage2_level1_bits"
-        r"|decision2_port|decision2_repeat|level3_repeat|llr3_data)\[",
-        r"u_(transport|stage2_repeat|decision2|level3_repeat|level3_output)_gate\.",
+        r"|decision2_port|level3_repeat|level3_east|llr3_data)\[",
+        r"u_(transport|stage2_repeat|decision2|level3_repeat|level3_east|level3_output)_gate\.",
     ]),
     ("bias", "bias unit and queues", "#8a4fc8", [r"u_bias\."]),
     ("stage1", "delay stage 1", "#ff8c10", [r"u_stage1\."]),
