@@ -218,9 +218,9 @@ equiv-lane: $(LANE_EQUIV_NETLIST) $(LANE_EQUIV_RTL) $(CELL_LIBS) $(MACRO_LIB)
 	test "$$(cat $(LANE_EQUIV_DIR)/intact/status)" = 0
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(LANE_EQUIV_DIR)/intact/run.log
 
-# The AND2 before a metric bit made an OR2 must be found (exit 1). The slice's lane self-tests end with exit 2,
+# The AND2 before the product's low bit made an OR2 must be found (exit 1). The slice's lane self-tests end with exit 2,
 # but here the lane's inputs are free ports and not registers that load through the handshake without reset.
-LANE_EQUIV_PLANTED := g_metric[1].zero_q[15]
+LANE_EQUIV_PLANTED := product[0]
 
 equiv-lane-selftest: $(LANE_EQUIV_NETLIST) $(LANE_EQUIV_RTL) $(CELL_LIBS) $(MACRO_LIB)
 	$(call lane_equiv_inputs,$(LANE_EQUIV_DIR)/planted)
