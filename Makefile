@@ -557,6 +557,8 @@ comma  := ,
 signoff:
 	$(MAKE) --no-print-directory release-4.0
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory lane-equivalence
+	$(MAKE) --no-print-directory lane-equivalence-selftest
 	$(MAKE) --no-print-directory line-rate-window-check
 	$(MAKE) --no-print-directory line-rate-window-check-selftest
 	$(MAKE) --no-print-directory gds

@@ -21,7 +21,7 @@ reset-check-unset-selftest: $(RTL) tests/reset_x/reset_x_tb.sv tests/reset_x/fil
 	@echo "selftest: the reset check failed with the crossing registers unknown, as it must"
 
 # RESET CHECK WITH A CLOSED LANE GATE
-# A copy of the RTL whose level-3 candidate and LLR gate never opens leaves llr3_data unknown under a high
+# A copy of the RTL whose level-3 LLR gate never opens leaves llr3_data unknown under a high
 # valid. The check must fail on that data.
 RESET_DATA_DIR   := $(SELFTEST_DIR)/reset_data
 RESET_DATA_FAULT := tests/faults/level3_llr_gate_closed.patch

@@ -46,9 +46,10 @@ module control_miter #(
     logic         pending_valid;
     logic         live;
     logic [119:0] level1_bias;
-    logic [119:0] level2_bias;
+    logic [51:0]  level2_threshold;
+    logic [119:0] level2_difference;
     logic [7:0]   level3_scale;
-    logic [119:0] level3_bias;
+    logic [59:0]  level3_difference;
     logic [58:0]  stage1_returned;
     logic         idle;
     logic         want_seen;
@@ -57,11 +58,11 @@ module control_miter #(
     logic [1:0]   level1_out_load;
     logic         stage1_out_load;
     logic         carry_load;
-    logic [3:0]   level2_lane_load;
-    logic [1:0]   level2_out_load;
+    logic [2:0]   level2_lane_load;
+    logic         level2_out_load;
     logic [1:0]   stage2_out_load;
     logic [2:0]   level3_lane_load;
-    logic [1:0]   level3_out_load;
+    logic [2:0]   level3_out_load;
   } outputs_t;
 
   outputs_t good;
@@ -77,7 +78,8 @@ module control_miter #(
     .llr2_valid(good.llr2_valid), .llr2_fs(good.llr2_fs), .llr3_valid(good.llr3_valid), .llr3_fs(good.llr3_fs),
     .phase(good.phase), .word_count(good.word_count), .address2(good.address2), .late2(good.late2),
     .mask2(good.mask2), .pending_valid(good.pending_valid), .live(good.live), .level1_bias(good.level1_bias),
-    .level2_bias(good.level2_bias), .level3_scale(good.level3_scale), .level3_bias(good.level3_bias),
+    .level2_threshold(good.level2_threshold), .level2_difference(good.level2_difference),
+    .level3_scale(good.level3_scale), .level3_difference(good.level3_difference),
     .stage1_returned(good.stage1_returned), .idle(good.idle), .want_seen(good.want_seen),
     .sample_load(good.sample_load), .level1_lane_load(good.level1_lane_load), .level1_out_load(good.level1_out_load),
     .stage1_out_load(good.stage1_out_load), .carry_load(good.carry_load), .level2_lane_load(good.level2_lane_load),
@@ -95,7 +97,8 @@ module control_miter #(
     .llr2_valid(bad.llr2_valid), .llr2_fs(bad.llr2_fs), .llr3_valid(bad.llr3_valid), .llr3_fs(bad.llr3_fs),
     .phase(bad.phase), .word_count(bad.word_count), .address2(bad.address2), .late2(bad.late2),
     .mask2(bad.mask2), .pending_valid(bad.pending_valid), .live(bad.live), .level1_bias(bad.level1_bias),
-    .level2_bias(bad.level2_bias), .level3_scale(bad.level3_scale), .level3_bias(bad.level3_bias),
+    .level2_threshold(bad.level2_threshold), .level2_difference(bad.level2_difference),
+    .level3_scale(bad.level3_scale), .level3_difference(bad.level3_difference),
     .stage1_returned(bad.stage1_returned), .idle(bad.idle), .want_seen(bad.want_seen),
     .sample_load(bad.sample_load), .level1_lane_load(bad.level1_lane_load), .level1_out_load(bad.level1_out_load),
     .stage1_out_load(bad.stage1_out_load), .carry_load(bad.carry_load), .level2_lane_load(bad.level2_lane_load),
@@ -161,23 +164,24 @@ module control_miter #(
     assert (good.pending_valid == bad.pending_valid);
     assert (good.live == bad.live);
     assert (good.level1_bias == bad.level1_bias);
-    assert (good.level2_bias == bad.level2_bias);
+    assert (good.level2_threshold == bad.level2_threshold);
+    assert (good.level2_difference == bad.level2_difference);
     assert (good.level3_scale == bad.level3_scale);
-    assert (good.level3_bias == bad.level3_bias);
+    assert (good.level3_difference == bad.level3_difference);
     assert (good.stage1_returned[58:3] == bad.stage1_returned[58:3]);
     assert (good.idle == bad.idle);
     assert (good.want_seen == bad.want_seen);
   end
 
   // DATA GATE ENABLES
-  // Mutant 8 may open the gate of the copy of stage 1's output at a reset edge. That extra load is never
+  // Mutant 7 may open the gate of the copy of stage 1's output at a reset edge. That extra load is never
   // read, because the level-2 valid bits are cleared at every reset edge and the next valid one loads both
   // copies again.
   always @(posedge clk) begin
     assert (good.sample_load == bad.sample_load);
     assert (good.level1_lane_load == bad.level1_lane_load);
     assert (good.level1_out_load == bad.level1_out_load);
-    if (MUTANT != 8 || !core_reset) assert (good.stage1_out_load == bad.stage1_out_load);
+    if (MUTANT != 7 || !core_reset) assert (good.stage1_out_load == bad.stage1_out_load);
     assert (good.carry_load == bad.carry_load);
     assert (good.level2_lane_load == bad.level2_lane_load);
     assert (good.level2_out_load == bad.level2_out_load);

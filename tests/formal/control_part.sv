@@ -42,9 +42,10 @@ module control_part #(
   output logic         pending_valid,
   output logic         live,
   output logic [119:0] level1_bias,
-  output logic [119:0] level2_bias,
+  output logic [51:0]  level2_threshold,
+  output logic [119:0] level2_difference,
   output logic [7:0]   level3_scale,
-  output logic [119:0] level3_bias,
+  output logic [59:0]  level3_difference,
   output logic [58:0]  stage1_returned,
   output logic         idle,
   output logic         want_seen,
@@ -53,11 +54,11 @@ module control_part #(
   output logic [1:0]   level1_out_load,
   output logic         stage1_out_load,
   output logic         carry_load,
-  output logic [3:0]   level2_lane_load,
-  output logic [1:0]   level2_out_load,
+  output logic [2:0]   level2_lane_load,
+  output logic         level2_out_load,
   output logic [1:0]   stage2_out_load,
   output logic [2:0]   level3_lane_load,
-  output logic [1:0]   level3_out_load
+  output logic [2:0]   level3_out_load
 );
 
   logic       frame_start;
@@ -75,7 +76,9 @@ module control_part #(
   logic       clear2;
   logic       clear2_tag;
   logic [2:0] stage1_control;
+  logic       level2_copy;
   logic       level2_frame_start;
+  logic       level2_stage;
   logic       transport_frame_start;
   logic       transport_new_set;
   logic       level3_frame_start;
@@ -101,7 +104,7 @@ module control_part #(
                              .core_reset(core_reset), .copy(copy));
 
   // STAGE 1
-  if (MUTANT == 8) begin : g_stage1
+  if (MUTANT == 7) begin : g_stage1
     delay_stage_mutant #(.HALF_WIDTH(59), .CONTROL_WIDTH(3), .SHARED_WIDTH(0)) u_stage1 (
       .clk(clk), .reset(core_reset), .scan_en(1'b0), .write_stall(stall_l1), .read_stall(stall_l2),
       .ram_stall(stall_ctrl), .phase(phase), .word_bit(word_count[0]), .address(address1), .late(late1),

@@ -157,12 +157,10 @@ module design_miter #(
 
   // DATA OF INVALID SYMBOLS
   // The scale port register of the mutant may differ after a core reset until the first taken frame start.
-  // It reaches only the level-1 lanes, stage 1 and the level-2 lanes, and there only with symbols whose
-  // valid and frame-start bits are low, so these registers agree wherever their valid or frame start is high.
+  // It reaches only the level-1 lanes and stage 1, and there only with symbols whose valid and frame-start
+  // bits are low, so these registers agree wherever their valid or frame start is high. The copy of stage
+  // 1's output loads only with a valid symbol, so level 2 and everything after it is paired at every edge.
   wire [7:2] valid1 = original.u_ctrl.level1_valid;
-  wire [3:0] valid2 = original.u_ctrl.level2_valid;
-  wire [3:0] fs2 = original.u_ctrl.level2_fs;
-  wire [7:4] late_valid2 = original.u_ctrl.level2_late_valid;
 
   always @(posedge clk) begin
 `ifdef WITHOUT_SCALE_RULE
@@ -184,12 +182,6 @@ module design_miter #(
       assert (original.u_stage1.assembly_high == mutant.u_stage1.assembly_high);
     if (original.u_stage1.output_control[0])
       assert (original.u_stage1.output_data == mutant.u_stage1.output_data);
-    if (valid2[0] || fs2[0]) assert (original.stage1_scale == mutant.stage1_scale);
-    for (int index = 0; index < 3; index++) begin
-      if (valid2[index + 1] || fs2[index + 1]) assert (original.carry_scale[index] == mutant.carry_scale[index]);
-    end
-    if (late_valid2[6]) assert (original.level2_repeat == mutant.level2_repeat);
-    if (late_valid2[7]) assert (original.llr2_data == mutant.llr2_data);
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -200,26 +192,12 @@ module design_miter #(
         assert (original.g_lane[lane].u_level1.minimum_zero == mutant.g_lane[lane].u_level1.minimum_zero);
       end
       if (valid1[5]) assert (original.g_lane[lane].u_level1.llr == mutant.g_lane[lane].u_level1.llr);
-      if (valid2[1]) assert (original.g_lane[lane].u_level2.product == mutant.g_lane[lane].u_level2.product);
-      if (valid2[3]) begin
-        assert (original.g_lane[lane].u_level2.minimum_one[0] == mutant.g_lane[lane].u_level2.minimum_one[0]);
-        assert (original.g_lane[lane].u_level2.minimum_one[1] == mutant.g_lane[lane].u_level2.minimum_one[1]);
-        assert (original.g_lane[lane].u_level2.minimum_zero[0] == mutant.g_lane[lane].u_level2.minimum_zero[0]);
-        assert (original.g_lane[lane].u_level2.minimum_zero[1] == mutant.g_lane[lane].u_level2.minimum_zero[1]);
-      end
-      if (late_valid2[4]) begin
-        assert (original.g_lane[lane].u_level2.candidate[0] == mutant.g_lane[lane].u_level2.candidate[0]);
-        assert (original.g_lane[lane].u_level2.candidate[1] == mutant.g_lane[lane].u_level2.candidate[1]);
-      end
-      if (late_valid2[5]) assert (original.g_lane[lane].u_level2.llr == mutant.g_lane[lane].u_level2.llr);
     end
 
     for (genvar idx = 0; idx < 8; idx++) begin : g_metric
       always @(posedge clk) begin
         if (valid1[3])
           assert (original.g_lane[lane].u_level1.g_metric[idx].metric_q == mutant.g_lane[lane].u_level1.g_metric[idx].metric_q);
-        if (valid2[2])
-          assert (original.g_lane[lane].u_level2.g_metric[idx].metric_q == mutant.g_lane[lane].u_level2.g_metric[idx].metric_q);
       end
     end
   end

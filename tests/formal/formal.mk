@@ -8,25 +8,22 @@ FORMAL_BUDGET_S ?= 330
 FORMAL_JOBS     ?= 2
 
 # MUTANTS
-# Runs of each mutant as sby file and task, numbered as in release 3.0's draw. A mutant passes only if every
+# Runs of each mutant as sby file and task, numbered as in release 5.0's draw. A mutant passes only if every
 # one of its runs does.
+# Mutant 7 is the change that release 3.0's draw numbered 8.
 # Mutant 94 is proved in three parts (control part with the scale registers, one level-1 lane, one level-2
 # lane). Its proof on the whole slice, mutant94.sby, does not finish within its budget; it stays in as
 # formal-mutant94-whole, a listed miss, and out of formal-mutants.
-# Mutant 109 opens the data gate of stage 2 at every transfer. It is proved on the stage-2 part once for each
-# level-3 lane, because the part with all eight lanes does not finish its induction within the budget. The
-# transport registers load only a valid half, so the LLRs agree even while their valid is low (task
-# llr_probe proves it), and the self-test compares stage 2's output data instead.
-FORMAL_MUTANTS := 8 92 94 109
+# Release 3.0's mutant 109 (the stage-2 data gate open at every transfer) is not in release 5.0's draw, and
+# the bench kills the mutant that takes its number there, so it has no proof here.
+FORMAL_MUTANTS := 7 92 94
 
-FORMAL_PROVE_8       := mutant8:prove
+FORMAL_PROVE_7       := mutant7:prove
 FORMAL_PROVE_92      := mutant92:prove
 FORMAL_PROVE_94      := mutant94_control:prove mutant94_lane:level1 mutant94_lane:level2
-FORMAL_PROVE_109     := $(foreach lane,0 1 2 3 4 5 6 7,mutant109:lane$(lane))
-FORMAL_SELFTEST_8    := mutant8:selftest
+FORMAL_SELFTEST_7    := mutant7:selftest
 FORMAL_SELFTEST_92   := mutant92:selftest
 FORMAL_SELFTEST_94   := mutant94_control:selftest mutant94_lane:level1_selftest mutant94_lane:level2_selftest
-FORMAL_SELFTEST_109  := mutant109:selftest
 
 .PHONY: formal-mutants formal-mutants-selftest formal-mutant94-whole
 
@@ -112,4 +109,88 @@ formal-status-selftest:
 	@failed=0; $(foreach crossing,$(FORMAL_CROSSINGS),$(call formal_verdict,$(subst _, ,$(crossing)) self-test,$(filter $(crossing):%,$(FORMAL_STATUS_SELFTEST)),FAIL,FAIL as it must,FAIL was due)) exit $$failed
 
 # CI
-ci-formal: formal-status formal-status-selftest formal-mutants formal-mutants-selftest
+ci-formal: formal-status formal-status-selftest formal-mutants formal-mutants-selftest lane-equivalence-ci lane-equivalence-selftest
+
+# LANE EQUIVALENCE
+# Levels 2 and 3 of these sources against release 4.0's lanes and bias table, with every input free and held
+# for one symbol: the flip-flops become wires, so each pair of lanes reads as its combinational function.
+# The SAT prover takes one case at a time: each scale with the sample, the priors and both decided bits
+# free, and below a scale of 64 at level 2 each scale and sample, because there the priors decide most
+# comparisons and one case with the sample free takes minutes. A run with the scale free had not ended after
+# 15 minutes. CI proves level 3 whole and level 2 from a scale of 128 up. The self-tests plant a change in
+# a copy of each new lane, and each proof must then fail with a counterexample.
+LANE_EQUIVALENCE := $(FORMAL)/lanes
+RELEASE_4_0_RTL  := 08f03831e686c7e2f1f9b942d2935b466c151e2a
+LANE_BUDGET_S    ?= 1200
+LANE_JOBS        ?= 8
+LANE_MODULES     := rtl/l2_lane.sv rtl/l3_lane.sv rtl/pair_builder.sv rtl/difference_builder.sv rtl/clock_gate.sv
+LANE_LEVEL2_FROM ?= 0
+
+.PHONY: lane-equivalence lane-equivalence-ci lane-equivalence-selftest
+
+$(LANE_EQUIVALENCE)/release4.sv:
+	mkdir -p $(@D)
+	set -e; for module in l2_lane l3_lane bias_builder; do \
+	    git show $(RELEASE_4_0_RTL):rtl/$$module.sv | sed -E "s/^module $$module\b/module $${module}_release4/"; \
+	done > $@.new
+	mv $@.new $@
+
+# Cases as the prover's -set arguments, one a line
+lane_cases_level3 = for scale in $$(seq 0 255); do echo "-set scale 8'd$$scale"; done
+lane_cases_level2 = for scale in $$(seq $(1) 255); do \
+    if [ $$scale -lt 64 ]; then for sample in $$(seq 0 63); do echo "-set scale 8'd$$scale -set sample 6'd$$sample"; done; \
+    else echo "-set scale 8'd$$scale"; fi; done
+
+# $(call lane_proof,NAME,SOURCES,OUTPUT,CASES): OUTPUT = 0 proved in every case, the cases dealt out over
+# LANE_JOBS scripts, logged as NAME_PART.log with the prover's exit status beside each, and the number of
+# cases in NAME.cases.
+define lane_proof
+	rm -f $(LANE_EQUIVALENCE)/$(1)_* $(LANE_EQUIVALENCE)/$(1).cases
+	{ $(4); } > $(LANE_EQUIVALENCE)/$(1).cases
+	for part in $$(seq 0 $$(($(LANE_JOBS) - 1))); do \
+	    { printf '%s\n' 'read_slang $(2) $(LANE_EQUIVALENCE)/release4.sv tests/formal/lane_equivalence.sv tests/formal/icg_box.v --top lane_equivalence' \
+	        'proc' 'flatten' 'opt -nodffe -nosdff' 'memory' 'opt -nodffe -nosdff' \
+	        'techmap -map tests/formal/flop_wires.v' 'opt' 'check -assert'; \
+	      awk -v part=$$part -v jobs=$(LANE_JOBS) '(NR - 1) % jobs == part { print "sat " $$0 " -prove $(3) 0 -verify" }' \
+	          $(LANE_EQUIVALENCE)/$(1).cases; \
+	    } > $(LANE_EQUIVALENCE)/$(1)_$$part.ys; \
+	done
+	seq 0 $$(($(LANE_JOBS) - 1)) | xargs -P $(LANE_JOBS) -I{} sh -c \
+	    'timeout $(LANE_BUDGET_S) yosys -q -l $(LANE_EQUIVALENCE)/$(1)_{}.log -s $(LANE_EQUIVALENCE)/$(1)_{}.ys > /dev/null 2>&1; echo $$? > $(LANE_EQUIVALENCE)/$(1)_{}.status' || true
+endef
+
+# $(call lane_verdict,NAME,TEXT): one line, which passes only if every case was proved and every part ended well
+define lane_verdict
+	@cases=$$(wc -l < $(LANE_EQUIVALENCE)/$(1).cases); \
+	proved=$$(cat $(LANE_EQUIVALENCE)/$(1)_*.log 2>/dev/null | grep -c 'no model found: SUCCESS'); \
+	statuses=$$(cat $(LANE_EQUIVALENCE)/$(1)_*.status 2>/dev/null | sort -u | tr '\n' ' '); \
+	if [ "$$cases" -gt 0 ] && [ "$$proved" = "$$cases" ] && [ "$$statuses" = "0 " ]; then \
+	    echo "PASS  $(1): $(2), $$proved of $$cases cases proved"; \
+	else echo "FAIL  $(1): $$proved of $$cases cases proved (exit statuses $$statuses), see $(LANE_EQUIVALENCE)/$(1)_*.log"; exit 1; fi
+endef
+
+lane-equivalence: $(LANE_EQUIVALENCE)/release4.sv
+	$(call lane_proof,level3,$(LANE_MODULES),level3_mismatch,$(lane_cases_level3))
+	$(call lane_proof,level2,$(LANE_MODULES),level2_mismatch,$(call lane_cases_level2,$(LANE_LEVEL2_FROM)))
+	$(call lane_verdict,level3,level-3 lanes equal release 4.0's for every scale$(comma) prior set$(comma) sample and decided bits)
+	$(call lane_verdict,level2,level-2 lanes equal release 4.0's for every scale from $(LANE_LEVEL2_FROM)$(comma) prior set$(comma) sample and decided bit)
+
+lane-equivalence-ci:
+	$(MAKE) --no-print-directory lane-equivalence LANE_LEVEL2_FROM=128
+
+# Plants: the level-2 threshold test taken as strict, and the level-3 sum one less. A counterexample in any
+# case is enough, so the cases are those of the proof from a scale of 128.
+$(LANE_EQUIVALENCE)/planted/%.sv: rtl/%.sv tests/formal/lane_plants.sed
+	mkdir -p $(@D)
+	sed -f tests/formal/lane_plants.sed $< > $@
+	! cmp -s $< $@
+
+lane-equivalence-selftest: $(LANE_EQUIVALENCE)/release4.sv $(LANE_EQUIVALENCE)/planted/l2_lane.sv $(LANE_EQUIVALENCE)/planted/l3_lane.sv
+	$(call lane_proof,level2_planted,$(LANE_EQUIVALENCE)/planted/l2_lane.sv $(filter-out rtl/l2_lane.sv,$(LANE_MODULES)),level2_mismatch,$(call lane_cases_level2,128))
+	$(call lane_proof,level3_planted,$(LANE_EQUIVALENCE)/planted/l3_lane.sv $(filter-out rtl/l3_lane.sv,$(LANE_MODULES)),level3_mismatch,$(lane_cases_level3))
+	@failed=0; for level in level2 level3; do \
+	    found=$$(cat $(LANE_EQUIVALENCE)/$${level}_planted_*.log 2>/dev/null | grep -c 'model found: FAIL'); \
+	    if [ "$$found" -gt 0 ]; then \
+	        echo "PASS  $$level lanes with a planted change: $$found counterexamples, as there must be"; \
+	    else echo "FAIL  $$level lanes with a planted change: no counterexample, see $(LANE_EQUIVALENCE)/$${level}_planted_*.log"; failed=1; fi; \
+	done; exit $$failed

@@ -1,4 +1,4 @@
-// Miter of one lane of level 1 or 2 under the controller, with a scale of its own for each copy.
+// Miter of one lane of level 1 or 2 under the controller, with a scale and level-2 tables of its own for each copy.
 module lane_miter #(
   parameter int LEVEL = 1
 ) (
@@ -22,6 +22,10 @@ module lane_miter #(
   input logic [7:0]   scale_original,
   input logic [7:0]   scale_mutant,
   input logic [119:0] bias,
+  input logic [51:0]  threshold_original,
+  input logic [51:0]  threshold_mutant,
+  input logic [119:0] difference_original,
+  input logic [119:0] difference_mutant,
   input logic         decision
 );
 
@@ -32,8 +36,8 @@ module lane_miter #(
   logic       llr2_valid;
   logic [2:0] level1_lane_load;
   logic [1:0] level1_out_load;
-  logic [3:0] level2_lane_load;
-  logic [1:0] level2_out_load;
+  logic [2:0] level2_lane_load;
+  logic       level2_out_load;
   logic [5:0] good;
   logic [5:0] bad;
 
@@ -45,8 +49,8 @@ module lane_miter #(
     .smp_valid(smp_valid), .smp_fs(smp_fs), .scale_enable(), .frame_start(), .fs_request(), .fs_clear(), .fs_acknowledge(1'b0),
     .live(live), .apply(apply), .drain1(drain1), .apply_tag(apply_tag), .active_d1(active_d1),
     .active_d2(active_d2), .drain2(drain2), .pop1_tag(pop1_tag), .pop1(), .pop2(), .clear1(), .clear1_tag(),
-    .clear2(), .clear2_tag(), .stage1_control(), .stage1_returned(stage1_returned), .level2_frame_start(),
-    .stage2_control(), .stage2_new_set(), .stage2_returned(stage2_returned),
+    .clear2(), .clear2_tag(), .stage1_control(), .stage1_returned(stage1_returned), .level2_copy(),
+    .level2_frame_start(), .level2_stage(), .stage2_control(), .stage2_new_set(), .stage2_returned(stage2_returned),
     .stage2_returned_new_set(stage2_returned_new_set), .transport_frame_start(), .transport_new_set(),
     .level3_frame_start(), .llr1_valid(llr1_valid), .llr1_fs(), .llr2_valid(llr2_valid), .llr2_fs(),
     .llr3_valid(), .llr3_fs(), .phase(), .word_count(), .address1(), .address2(), .late1(), .late2(),
@@ -56,15 +60,17 @@ module lane_miter #(
   );
 
   // LANES
-  wire [3:0] lane_load = (LEVEL == 1) ? {1'b0, level1_lane_load} : level2_lane_load;
-  wire [1:0] output_load = (LEVEL == 1) ? level1_out_load : level2_out_load;
+  wire [2:0] lane_load = (LEVEL == 1) ? level1_lane_load : level2_lane_load;
+  wire [1:0] output_load = (LEVEL == 1) ? level1_out_load : {level2_out_load, 1'b0};
 
   lane_slice #(.LEVEL(LEVEL)) original (
-    .clk, .lane_load, .output_load, .sample, .scale(scale_original), .bias, .decision, .llr_data(good)
+    .clk, .lane_load, .output_load, .sample, .scale(scale_original), .bias, .threshold(threshold_original),
+    .difference(difference_original), .decision, .llr_data(good)
   );
 
   lane_slice #(.LEVEL(LEVEL)) mutant (
-    .clk, .lane_load, .output_load, .sample, .scale(scale_mutant), .bias, .decision, .llr_data(bad)
+    .clk, .lane_load, .output_load, .sample, .scale(scale_mutant), .bias, .threshold(threshold_mutant),
+    .difference(difference_mutant), .decision, .llr_data(bad)
   );
 
   // FIRST CYCLE
@@ -85,20 +91,29 @@ module lane_miter #(
     if (LEVEL == 2 && llr2_valid) assert (good == bad);
   end
 
+  // LEVEL-2 TABLES
+  // The control part proves both tables equal where the lane reads them: the thresholds at the comparisons
+  // and the half differences at the LLR.
+  wire [3:0] valid2 = u_ctrl.level2_valid;
+  wire [7:4] late_valid2 = u_ctrl.level2_late_valid;
+
+  always @(posedge clk) begin
+    if (LEVEL == 2 && late_valid2[4]) assume (threshold_original == threshold_mutant);
+    if (LEVEL == 2 && late_valid2[5]) assume (difference_original == difference_mutant);
+  end
+
   // SCALE AT THE LANE INPUT
   // The control part proves both conditions as assertions. A level-1 lane takes a valid sample's scale where
-  // the controller loads its first valid bit, and a level-2 lane while the first level-2 valid bit is high.
+  // the controller loads its first valid bit, and a level-2 lane at its product, from the last carry hop.
   // The self-test drops them together with the lane relations below, so that it fails at the output.
 `ifndef WITHOUT_SCALE_ASSUMPTION
   always @(posedge clk) begin
     if (LEVEL == 1 && !core_reset && u_ctrl.sample_valid && (live || apply)) assume (scale_original == scale_mutant);
-    if (LEVEL == 2 && u_ctrl.level2_valid[0]) assume (scale_original == scale_mutant);
+    if (LEVEL == 2 && valid2[3]) assume (scale_original == scale_mutant);
   end
 
   // LANE REGISTERS BY THEIR VALID BIT
   wire [7:2] valid1 = u_ctrl.level1_valid;
-  wire [3:0] valid2 = u_ctrl.level2_valid;
-  wire [7:4] late_valid2 = u_ctrl.level2_late_valid;
 
   if (LEVEL == 1) begin : g_level1
     always @(posedge clk) begin
@@ -119,26 +134,14 @@ module lane_miter #(
     end
   end else begin : g_level2
     always @(posedge clk) begin
-      if (valid2[1]) assert (original.g_lane.u_lane.product == mutant.g_lane.u_lane.product);
-      if (valid2[3]) begin
-        assert (original.g_lane.u_lane.minimum_one[0] == mutant.g_lane.u_lane.minimum_one[0]);
-        assert (original.g_lane.u_lane.minimum_one[1] == mutant.g_lane.u_lane.minimum_one[1]);
-        assert (original.g_lane.u_lane.minimum_zero[0] == mutant.g_lane.u_lane.minimum_zero[0]);
-        assert (original.g_lane.u_lane.minimum_zero[1] == mutant.g_lane.u_lane.minimum_zero[1]);
+      if (late_valid2[4]) assert (original.g_lane.u_lane.product == mutant.g_lane.u_lane.product);
+      if (late_valid2[5]) begin
+        assert (original.g_lane.u_lane.hypothesis == mutant.g_lane.u_lane.hypothesis);
+        assert (original.g_lane.u_lane.zero_low_q == mutant.g_lane.u_lane.zero_low_q);
+        assert (original.g_lane.u_lane.one_low_q == mutant.g_lane.u_lane.one_low_q);
+        assert (original.g_lane.u_lane.multiple_q == mutant.g_lane.u_lane.multiple_q);
       end
-      if (late_valid2[4]) begin
-        assert (original.g_lane.u_lane.candidate[0] == mutant.g_lane.u_lane.candidate[0]);
-        assert (original.g_lane.u_lane.candidate[1] == mutant.g_lane.u_lane.candidate[1]);
-      end
-      if (late_valid2[5]) assert (original.g_lane.u_lane.llr == mutant.g_lane.u_lane.llr);
-      if (late_valid2[6]) assert (original.llr_repeat == mutant.llr_repeat);
-    end
-
-    for (genvar idx = 0; idx < 8; idx++) begin : g_metric
-      always @(posedge clk) begin
-        if (valid2[2])
-          assert (original.g_lane.u_lane.g_metric[idx].metric_q == mutant.g_lane.u_lane.g_metric[idx].metric_q);
-      end
+      if (late_valid2[6]) assert (original.g_lane.u_lane.llr == mutant.g_lane.u_lane.llr);
     end
   end
 `endif

@@ -46,9 +46,10 @@ module scale_miter #(
     logic         pending_valid;
     logic         live;
     logic [119:0] level1_bias;
-    logic [119:0] level2_bias;
+    logic [51:0]  level2_threshold;
+    logic [119:0] level2_difference;
     logic [7:0]   level3_scale;
-    logic [119:0] level3_bias;
+    logic [59:0]  level3_difference;
     logic [58:0]  stage1_returned;
     logic         idle;
     logic         want_seen;
@@ -57,11 +58,11 @@ module scale_miter #(
     logic [1:0]   level1_out_load;
     logic         stage1_out_load;
     logic         carry_load;
-    logic [3:0]   level2_lane_load;
-    logic [1:0]   level2_out_load;
+    logic [2:0]   level2_lane_load;
+    logic         level2_out_load;
     logic [1:0]   stage2_out_load;
     logic [2:0]   level3_lane_load;
-    logic [1:0]   level3_out_load;
+    logic [2:0]   level3_out_load;
   } outputs_t;
 
   outputs_t good;
@@ -76,7 +77,8 @@ module scale_miter #(
     .llr2_valid(good.llr2_valid), .llr2_fs(good.llr2_fs), .llr3_valid(good.llr3_valid), .llr3_fs(good.llr3_fs),
     .phase(good.phase), .word_count(good.word_count), .address2(good.address2), .late2(good.late2),
     .mask2(good.mask2), .pending_valid(good.pending_valid), .live(good.live), .level1_bias(good.level1_bias),
-    .level2_bias(good.level2_bias), .level3_scale(good.level3_scale), .level3_bias(good.level3_bias),
+    .level2_threshold(good.level2_threshold), .level2_difference(good.level2_difference),
+    .level3_scale(good.level3_scale), .level3_difference(good.level3_difference),
     .stage1_returned(good.stage1_returned), .idle(good.idle), .want_seen(good.want_seen),
     .sample_load(good.sample_load), .level1_lane_load(good.level1_lane_load), .level1_out_load(good.level1_out_load),
     .stage1_out_load(good.stage1_out_load), .carry_load(good.carry_load), .level2_lane_load(good.level2_lane_load),
@@ -93,7 +95,8 @@ module scale_miter #(
     .llr2_valid(bad.llr2_valid), .llr2_fs(bad.llr2_fs), .llr3_valid(bad.llr3_valid), .llr3_fs(bad.llr3_fs),
     .phase(bad.phase), .word_count(bad.word_count), .address2(bad.address2), .late2(bad.late2),
     .mask2(bad.mask2), .pending_valid(bad.pending_valid), .live(bad.live), .level1_bias(bad.level1_bias),
-    .level2_bias(bad.level2_bias), .level3_scale(bad.level3_scale), .level3_bias(bad.level3_bias),
+    .level2_threshold(bad.level2_threshold), .level2_difference(bad.level2_difference),
+    .level3_scale(bad.level3_scale), .level3_difference(bad.level3_difference),
     .stage1_returned(bad.stage1_returned), .idle(bad.idle), .want_seen(bad.want_seen),
     .sample_load(bad.sample_load), .level1_lane_load(bad.level1_lane_load), .level1_out_load(bad.level1_out_load),
     .stage1_out_load(bad.stage1_out_load), .carry_load(bad.carry_load), .level2_lane_load(bad.level2_lane_load),
@@ -180,9 +183,10 @@ module scale_miter #(
     assert (good.pending_valid == bad.pending_valid);
     assert (good.live == bad.live);
     assert (good.level1_bias == bad.level1_bias);
-    assert (good.level2_bias == bad.level2_bias);
+    assert (good.level2_threshold == bad.level2_threshold);
+    assert (good.level2_difference == bad.level2_difference);
     assert (good.level3_scale == bad.level3_scale);
-    assert (good.level3_bias == bad.level3_bias);
+    assert (good.level3_difference == bad.level3_difference);
     assert (good.stage1_returned[50:0] == bad.stage1_returned[50:0]);
     if (good.stage1_returned[0]) assert (good.stage1_returned[58:51] == bad.stage1_returned[58:51]);
     if (good.stage2_control[1] && !good.stall_l3) assert (good.stage2_scale == bad.stage2_scale);
@@ -202,13 +206,12 @@ module scale_miter #(
 
   // SCALE REGISTERS
   // The mutant may load the scale port register in a core reset, and the first frame start taken after it
-  // loads both copies again. The second and third conditions cover the assumptions of the lane proofs.
+  // loads both copies again. The copy of stage 1's output and the carry hops load only with a valid symbol,
+  // so miter_prep.py holds them equal at every edge, and with them the level-2 tables.
   wire       sample_valid = original.g_ctrl.u_ctrl.sample_valid;
   wire       frame_start = original.g_ctrl.u_ctrl.frame_start;
   wire       live = original.u_bias.live;
   wire       apply = original.u_bias.apply;
-  wire [3:0] valid2 = original.g_ctrl.u_ctrl.level2_valid;
-  wire [3:0] fs2 = original.g_ctrl.u_ctrl.level2_fs;
 
   always @(posedge clk) begin
 `ifdef WITHOUT_SCALE_RULE
@@ -216,11 +219,20 @@ module scale_miter #(
 `else
     if (reset_edges == 3'd0 && (live || frame_start)) assert (original.level1_scale == mutant.level1_scale);
 `endif
+  end
+
+  // LANE CONDITIONS
+  // The assumptions of the lane proofs, on the same signals: the level-1 scale where the controller loads
+  // the first level-1 valid bit, the level-2 scale at the lane product, and the level-2 tables where the
+  // lane's comparison and LLR registers read them.
+  wire [3:0] valid2 = original.g_ctrl.u_ctrl.level2_valid;
+  wire [7:4] late_valid2 = original.g_ctrl.u_ctrl.level2_late_valid;
+
+  always @(posedge clk) begin
     if (!core_reset && sample_valid && (live || apply)) assert (original.level1_scale == mutant.level1_scale);
-    if (valid2[0] || fs2[0]) assert (original.stage1_scale == mutant.stage1_scale);
-    for (int index = 0; index < 3; index++) begin
-      if (valid2[index + 1] || fs2[index + 1]) assert (original.carry_scale[index] == mutant.carry_scale[index]);
-    end
+    if (valid2[3]) assert (original.carry_scale[2] == mutant.carry_scale[2]);
+    if (late_valid2[4]) assert (good.level2_threshold == bad.level2_threshold);
+    if (late_valid2[5]) assert (good.level2_difference == bad.level2_difference);
   end
 
   // STAGE-1 DATA

@@ -41,9 +41,10 @@ module scale_part #(
   output logic         pending_valid,
   output logic         live,
   output logic [119:0] level1_bias,
-  output logic [119:0] level2_bias,
+  output logic [51:0]  level2_threshold,
+  output logic [119:0] level2_difference,
   output logic [7:0]   level3_scale,
-  output logic [119:0] level3_bias,
+  output logic [59:0]  level3_difference,
   output logic [58:0]  stage1_returned,
   output logic         idle,
   output logic         want_seen,
@@ -52,11 +53,11 @@ module scale_part #(
   output logic [1:0]   level1_out_load,
   output logic         stage1_out_load,
   output logic         carry_load,
-  output logic [3:0]   level2_lane_load,
-  output logic [1:0]   level2_out_load,
+  output logic [2:0]   level2_lane_load,
+  output logic         level2_out_load,
   output logic [1:0]   stage2_out_load,
   output logic [2:0]   level3_lane_load,
-  output logic [1:0]   level3_out_load
+  output logic [2:0]   level3_out_load
 );
 
   logic       scale_enable;
@@ -75,7 +76,9 @@ module scale_part #(
   logic       clear2;
   logic       clear2_tag;
   logic [2:0] stage1_control;
+  logic       level2_copy;
   logic       level2_frame_start;
+  logic       level2_stage;
   logic       transport_frame_start;
   logic       transport_new_set;
   logic       level3_frame_start;
@@ -98,7 +101,7 @@ module scale_part #(
   end
 
   // PARAMETER SETS
-  bias_unit u_bias (.*, .scan_en(1'b0), .level2_scale(stage1_scale));
+  bias_unit u_bias (.*, .scan_en(1'b0), .level2_scale(carry_scale[2]));
 
   // HANDSHAKE
   // From release 2.2 no reset takes the request down, and ring_reset drives nothing.

@@ -116,7 +116,7 @@
               && `ORIGINAL_CTRL.stall_l3 == `ORIGINAL_CTRL.stall_ctrl);
     if (reset_seen) begin
       if (|`ORIGINAL_CTRL.level2_drain || |`ORIGINAL_CTRL.level2_late_drain) assert (active2_valid);
-      if (`ORIGINAL_CTRL.level2_fs[0]) assert (active2_valid);
+      if (`ORIGINAL_CTRL.level2_fs[0] || `ORIGINAL_CTRL.level2_fs[1]) assert (active2_valid);
       assert (3'(count1) + 3'(count2) <= 3'd2);
       assert (`ORIGINAL_BIAS.room == (3'(count1) + 3'(count2) < 3'd2));
     end
@@ -156,8 +156,8 @@
   // Every other register pair is asserted equal by miter_prep.py. These hold data that nothing reads while
   // the flag beside them is low.
   always @(posedge clk) begin
-    // Mutant 8 loads the output control at one reset edge, and the next edge, still in reset, clears it.
-    if (MUTANT != 8 || !core_reset) assert (`ORIGINAL_STAGE1.output_control == `MUTANT_STAGE1.output_control);
+    // Mutant 7 loads the output control at one reset edge, and the next edge, still in reset, clears it.
+    if (MUTANT != 7 || !core_reset) assert (`ORIGINAL_STAGE1.output_control == `MUTANT_STAGE1.output_control);
     if (`ORIGINAL_BIAS.pending_valid) begin
       assert (`ORIGINAL_BIAS.pending_priors == `MUTANT_BIAS.pending_priors);
       assert (`ORIGINAL_BIAS.pending_d1 == `MUTANT_BIAS.pending_d1);

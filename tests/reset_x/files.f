@@ -5,6 +5,8 @@
 ../../rtl/reset_sync.sv
 ../../rtl/sram_256x64.sv
 ../../rtl/bias_builder.sv
+../../rtl/pair_builder.sv
+../../rtl/difference_builder.sv
 ../../rtl/l1_lane.sv
 ../../rtl/l2_lane.sv
 ../../rtl/l3_lane.sv
