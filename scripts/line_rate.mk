@@ -28,7 +28,7 @@ workload_out = $(WORKLOAD_SIGNOFF)/workload_$(1)_$(subst /,_,$(patsubst build/%,
 WORKLOAD_OUT = $(call workload_out,$(NAME),$(FLOW))
 
 .PHONY: line-rate-window line-rate-window-check line-rate-window-check-selftest line-rate-check \
-        line-rate-check-selftest workload-power
+        line-rate-check-selftest workload-power window-symbols window-symbols-selftest
 
 # WINDOWS
 # The simulator is sign-off's own for activity, so that the RTL runs see the same timeline as its
@@ -47,6 +47,38 @@ line-rate-window-check: $(LINE_RATE_WINDOW) $(LINE_RATE_CONFIGS) scripts/line_ra
 # window must each fail.
 line-rate-window-check-selftest: $(LINE_RATE_WINDOW) $(LINE_RATE_CONFIGS) scripts/line_rate_config.py
 	$(LINE_RATE_CONFIG) --selftest --workdir $(LINE_RATE_DIR)/window_selftest $(LINE_RATE_CONFIGS)
+
+# SYMBOLS OF THE WINDOWS
+# The core cycle at which traffic starts follows the ring's clock, so each period's window can hold other
+# samples and parameter sets. The report compares the two tables' windows in one RTL run each.
+WINDOW_SYMBOLS_DIR     := build/window_symbols
+WINDOW_SYMBOLS_CONFIGS := $(foreach entry,$(LINE_RATE_PERIODS),$(firstword $(subst =, ,$(entry))))
+WINDOW_SYMBOLS = $(PYTHON) scripts/window_symbols.py --design $(LINE_RATE_BENCH)/design.json \
+    --cell-models $(LINE_RATE_BENCH)/tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
+    $(addprefix --config ,$(WINDOW_SYMBOLS_CONFIGS)) --margin-cycles 4
+
+window-symbols: $(LINE_RATE_BENCH)/design.json $(LINE_RATE_WINDOW) scripts/window_symbols.py \
+                scripts/line_rate_window.py
+	rm -f $(WINDOW_SYMBOLS_DIR)/report.txt
+	$(WINDOW_SYMBOLS) --table $(LINE_RATE_WINDOW) --workdir $(WINDOW_SYMBOLS_DIR) \
+	    --out $(WINDOW_SYMBOLS_DIR)/report.txt
+	grep -q '^RESULT: ' $(WINDOW_SYMBOLS_DIR)/report.txt
+
+# The first table's window moved 5000 ns later, past the workload's end, must fail on the bench that
+# window-symbols built.
+window-symbols-selftest: $(LINE_RATE_WINDOW) scripts/window_symbols.py
+	test -x $(WINDOW_SYMBOLS_DIR)/obj/bench
+	mkdir -p $(WINDOW_SYMBOLS_DIR)/selftest
+	rm -f $(WINDOW_SYMBOLS_DIR)/selftest/report.txt
+	awk '/^\[/ { table = $$0 } table == "[$(firstword $(WINDOW_SYMBOLS_CONFIGS))]" && /^(from|to)_ns = / \
+	    { $$3 = sprintf("%.3f", $$3 + 5000) } { print }' $(LINE_RATE_WINDOW) > $(WINDOW_SYMBOLS_DIR)/selftest/late.toml
+	! diff -q $(LINE_RATE_WINDOW) $(WINDOW_SYMBOLS_DIR)/selftest/late.toml
+	$(WINDOW_SYMBOLS) --table $(WINDOW_SYMBOLS_DIR)/selftest/late.toml --bench-binary $(WINDOW_SYMBOLS_DIR)/obj/bench \
+	    --workdir $(WINDOW_SYMBOLS_DIR)/selftest --out $(WINDOW_SYMBOLS_DIR)/selftest/report.txt \
+	    > $(WINDOW_SYMBOLS_DIR)/selftest/late.log 2>&1; test $$? -eq 1
+	cat $(WINDOW_SYMBOLS_DIR)/selftest/late.log
+	grep -q '^window symbols: FAIL: .* is outside the run' $(WINDOW_SYMBOLS_DIR)/selftest/late.log
+	test ! -e $(WINDOW_SYMBOLS_DIR)/selftest/report.txt
 
 # LINE RATE OF A SIGN-OFF RUN
 # The activity of one grade's sign-off run must have every valid high throughout its window.

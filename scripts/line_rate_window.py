@@ -34,11 +34,11 @@ class Failure(Exception):
 
 
 # BUILD
-def build(design_path, cell_models, workdir, verilator):
+def build(design_path, cell_models, workdir, verilator, probe_text=PROBE):
     design = json.loads(design_path.read_text())
     bench = design["bench"]
     probe = workdir / "line_rate_probe.sv"
-    probe.write_text(PROBE)
+    probe.write_text(probe_text)
     models = [str(path) for path in cell_models]
     sources = design["files"] + bench["files"]
     include = [f"-I{folder}" for folder in sorted({str(pathlib.Path(name).parent) for name in sources})]
