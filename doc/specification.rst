@@ -2312,6 +2312,20 @@ with its valid bit high. ``make formal-mutants`` and ``make
 formal-mutants-selftest`` run them all. The four-state reset check also fails
 on an unknown ``llr*_data`` bit while its valid is high.
 
+Release 5.0's draw leaves mutants 7, 92 and 94 (29 of 30 caught, 18 of 20 in
+control logic). Mutant 7 is the change that release 3.0's draw numbered 8, and
+release 3.0's 109 is not drawn. The three proofs follow the new lanes and
+builders: the control part asserts the level-2 thresholds, the level-2 and
+level-3 bias differences and the level-2 lane's scale equal where a valid bit
+reads them, and the level-2 lane part assumes exactly those (run r37). The
+lanes themselves are proved equal to release 4.0's by ``make
+lane-equivalence``: flip-flops become wires, so each level's lanes and tables
+read as one combinational function of the scale, the priors, the sample and
+the decided bits, and the prover takes one scale at a time (below a scale of
+64 at level 2, one scale and sample at a time), 4,288 level-2 and 256 level-3
+cases, all proved. A strict threshold comparison at level 2 and a sum one less
+at level 3 are each found (``make lane-equivalence-selftest``).
+
 RTL freeze
 ----------
 

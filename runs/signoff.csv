@@ -4,34 +4,34 @@ mld_slice,bench_latency_l2_cycles,5
 mld_slice,bench_latency_l3_cycles,5
 mld_slice,bench_throughput_pct,100
 mld_slice,bench_workload_end_ns,4955.87
-mld_slice,cell_area_um2,5569.08
+mld_slice,cell_area_um2,3946.19
 mld_slice,core_area_um2,20306.6
 mld_slice,die_area_um2,20944.3
 mld_slice,excepted_endpoints,368
 mld_slice,exceptions,14
-mld_slice,hold_slack_ns,0.00933
-mld_slice,max_delays_ns,11.709
+mld_slice,hold_slack_ns,0.009926
+mld_slice,max_delays_ns,10.909
 mld_slice,period_ns,0.909
-mld_slice,power_mw,43.0228
-mld_slice,setup_slack_ns,0.122712
-mld_slice,synth_cells,31531
-mld_slice,timed_endpoints,28753
-mld_slice,wire_length_um,193508
+mld_slice,power_mw,39.5503
+mld_slice,setup_slack_ns,0.121566
+mld_slice,synth_cells,22378
+mld_slice,timed_endpoints,21205
+mld_slice,wire_length_um,147384
 mld_slice_1250,bench_latency_l1_cycles,7
 mld_slice_1250,bench_latency_l2_cycles,5
 mld_slice_1250,bench_latency_l3_cycles,5
 mld_slice_1250,bench_throughput_pct,100
 mld_slice_1250,bench_workload_end_ns,4404
-mld_slice_1250,cell_area_um2,5569.08
+mld_slice_1250,cell_area_um2,3946.19
 mld_slice_1250,core_area_um2,20306.6
 mld_slice_1250,die_area_um2,20944.3
 mld_slice_1250,excepted_endpoints,368
 mld_slice_1250,exceptions,14
-mld_slice_1250,hold_slack_ns,0.00933
+mld_slice_1250,hold_slack_ns,0.009926
 mld_slice_1250,max_delays_ns,10.8
 mld_slice_1250,period_ns,0.8
-mld_slice_1250,power_mw,50.2181
-mld_slice_1250,setup_slack_ns,0.013712
-mld_slice_1250,synth_cells,31531
-mld_slice_1250,timed_endpoints,28753
-mld_slice_1250,wire_length_um,193508
+mld_slice_1250,power_mw,46.2957
+mld_slice_1250,setup_slack_ns,0.012566
+mld_slice_1250,synth_cells,22378
+mld_slice_1250,timed_endpoints,21205
+mld_slice_1250,wire_length_um,147384
