@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 5.0
+-----------
+
+Release 5.0 brings the power at line rate within the chip's demapper budget
+of 2.88 W at both grades: 46.30 mW a slice at 1.25 GHz (2.64 W for 57
+slices, goal 50.5 mW) and 39.55 mW at 1.1 GHz (2.53 W for 64 slices, goal
+45.0 mW), against release 4.0's 58.10 and 48.64 mW. The power window of record
+is now the line-rate window in both configurations. The function, the four
+SRAMs and their organization, the outline, pins and abstract, the port delays,
+the latencies (7, 5 and 5) and the locked bench are release 4.0's, and one
+routed layout signs off at both periods. The LEF is release 4.0's file byte
+for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: levels 2 and 3 no longer form metrics (specification, section Levels 2
+  and 3). Level 3 forms both candidates as one sum of a bias difference and
+  -4P; level 2 uses the returned level-1 bit first and chooses each pair's
+  point by comparing the product with a frame-static threshold. New builders
+  (``pair_builder``, ``difference_builder``) hold the thresholds and bias
+  differences, the level-2 lane starts at the third carry hop, the level-2
+  output repeater and the level-3 decision repeater go, and a second level-3
+  output repeater comes. The lanes hold 1,864 fewer flip-flops clocked in
+  every cycle. The change was reviewed before the RTL work (design review,
+  rows M1 to M4).
+- Proofs: ``make lane-equivalence`` proves both levels with their tables
+  equal to release 4.0's for every scale, prior set, sample and decided bit,
+  with a self-test each; the surviving mutants of this draw (7, 92, 94) are
+  proved again on the new RTL.
+- Constraints: constraints/mld_slice.sdc stops with a message when no grade
+  is set, and shift mode has a file per grade
+  (``mld_slice_shift.sdc`` for 1.1 GHz, ``mld_slice_1250_shift.sdc``).
+- Sign-off: both configurations count power over the line-rate window that
+  scripts/line_rate_window.py writes (``make line-rate-window-check`` holds
+  them equal), ``make workload-power`` measures the whole workload, and the
+  abstract is ``[frozen]`` against release 4.0's routed layout, which make
+  builds from its commit.
+- Layout: the same floorplan, pin table, SRAM places, spare grid and decap
+  target. The floorplan fills 43.13% of the L (53.00% before), which the
+  floorplan check now holds at or under the outline's 53.5%, and the region
+  table follows the unfenced placement, in which most of level 1 sits in
+  the south-west.
+
+Building release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 builds from commit 08f0383 with its own Makefile, in a folder of
+its own::
+
+    git worktree add ../mld_slice-4.0 08f0383
+    make -C ../mld_slice-4.0 signoff
+
+``make release-4.0`` builds only its routed layout and LEF, into
+build/release_4.0, as ``make signoff`` does for the frozen abstract.
+
+Known limitations of 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two grades' line-rate windows carry different samples and scales
+  (same priors and stage delays, 8 and 7 frame starts), because the ring's
+  set reaches the core at a different cycle at each period; the logic
+  switches 16.6 pJ a cycle at 0.800 ns and 15.5 pJ at 0.909 ns
+  (``make window-symbols``, run r37).
+- Level 1 is unchanged and now takes 40% of the logic at line rate. Its
+  metric registers (1,056 flip-flops) could be narrowed or cut inside the
+  minimum trees (specification, section Line rate); neither was needed.
+- The full lane proof takes about 23 minutes on 4 threads and runs in
+  ``make signoff``; CI proves level 3 whole and level 2 from a scale of 128.
+- The whole-slice proof of mutant 94 stays a listed miss (its induction does
+  not finish), and the slice-level equivalence self-tests in a lane stay
+  undecided (exit 2), as in release 4.0.
+- The limitations of release 4.0 below stand, but for its power at line
+  rate.
+
 Release 4.0
 -----------
 

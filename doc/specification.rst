@@ -1166,6 +1166,13 @@ r35). On release 4.0's layout the logic draws 26.49 pC a cycle at 1.1 GHz and
 would reach 22.3% and 20.8%, so the grade needs no other decap target, and
 the conclusion below stands at both grades.
 
+Release 5.0 switches less charge a cycle, and we derived the decap again from
+its sign-off runs at line rate (``make records``, run r37): the logic draws
+23.60 pC a cycle at 1.25 GHz, and its 14,143 decap cells (47.27 pF, the same
+50 pF target in more free area) with the idle capacitance of the cells and
+wires hold 35 mV for 14.1% of that charge. The densest fill of the free area
+would reach 25.5%, so the target stays.
+
 Sign-off checks the static drop only, so the dynamic droop rests on this
 derivation, and the derivation shows that on-die capacitance does not bound
 it. The droop within a cycle depends on the impedance of the grid, the bumps
@@ -1855,6 +1862,57 @@ the estimate's error.
 Each measure is judged at global route with the power estimate at line rate,
 by the difference of two estimates at the same stage, and detailed routing
 starts only when 0.800 ns is nearly met there.
+
+Result of release 5.0
+~~~~~~~~~~~~~~~~~~~~~
+
+Both lane measures went in as planned, and the layout of record signs off at
+both periods over the line-rate window (run r37):
+
+.. list-table:: Release 5.0 at line rate against release 4.0 (runs r35, r37)
+   :header-rows: 1
+
+   * - figure
+     - 4.0 at 0.800 ns
+     - 5.0 at 0.800 ns
+     - 4.0 at 0.909 ns
+     - 5.0 at 0.909 ns
+   * - sign-off power (goal 50.5 and 45.0 mW)
+     - 58.10 mW
+     - 46.30 mW
+     - 48.64 mW
+     - 39.55 mW
+   * - logic (limit 24.9 and 22.5 mW)
+     - 32.51 mW
+     - 20.71 mW
+     - 26.10 mW
+     - 17.01 mW
+   * - level-1, level-2 and level-3 lanes
+     - 8.56, 9.30, 5.37 mW
+     - 8.30, 2.90, 1.96 mW
+     - 6.58, 7.11, 4.27 mW
+     - 6.39, 2.37, 1.63 mW
+   * - clock tree
+     - 4.64 mW
+     - 3.09 mW
+     - 4.08 mW
+     - 2.72 mW
+   * - flip-flops
+     - 6,910
+     - 5,030
+     - the same layout
+     - the same layout
+   * - chip at line rate
+     - 3.31 W (57 slices)
+     - 2.64 W (57 slices)
+     - 3.11 W (64 slices)
+     - 2.53 W (64 slices)
+
+The lanes' measures took 11.8 mW at 0.800 ns against the 11.4 mW estimated,
+and every unit but level 1 and the transport registers fell under its target.
+Setup is +12.6 ps at 0.800 ns (level-1 metrics to minima and level-2 select
+bits to LLR) and +121.6 ps at 0.909 ns, and hold +9.9 ps. The decision's
+path from its repeater to the threshold select has +86.6 ps at 0.800 ns.
 
 Speed grade
 -----------
