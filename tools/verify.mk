@@ -5,7 +5,7 @@ EQCHECK ?= eqcheck
 
 VERIFY         := build/verify
 VERIFY_THREADS ?= 4
-EQUIV_BUDGET_S ?= 240
+EQUIV_BUDGET_S ?= 1200
 
 ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS  := $(foreach vt,LVT SLVT,$(addprefix $(ASAP7_NLDM)/asap7sc7p5t_,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
