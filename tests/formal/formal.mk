@@ -141,6 +141,9 @@ lane_cases_level2 = for scale in $$(seq $(1) 255); do \
     if [ $$scale -lt 64 ]; then for sample in $$(seq 0 63); do echo "-set scale 8'd$$scale -set sample 6'd$$sample"; done; \
     else echo "-set scale 8'd$$scale"; fi; done
 
+lane_cases_small = for scale in $$(seq 1 7); do for sample in $$(seq 0 63); do \
+    echo "-set scale 8'd$$scale -set sample 6'd$$sample"; done; done
+
 # $(call lane_proof,NAME,SOURCES,OUTPUT,CASES): OUTPUT = 0 proved in every case, the cases dealt out over
 # LANE_JOBS scripts, logged as NAME_PART.log with the prover's exit status beside each, and the number of
 # cases in NAME.cases.
@@ -178,15 +181,16 @@ lane-equivalence: $(LANE_EQUIVALENCE)/release4.sv
 lane-equivalence-ci:
 	$(MAKE) --no-print-directory lane-equivalence LANE_LEVEL2_FROM=128
 
-# Plants: the level-2 threshold test taken as strict, and the level-3 sum one less. A counterexample in any
-# case is enough, so the cases are those of the proof from a scale of 128.
+# Plants: the level-2 multiple kept at 2P where the chosen points are 12 apart, and the level-3 sum one
+# less. A counterexample in any case is enough. The points of a level-2 pair lie 12 apart only for scales of
+# 7 and less, so the level-2 self-test takes each scale from 1 to 7 with each sample, and level 3 every scale.
 $(LANE_EQUIVALENCE)/planted/%.sv: rtl/%.sv tests/formal/lane_plants.sed
 	mkdir -p $(@D)
 	sed -f tests/formal/lane_plants.sed $< > $@
 	! cmp -s $< $@
 
 lane-equivalence-selftest: $(LANE_EQUIVALENCE)/release4.sv $(LANE_EQUIVALENCE)/planted/l2_lane.sv $(LANE_EQUIVALENCE)/planted/l3_lane.sv
-	$(call lane_proof,level2_planted,$(LANE_EQUIVALENCE)/planted/l2_lane.sv $(filter-out rtl/l2_lane.sv,$(LANE_MODULES)),level2_mismatch,$(call lane_cases_level2,128))
+	$(call lane_proof,level2_planted,$(LANE_EQUIVALENCE)/planted/l2_lane.sv $(filter-out rtl/l2_lane.sv,$(LANE_MODULES)),level2_mismatch,$(lane_cases_small))
 	$(call lane_proof,level3_planted,$(LANE_EQUIVALENCE)/planted/l3_lane.sv $(filter-out rtl/l3_lane.sv,$(LANE_MODULES)),level3_mismatch,$(lane_cases_level3))
 	@failed=0; for level in level2 level3; do \
 	    found=$$(cat $(LANE_EQUIVALENCE)/$${level}_planted_*.log 2>/dev/null | grep -c 'model found: FAIL'); \
