@@ -2381,8 +2381,8 @@ lane-equivalence``: flip-flops become wires, so each level's lanes and tables
 read as one combinational function of the scale, the priors, the sample and
 the decided bits, and the prover takes one scale at a time (below a scale of
 64 at level 2, one scale and sample at a time), 4,288 level-2 and 256 level-3
-cases, all proved. A strict threshold comparison at level 2 and a sum one less
-at level 3 are each found (``make lane-equivalence-selftest``).
+cases, all proved. A level-2 multiple kept at 2P and a level-3 sum one less
+are each found (``make lane-equivalence-selftest``).
 
 RTL freeze
 ----------
