@@ -6,12 +6,12 @@ places 64 copies at 1.1 GHz or 57 at 1.25 GHz, each with a level-1 soft
 decoder in its notch. These notes give what the top level must provide and
 what it can expect from the views. The ports, the transfer rule and the
 register map are in the interface specification. The layout of record is
-release 4.0's, a layout of release 3.0's RTL for ``clk`` at 0.800 ns that
-``make signoff`` builds into ``build/flow/final/`` and signs off at both
-grades, in ``build/signoff/full_1250/`` and ``build/signoff/full_1100/`` (run
-r35 in the working checkout, r36 from a clean clone of commit 08f0383). Its pins, pin
+release 5.0's, built for ``clk`` at 0.800 ns, that ``make signoff`` builds
+into ``build/flow/final/`` and signs off at both grades, in
+``build/signoff/full_1250/`` and ``build/signoff/full_1100/`` (run r37 in the
+working checkout, r38 from a clean clone of commit eed5897). Its pins, pin
 order and outline are those of every release since 1.0, and the abstract is
-release 3.0's file byte for byte. Figures of earlier layouts are marked with
+release 4.0's file byte for byte. Figures of earlier layouts are marked with
 their release and run. Every figure names the run that made it.
 
 Outline
@@ -241,21 +241,21 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
 a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
-M9 straps from the chip's micro-bumps, and the static IR drop of release 4.0
-(limit 3% per rail, run r35) holds only for this bump pattern:
+M9 straps from the chip's micro-bumps, and the static IR drop of release 5.0
+(limit 3% per rail, runs r37 and r38) holds only for this bump pattern:
 
-.. list-table:: Static IR drop of release 4.0 (r35), VDD and VSS
+.. list-table:: Static IR drop of release 5.0 (r37, r38), VDD and VSS
    :header-rows: 1
 
    * - grade
-     - workload
      - line rate
+     - workload
    * - 1.1 GHz (0.909 ns)
-     - 1.83%, 1.61%
-     - 2.02%, 1.71%
+     - 1.80%, 1.58%
+     - 1.67%, 1.47%
    * - 1.25 GHz (0.800 ns)
-     - 2.10%, 1.85%
-     - 2.41%, 2.05%
+     - 2.07%, 1.81%
+     - 1.91%, 1.67%
 
 
 - a 40 um array with its first bump at (11.5, 12.0) um in the slice's
@@ -278,29 +278,30 @@ The bump at (91.5, 92) falls in the notch and is the decoder's. Release 3.0
 read 1.85% and 1.61% at the workload with the same bumps (r32), and releases
 2.0 to 2.2 2.05% and 1.74%.
 
-Sign-off computes the workload power from the bench's workload run at each
-grade's period, at the typical corner, from 20 ns to the end of the workload
-(4,955.9 ns at 0.909 ns, 4,404.0 ns at 0.800 ns). It counts each SRAM twice
-over: with the power of the SRAM's own Liberty view (mostly the clock pin's
-internal power), and with the limits' 2.5 mW (1.1 GHz) or 2.85 mW (1.25 GHz)
-on top of that. The IR drop is taken with the same figures. The workload
-leaves each level idle in about 27% of its window, so the power at line rate
-is measured as well, over 2,984 cycles of the same run in which every level's
-valid is high (specification, section Power).
+Sign-off computes the power from the bench's workload run at each grade's
+period, at the typical corner, over the line-rate window: the 2,984 cycles in
+which every level's output valid is high (from 1,171.6 to 3,558.8 ns at
+0.800 ns and from 1,283.053 to 3,995.509 ns at 0.909 ns). A coherent DSP
+carries a symbol in almost every cycle, so this is the figure to plan the
+chip's supply with. It counts each SRAM twice over: with the power of the
+SRAM's own Liberty view (mostly the clock pin's internal power), and with the
+limits' 2.5 mW (1.1 GHz) or 2.85 mW (1.25 GHz) on top of that. The IR drop is
+taken with the same figures. The whole workload run, whose delay stages drain
+at its end, is measured as well (``make workload-power``).
 
-.. list-table:: Power as sign-off computes it, release 4.0 (r35), mW
+.. list-table:: Power as sign-off computes it, release 5.0 (r37, r38), mW
    :header-rows: 1
 
    * - part
-     - 1.1 GHz, workload
      - 1.1 GHz, line rate
-     - 1.25 GHz, workload
+     - 1.1 GHz, workload
      - 1.25 GHz, line rate
+     - 1.25 GHz, workload
    * - logic, clock tree and registers, without the SRAMs
-     - 20.5
-     - 26.1
-     - 24.7
-     - 32.5
+     - 17.0
+     - 13.5
+     - 20.7
+     - 16.0
    * - four SRAMs, their Liberty view
      - 12.5
      - 12.5
@@ -312,28 +313,27 @@ valid is high (specification, section Power).
      - 11.4
      - 11.4
    * - total, one slice
-     - 43.0
-     - 48.6
-     - 50.2
-     - 58.1
+     - 39.6
+     - 36.0
+     - 46.3
+     - 41.5
    * - total, 64 slices at 1.1 GHz or 57 at 1.25 GHz
-     - 2,753
-     - 3,113
-     - 2,862
-     - 3,312
+     - 2,531
+     - 2,304
+     - 2,639
+     - 2,367
 
-Release 3.0 drew 43.0 mW a slice at the workload and 48.7 mW at line rate,
-at 1.1 GHz (runs r32 and r35). In the chip 57 slices at 1.25 GHz carry valid
-data in 98.8% of their cycles, so the line-rate figures are the ones to plan
-the chip's supply with.
+Release 4.0 drew 48.6 mW at 1.1 GHz and 58.1 mW at 1.25 GHz at line rate
+(3.11 and 3.31 W for the chip, run r35), above the demapper budget of 2.88 W.
+Both grades of release 5.0 fit it.
 
 Each SRAM thus enters the drop with about 5.6 mW at 1.1 GHz and 6.4 mW at
 1.25 GHz, more than twice the limits' 2.5 and 2.85 mW, so the drop figures
 above bound the limits' case. Both SRAM figures are estimates: the macro has
 no power view of its own. Power by cell group is in the release notes.
 
-The layout holds 15,895 decap cells with 47.8 pF between the rails
-(3,009 um2, r35). Sign-off checks the static drop only. The droop within a
+The layout holds 14,143 decap cells with 47.27 pF between the rails
+(2,938 um2, r37). Sign-off checks the static drop only. The droop within a
 cycle depends on the grid, the bumps and the package, which are not analysed,
 and the decaps hold only part of a cycle's charge (specification, section
 Decoupling). That droop is left to the top level's analysis of its grid, bumps
@@ -752,6 +752,35 @@ chip only these change:
   arrivals at the registers without the driving cell, which the plain
   constraints give, move by 0.2 to 1.1 ps (section Clocks and resets), and the SRAM clocks lead the
   register mean by up to 101.4 ps at SS.
+
+Release 5.0 for the top level
+-----------------------------
+
+Release 5.0 (commit eed5897, tag ``v5.0``, signed off in run r37 and again
+from a clean clone in run r38) lowers the slice's power at line rate. The LEF
+is release 4.0's file byte for byte, and so are the ports, pins, pin order,
+outline and notch. The function, the latencies (7 cycles from a sample to its
+level-1 LLR, 5 from a decision to the next level's LLR), the ring register
+map, the crossings and their usage rules and every row of the interface are
+release 4.0's. For the chip only these change:
+
+- Power a slice at line rate: 46.3 mW at 1.25 GHz and 39.6 mW at 1.1 GHz
+  (release 4.0: 58.1 and 48.6 mW); for the chip 2.64 W (57 slices) and
+  2.53 W (64 slices), within the demapper budget of 2.88 W. Over the whole
+  workload it draws 41.5 mW at 1.25 GHz and 36.0 mW at 1.1 GHz (2.37 and 2.30 W for the chip) (section Power).
+- Static IR drop with the same bumps at line rate: 2.07% and 1.81% at
+  1.25 GHz, 1.80% and 1.58% at 1.1 GHz (release 4.0: 2.41% and 2.05%, 2.02%
+  and 1.71%).
+- Constraints: constraints/mld_slice.sdc stops with a message when no grade
+  is given, and shift mode has a file for each grade
+  (``mld_slice_shift.sdc`` for 1.1 GHz, ``mld_slice_1250_shift.sdc`` for
+  1.25 GHz). A flow that read mld_slice.sdc without a grade must now set one.
+- The Liberty views' minimum period of ``clk`` is 790.0 ps at SS and 481.3 ps at FF (release 4.0:
+  787.8 ps at SS), and that of ``ring_clk`` 603.6 ps and 330.0 ps (release 4.0: 579.0 ps and 329.6 ps). The functional views are still written from the 1.25 GHz grade's plain constraints.
+- Every other view is new, since the layout is: the GDS, the netlist, the
+  parasitics and the Liberty views of both modes and corners.
+
+Nothing else changes for the chip.
 
 What the top level checks itself
 --------------------------------

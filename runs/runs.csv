@@ -54,3 +54,7 @@ r35,3d4baa2,global_route,estimate,19.6,0,15.0,1,,,,trial g40a: release 3.0's flo
 r35,3d4baa2,global_route,estimate,8.2,0,10.1,,,,,trials g40b to g40i: synthesis at 0.909 ns; no setup margin and 10 ps hold margin; scan flops up to x2; tree leaves at 45 ps; logic estimate 26.21 to 25.20 mW
 r35,3d4baa2,release,signoff,13.7,0,9.3,,0,5569.1,35905,release 4.0 layout of record: SIGNOFF PASS at 0.800 ns (50.22 mW) and at 0.909 ns (+122.7 ps; 43.02 mW) with --record; every step after passes; LEF equal to release 3.0's
 r36,08f0383,release,func,13.7,0,9.3,,0,5569.1,35905,release 4.0 (commit 08f0383) from a clean clone: make signoff passes both grades and line rate with every step after them (37 min 37 s); --release of both configurations; handoff-check 13/0; DEF equal to r35; LEF equal to release 3.0's; .ci/run 10 passed in 16 min 59 s
+r37,ae5dc30,global_route,estimate,7.6,0,10.1,3,,,,trial g50a: release 5.0's RTL with release 4.0's flow; logic 21.18 mW at line rate at 0.800 ns (estimate); 191.7 mm of global route
+r37,ae5dc30,global_route,estimate,8.6,0,10.0,2,,,,trial g50b: level 1 fenced in the north-west; 220.6 mm of route and 21.48 mW; dropped
+r37,3f12637,release,signoff,12.6,0,9.9,,0,3946.2,25427,release 5.0 layout of record: SIGNOFF PASS at 0.800 ns (46.30 mW at line rate) and 0.909 ns (+121.6 ps; 39.55 mW) with --record; lanes proved equal to release 4.0's
+r38,eed5897,release,func,12.6,0,9.9,,0,3946.2,25427,release 5.0 (commit eed5897) from a clean clone: make signoff passes both grades with every step after them (60 min 9 s); --release of both configurations; handoff-check 13/0; DEF equal to r37; LEF equal to release 4.0's
