@@ -14,6 +14,13 @@ the latencies (7, 5 and 5) and the locked bench are release 4.0's, and one
 routed layout signs off at both periods. The LEF is release 4.0's file byte
 for byte.
 
+Release 5.0 is commit eed5897 (tag ``v5.0``). Run r37 signed it off in the
+working checkout, and in run r38 a clean clone of the release commit passed
+``make signoff`` (``SIGNOFF PASS`` for both configurations, the lane proofs
+and every step after them, 60 min 9 s), ``--release`` of both configurations
+and the hand-off check, with r37's layout byte for byte. Over the whole
+workload the slice draws 41.53 mW at 1.25 GHz and 36.00 mW at 1.1 GHz.
+
 What changed
 ~~~~~~~~~~~~
 
