@@ -58,5 +58,6 @@ with frozen 4 of 4, goals 17 of 17 and record 20 of 20 in each. ``make handoff-c
      - the same views
 
 CI (``.ci/run`` on a clean clone of eed5897 with an empty HOME, beside this run): "ci: 10 passed, 0 failed"
-in 30 min 16 s. Its first run, on 3f12637, failed ci-equiv (the checker's 240 s budget ended without an
+in 30 min 16 s, and alone on the records commit 5d3663b, whose sources are the release's, in 22 min 24 s. Its
+first run, on 3f12637, failed ci-equiv (the checker's 240 s budget ended without an
 answer; 1200 s proves the slice in 25 s, commit 40bdf2f) and ci-formal (the self-test above).
