@@ -1105,7 +1105,10 @@ stages and queues that the change keeps, was compared with release 4.0's
 outputs at every valid LLR in all 12 runs of the bench of record (about 2.5
 million level-2 and 2.4 million level-3 lane values). Timing at 0.800 ns and
 power were not estimated by the review, and the simulator is two-state, so X
-propagation was not looked at. It found M1 to M4.
+propagation was not looked at. It found M1 to M4. M2 was first graded minor
+because the specification's gate table needed only new rows, but its case
+gives wrong LLRs, which the table grades serious everywhere else, so it is
+graded serious.
 
 .. list-table::
    :header-rows: 1
@@ -1137,7 +1140,7 @@ propagation was not looked at. It found M1 to M4.
        keeping release 4.0's rows would load them a stage off: the level-3
        candidates opened by ``level3_valid[2]`` keep a stale value for the
        first symbol of a burst (8 wrong LLRs in ``workload500``).
-     - minor
+     - serious
      - The specification's table of data registers and the valid bits that
        open their gates gives every new and moved register (section
        Enables by valid), and the RTL follows it.
