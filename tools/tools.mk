@@ -29,7 +29,7 @@ LAYOUT_OPTIONS := tools/layout_options.tcl
 define layout_stage
 	mkdir -p $(PNR_DIR)/logs
 	DESIGN=$(DESIGN) RESULTS_DIR=$(PNR_DIR) REPORTS_DIR=$(PNR_DIR)/reports FLOW_HOME=$(FLOW_HOME) \
-	NETLIST=$(NETLIST) SDC_FILE=$(SDC) SDC_GRADE=$(LAYOUT_GRADE) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) $(3) \
+	NETLIST=$(NETLIST) SDC_FILE=$(SDC) SDC_GRADE=$(LAYOUT_GRADE) LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) OUTLINE=$(OUTLINE) $(3) \
 	$(LAYPNR) -exit $(1) > $(PNR_DIR)/logs/$(2).log 2>&1 || { tail -20 $(PNR_DIR)/logs/$(2).log; exit 1; }
 endef
 

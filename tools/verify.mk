@@ -3,7 +3,7 @@
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
-VERIFY         := build/verify
+VERIFY         ?= build/verify
 VERIFY_THREADS ?= 4
 EQUIV_BUDGET_S ?= 1200
 
