@@ -5,8 +5,28 @@ PYTHON    ?= python3
 PYTHON_EXE ?= python3
 OPENROAD  ?= openroad
 
-BUILD     ?= build/flow
-SYNTH_DIR := $(BUILD)/synth
+# OUTLINE
+# The released macro keeps the outline frozen at RTL freeze (build/flow). The compact derivative lays out
+# the same netlist in the outline that the same rule gives it (OUTLINE=compact, build/flow_compact), and
+# its configurations, sign-off runs and hand-off views carry the outline in their names.
+OUTLINE ?= frozen
+ifeq ($(OUTLINE),frozen)
+BUILD         ?= build/flow
+VIEW          := $(DESIGN)
+OUTLINE_TAG   := full
+OUTLINE_FILES := flow/pins.tcl
+else ifeq ($(OUTLINE),compact)
+BUILD         ?= build/flow_compact
+VIEW          := $(DESIGN)_compact
+OUTLINE_TAG   := compact
+OUTLINE_FILES := flow/compact.tcl flow/pins_compact.tcl
+else
+$(error unknown OUTLINE $(OUTLINE): use frozen or compact)
+endif
+
+# Both outlines take the one synthesized netlist.
+SYNTH_BUILD := build/flow
+SYNTH_DIR := $(SYNTH_BUILD)/synth
 PNR_DIR   := $(BUILD)/pnr
 FINAL_DIR := $(BUILD)/final
 STAMPS    := $(BUILD)/stamps
@@ -25,9 +45,10 @@ CONSTRAINTS ?= constraints
 RING_RTL    ?= rtl/reg_ring.sv
 # Both speed grades sign off the one layout, each with its own configuration and run folder.
 GRADE          ?= 1250
-GRADE_CONFIG   := $(if $(filter 1250,$(GRADE)),$(DESIGN)_1250,$(DESIGN))
+GRADE_CONFIG   := $(if $(filter 1250,$(GRADE)),$(VIEW)_1250,$(VIEW))
 GRADE_LIMITS   := signoff/$(GRADE_CONFIG).limits.toml
-SIGNOFF_DIR    ?= build/signoff/full_$(GRADE)
+SIGNOFF_DIR    ?= build/signoff/$(OUTLINE_TAG)_$(GRADE)
+VERIFY         := $(if $(filter frozen,$(OUTLINE)),build/verify,build/verify_compact)
 
 include tools/tools.mk
 include tools/verify.mk
@@ -39,10 +60,11 @@ include scripts/power_estimate.mk
 include scripts/decap.mk
 include scripts/line_rate.mk
 
-.PHONY: grade-budget route_hold pin-table region-trials release-4.0 bench sdc-grade-selftest lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
+.PHONY: grade-budget route_hold pin-table pin-table-compact region-trials release-4.0 bench sdc-grade-selftest lef-check records records-selftest stall-report stall-report-selftest ci-signoff ci-early readme-picture all synth floorplan pdn scan_swap global_place scan_stitch place cts global_route route finish gds \
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
-        handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-run early ci-flow ci versions FORCE
+        handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-outline signoff-run early ci-flow \
+        ci-flow-compact ci-early-compact ci versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -53,14 +75,14 @@ all: place
 define stamp_rule
 $(STAMPS)/$(1).sha: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo "$(3)"; } > $$$$new; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-FLOW_COMMON := flow/load.tcl flow/config.tcl $(SDC) $(LAYOUT_OPTIONS)
+FLOW_COMMON := flow/load.tcl flow/config.tcl $(OUTLINE_FILES) $(SDC) $(LAYOUT_OPTIONS)
 
 $(eval $(call stamp_rule,synth,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(LANES) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_GRADE)))
-$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON),))
+$(eval $(call stamp_rule,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON),$(OUTLINE)))
 $(eval $(call stamp_rule,pdn,$(PNR_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON),))
 $(eval $(call stamp_rule,scan_swap,$(PNR_DIR)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON),))
 $(eval $(call stamp_rule,global_place,$(PNR_DIR)/4_scan_swap.odb flow/global_place.tcl flow/regions.tcl $(FLOW_COMMON),))
@@ -74,9 +96,15 @@ $(eval $(call stamp_rule,finish,$(PNR_DIR)/10_hold.odb flow/finish.tcl flow/extr
 $(eval $(call stamp_rule,gds,$(FINAL_DIR)/$(DESIGN).def scripts/merge_gds.py,))
 
 # SYNTHESIS
+# The netlist's stamp stands in the frozen outline's build folder, which both outlines read.
 synth: $(NETLIST)
+ifneq ($(OUTLINE),frozen)
+$(NETLIST): FORCE
+	$(MAKE) --no-print-directory synth OUTLINE=frozen
+else
 $(NETLIST): $(STAMPS)/synth.sha
 	$(call synthesize,$(SYNTH_DIR),$(SDC))
+endif
 
 # LAYOUT
 floorplan: $(PNR_DIR)/2_floorplan.odb
@@ -240,26 +268,27 @@ eco-check: eco
 # HAND-OFF VIEWS
 # The top level's views of the final layout. Each timing view is written in a session of its own mode
 # and corner, from the plain constraints of its mode. The build's own files and logs go beside the views.
-HANDOFF          := build/handoff
+HANDOFF          := $(if $(filter frozen,$(OUTLINE)),build/handoff,build/handoff_$(OUTLINE))
 HANDOFF_WORK     := $(HANDOFF)_work
 KIT_LEF          := $(FLOW_HOME)/platforms/asap7/lef
 HANDOFF_CORNERS  := slow fast
-HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib \
-                        $(HANDOFF)/$(DESIGN)_shift_$(corner).lib)
-HANDOFF_PLAIN    := $(foreach mode,func 1250_func shift 1250_shift,$(HANDOFF)/$(DESIGN)_$(mode)_plain.sdc)
-HANDOFF_LAYOUT   := $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(addprefix $(HANDOFF)/$(DESIGN),.v _slow.spef _fast.spef)
-HANDOFF_VIEWS    := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) \
-                    $(HANDOFF_PLAIN) $(addprefix $(HANDOFF)/,mld_slice.sdc mld_slice_func.sdc mld_slice_1250_func.sdc \
-                    mld_slice_shift.sdc mld_slice_1250_shift.sdc) \
-                    $(HANDOFF)/ring_map.csv
-HANDOFF_ENV      := FINAL_DIR=$(SIGNED_DIR) HANDOFF_DIR=$(HANDOFF) SDC_FILE=$(SIGNED_SDC)
+HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(VIEW)_$(corner).lib \
+                        $(HANDOFF)/$(VIEW)_shift_$(corner).lib)
+HANDOFF_SDC_ENDS := .sdc _func.sdc _1250_func.sdc _shift.sdc _1250_shift.sdc
+HANDOFF_SDC      := $(foreach end,$(HANDOFF_SDC_ENDS),$(HANDOFF)/$(VIEW)$(end))
+RING_MAP_VIEW    := $(if $(filter frozen,$(OUTLINE)),ring_map.csv,$(VIEW)_ring_map.csv)
+HANDOFF_PLAIN    := $(foreach mode,func 1250_func shift 1250_shift,$(HANDOFF)/$(VIEW)_$(mode)_plain.sdc)
+HANDOFF_LAYOUT   := $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(addprefix $(HANDOFF)/$(VIEW),.v _slow.spef _fast.spef)
+HANDOFF_VIEWS    := $(HANDOFF)/$(VIEW).gds $(HANDOFF)/$(VIEW).lef $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) \
+                    $(HANDOFF_PLAIN) $(HANDOFF_SDC) $(HANDOFF)/$(RING_MAP_VIEW)
+HANDOFF_ENV      := FINAL_DIR=$(SIGNED_DIR) HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(VIEW) SDC_FILE=$(SIGNED_SDC)
 
 # The layout tool's sessions log into the work folder, and so do only these targets, not what they
 # depend on.
 $(HANDOFF_LAYOUT) $(HANDOFF_LIBS) notch-trial: private PNR_DIR := $(HANDOFF_WORK)
 $(HANDOFF_WORK)/arrival_%.txt: private PNR_DIR := $(HANDOFF_WORK)
 
-$(HANDOFF)/$(DESIGN).gds: $(SIGNED_DIR)/$(DESIGN).gds
+$(HANDOFF)/$(VIEW).gds: $(SIGNED_DIR)/$(DESIGN).gds
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -267,7 +296,7 @@ $(HANDOFF_LAYOUT) &: $(SIGNED_DIR)/$(DESIGN).def flow/handoff.tcl flow/extract.t
 	mkdir -p $(HANDOFF_WORK) $(HANDOFF)
 	$(call layout_stage,flow/handoff.tcl,handoff,$(HANDOFF_ENV) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/$(DESIGN)_raw.lef)
 
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(SIGNED_DIR)/$(DESIGN).def scripts/abstract_obstructions.py
+$(HANDOFF)/$(VIEW).lef: $(HANDOFF_WORK)/$(DESIGN)_raw.lef $(SIGNED_DIR)/$(DESIGN).def scripts/abstract_obstructions.py
 	$(PYTHON_EXE) scripts/abstract_obstructions.py --lef $< --def $(SIGNED_DIR)/$(DESIGN).def \
 	    --tech $(KIT_LEF)/asap7_tech_1x_201209.lef --cells $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/fakeram_256x64.lef --out $@
@@ -281,10 +310,10 @@ $(HANDOFF_WORK)/$(DESIGN).sdc: $(CONSTRAINTS)/mld_slice.sdc
 	! cmp -s $< $@
 	! grep -q set_driving_cell $@
 
-$(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_WORK)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN)_slow.spef scripts/clock_arrival.tcl
+$(HANDOFF_WORK)/arrival_%.txt: $(HANDOFF_WORK)/$(DESIGN).sdc $(HANDOFF)/$(VIEW)_slow.spef scripts/clock_arrival.tcl
 	$(call layout_stage,scripts/clock_arrival.tcl,arrival_$*,$(HANDOFF_ENV) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	    HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$< \
-	    HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef ARRIVAL_OUT=$@)
+	    HANDOFF_SPEF=$(HANDOFF)/$(VIEW)_$(word 2,$(subst _, ,$*)).spef ARRIVAL_OUT=$@)
 
 # $(call plain_sdc,FILE,MODE,GRADE): the plain constraints of one mode at one grade. The clock arrivals
 # depend on the mode alone.
@@ -295,32 +324,36 @@ $(1): $(CONSTRAINTS)/mld_slice.sdc scripts/plain_sdc.py $(HANDOFF_WORK)/arrival_
 	    --arrival SS=$(HANDOFF_WORK)/arrival_$(2)_slow.txt --arrival FF=$(HANDOFF_WORK)/arrival_$(2)_fast.txt \
 	    --def $(SIGNED_DIR)/$(DESIGN).def --out $$@
 endef
-$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_func_plain.sdc,func,1100))
-$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_1250_func_plain.sdc,func,1250))
-$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_shift_plain.sdc,shift,1100))
-$(eval $(call plain_sdc,$(HANDOFF)/$(DESIGN)_1250_shift_plain.sdc,shift,1250))
+$(eval $(call plain_sdc,$(HANDOFF)/$(VIEW)_func_plain.sdc,func,1100))
+$(eval $(call plain_sdc,$(HANDOFF)/$(VIEW)_1250_func_plain.sdc,func,1250))
+$(eval $(call plain_sdc,$(HANDOFF)/$(VIEW)_shift_plain.sdc,shift,1100))
+$(eval $(call plain_sdc,$(HANDOFF)/$(VIEW)_1250_shift_plain.sdc,shift,1250))
 
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/arrival_$(mode)_$(corner).txt))
 
 # $(call handoff_view,LIB,MODE,CORNER,PLAIN): the views of both modes come from the 1.25 GHz grade's
 # constraints, for which the layout is built. Their arcs do not depend on the period.
 define handoff_view
-$(1): $(HANDOFF)/$(DESIGN)_$(3).spef $(HANDOFF)/$(DESIGN)_$(4)_plain.sdc flow/handoff_timing.tcl
+$(1): $(HANDOFF)/$(VIEW)_$(3).spef $(HANDOFF)/$(VIEW)_$(4)_plain.sdc flow/handoff_timing.tcl
 	$$(call layout_stage,flow/handoff_timing.tcl,handoff_$(2)_$(3),$$(HANDOFF_ENV) HANDOFF_MODE=$(2) \
-	    HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$(4)_plain.sdc HANDOFF_LIB=$(1))
+	    HANDOFF_CORNER=$(3) HANDOFF_SDC=$(HANDOFF)/$(VIEW)_$(4)_plain.sdc HANDOFF_LIB=$(1))
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_$(corner).lib,func,$(corner),1250_func)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(DESIGN)_shift_$(corner).lib,shift,$(corner),1250_shift)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(VIEW)_$(corner).lib,func,$(corner),1250_func)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(HANDOFF)/$(VIEW)_shift_$(corner).lib,shift,$(corner),1250_shift)))
 
-$(HANDOFF)/%.sdc: $(CONSTRAINTS)/%.sdc
+# The copies of the constraints and the ring map carry the outline's name.
+define handoff_copy
+$(HANDOFF)/$(VIEW)$(1): $(CONSTRAINTS)/$(DESIGN)$(1)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach end,$(HANDOFF_SDC_ENDS),$(eval $(call handoff_copy,$(end))))
+
+$(HANDOFF)/$(RING_MAP_VIEW): doc/ring_map.csv
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/ring_map.csv: doc/ring_map.csv
-	mkdir -p $(@D)
-	cp $< $@
-
-HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF) --design $(DESIGN) \
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --dir $(HANDOFF) --design $(DESIGN) --prefix $(VIEW) \
     --def $(SIGNED_DIR)/$(DESIGN).def --constraints $(CONSTRAINTS) --ring-map doc/ring_map.csv \
     --ring-rtl $(RING_RTL) --platform $(FLOW_HOME)/platforms/asap7
 
@@ -339,16 +372,22 @@ handoff-check-selftest:
 pin-table: $(RELEASE_4_0_DEF) scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py --def $(RELEASE_4_0_DEF) --source "release 4.0's routed layout" --out flow/pins.tcl
 
+# The compact derivative's pin table: each pin of the frozen outline's table on the same edge of the compact
+# outline, in the same order.
+pin-table-compact: flow/pins.tcl flow/config.tcl flow/compact.tcl scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py --derive flow/pins.tcl --source-config flow/config.tcl \
+	    --target-config flow/compact.tcl --source "the frozen outline's pin table" --out flow/pins_compact.tcl
+
 # The abstract of release 5.0 must equal release 4.0's.
-lef-check: $(HANDOFF)/$(DESIGN).lef $(RELEASE_4_0_LEF)
-	cmp $(RELEASE_4_0_LEF) $(HANDOFF)/$(DESIGN).lef
+lef-check: $(HANDOFF)/$(VIEW).lef $(RELEASE_4_0_LEF)
+	cmp $(RELEASE_4_0_LEF) $(HANDOFF)/$(VIEW).lef
 	@echo "lef-check: the abstract equals that of release 4.0"
 
 # The delivered abstract and, as the case that must block, the layout tool's own, each read into a top
 # block of its own with one slice, nets through the notch, cells and a memory placed in it.
 NOTCH_TRIAL := $(HANDOFF_WORK)/notch_trial
-notch-trial: $(HANDOFF)/$(DESIGN).lef $(HANDOFF_WORK)/$(DESIGN)_raw.lef flow/notch_trial.tcl
-	$(call layout_stage,flow/notch_trial.tcl,notch_trial,NOTCH_LEF=$(HANDOFF)/$(DESIGN).lef \
+notch-trial: $(HANDOFF)/$(VIEW).lef $(HANDOFF_WORK)/$(DESIGN)_raw.lef flow/notch_trial.tcl
+	$(call layout_stage,flow/notch_trial.tcl,notch_trial,NOTCH_LEF=$(HANDOFF)/$(VIEW).lef \
 	    NOTCH_REPORT=$(NOTCH_TRIAL)/delivered/notch_trial.rpt)
 	$(call layout_stage,flow/notch_trial.tcl,notch_trial_raw,NOTCH_LEF=$(HANDOFF_WORK)/$(DESIGN)_raw.lef \
 	    NOTCH_REPORT=$(NOTCH_TRIAL)/raw/notch_trial.rpt)
@@ -380,15 +419,15 @@ parasitics-compare-selftest:
 # the overlap abstract without it.
 NOTCH_OVERLAP := $(HANDOFF_WORK)/notch_overlap_trial
 notch-overlap-trial: private PNR_DIR := $(HANDOFF_WORK)
-notch-overlap-trial: $(HANDOFF)/$(DESIGN).lef flow/notch_overlap_trial.tcl scripts/abstract_obstructions.py
+notch-overlap-trial: $(HANDOFF)/$(VIEW).lef flow/notch_overlap_trial.tcl scripts/abstract_obstructions.py
 	mkdir -p $(NOTCH_OVERLAP)
-	$(PYTHON_EXE) scripts/abstract_obstructions.py --overlap --lef $(HANDOFF)/$(DESIGN).lef \
+	$(PYTHON_EXE) scripts/abstract_obstructions.py --overlap --lef $(HANDOFF)/$(VIEW).lef \
 	    --tech $(KIT_LEF)/asap7_tech_1x_201209.lef --out $(NOTCH_OVERLAP)/$(DESIGN)_overlap.lef \
 	    --tech-out $(NOTCH_OVERLAP)/asap7_tech_overlap.lef
 	$(call layout_stage,flow/notch_overlap_trial.tcl,notch_overlap_trial,NOTCH_TECH_LEF=$(NOTCH_OVERLAP)/asap7_tech_overlap.lef \
 	    NOTCH_LEF=$(NOTCH_OVERLAP)/$(DESIGN)_overlap.lef NOTCH_REPORT=$(NOTCH_OVERLAP)/overlap/notch_overlap_trial.rpt)
 	$(call layout_stage,flow/notch_overlap_trial.tcl,notch_overlap_trial_delivered,NOTCH_TECH_LEF=$(NOTCH_OVERLAP)/asap7_tech_overlap.lef \
-	    NOTCH_LEF=$(HANDOFF)/$(DESIGN).lef NOTCH_REPORT=$(NOTCH_OVERLAP)/delivered/notch_overlap_trial.rpt)
+	    NOTCH_LEF=$(HANDOFF)/$(VIEW).lef NOTCH_REPORT=$(NOTCH_OVERLAP)/delivered/notch_overlap_trial.rpt)
 	$(call layout_stage,flow/notch_overlap_trial.tcl,notch_overlap_trial_kit,NOTCH_TECH_LEF=$(KIT_LEF)/asap7_tech_1x_201209.lef \
 	    NOTCH_LEF=$(NOTCH_OVERLAP)/$(DESIGN)_overlap.lef NOTCH_REPORT=$(NOTCH_OVERLAP)/kit_tech/notch_overlap_trial.rpt)
 	cat $(NOTCH_OVERLAP)/overlap/notch_overlap_trial.rpt $(NOTCH_OVERLAP)/delivered/notch_overlap_trial.rpt \
@@ -518,11 +557,11 @@ $(PNR_DIR)/reports/place_classes.rpt: $(PNR_DIR)/7_place.odb flow/place_classes.
 # CHECKS
 check-floorplan: $(PNR_DIR)/7_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/7_place.def --floorplan-def $(PNR_DIR)/2_floorplan.def \
-	    --flow flow --scan-report $(PNR_DIR)/reports/scan_chains.rpt
+	    --flow flow --outline $(OUTLINE) --scan-report $(PNR_DIR)/reports/scan_chains.rpt
 
 check-floorplan-selftest: $(PNR_DIR)/7_place.odb
 	$(PYTHON) scripts/check_floorplan.py --selftest --def $(PNR_DIR)/7_place.def \
-	    --floorplan-def $(PNR_DIR)/2_floorplan.def --flow flow --scan-report $(PNR_DIR)/reports/scan_chains.rpt
+	    --floorplan-def $(PNR_DIR)/2_floorplan.def --flow flow --outline $(OUTLINE) --scan-report $(PNR_DIR)/reports/scan_chains.rpt
 
 check-place-selftest: $(PNR_DIR)/7_place.odb
 	$(call layout_stage,flow/checks_selftest.tcl,checks_selftest)
@@ -532,11 +571,11 @@ check-place-selftest: $(PNR_DIR)/7_place.odb
 # taps, into the SLVT share.
 check-final: $(SIGNED_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(SIGNED_DIR)/$(DESIGN).def --floorplan-def $(PNR_DIR)/2_floorplan.def \
-	    --flow flow
+	    --flow flow --outline $(OUTLINE)
 
 check-final-selftest: $(SIGNED_DIR)/$(DESIGN).def $(PNR_DIR)/2_floorplan.odb
 	$(PYTHON) scripts/check_floorplan.py --selftest --def $(SIGNED_DIR)/$(DESIGN).def \
-	    --floorplan-def $(PNR_DIR)/2_floorplan.def --flow flow
+	    --floorplan-def $(PNR_DIR)/2_floorplan.def --flow flow --outline $(OUTLINE)
 
 early: $(PNR_DIR)/7_place.odb $(BENCH)/design.json $(BENCH)/design_1250.json
 	signoff run signoff/$(GRADE_CONFIG).toml --early $(PNR_DIR)/7_place.def --out $(BUILD)/early_$(GRADE) \
@@ -545,14 +584,13 @@ early: $(PNR_DIR)/7_place.odb $(BENCH)/design.json $(BENCH)/design_1250.json
 ci-flow: place sdc-grade-selftest timing check-floorplan check-floorplan-selftest check-place-selftest
 
 # SIGN-OFF
-# From a clean checkout: release 4.0's routed layout for the frozen abstract, the power windows against their
-# table, the layout from synthesis to GDS, the sign-off runs of both grades with their power at line rate and
-# its check, the power of the whole workload, against which the check must fail, then on the signed layout at
-# each grade's period the ECO stage on sign-off's parasitics and our own reports, the checks that do not
-# depend on the period, the hand-off views and the abstract against release 4.0's. The first step that fails
-# stops it.
-GRADES := 1250 1100
-comma  := ,
+# From a clean checkout: release 4.0's routed layout for the frozen abstract, the bench, the lane proofs, the
+# power windows against their table and the reset check, then each outline's layout from synthesis to GDS with
+# its sign-off runs and every step after them (signoff-outline), the two outlines side by side with a log each,
+# and the frozen abstract against release 4.0's. The first step that fails stops it.
+GRADES   := 1250 1100
+OUTLINES := frozen compact
+comma    := ,
 
 signoff:
 	$(MAKE) --no-print-directory release-4.0
@@ -561,10 +599,30 @@ signoff:
 	$(MAKE) --no-print-directory lane-equivalence-selftest
 	$(MAKE) --no-print-directory line-rate-window-check
 	$(MAKE) --no-print-directory line-rate-window-check-selftest
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory synth
+	mkdir -p build/signoff
+	for outline in $(OUTLINES); do \
+	    $(MAKE) --no-print-directory signoff-outline OUTLINE=$$outline > build/signoff/outline_$$outline.log 2>&1 & \
+	    eval "job_$$outline=$$!"; \
+	done; \
+	failed=0; \
+	for outline in $(OUTLINES); do \
+	    eval "wait \$$job_$$outline" || failed=1; \
+	    echo "== $$outline outline"; tail -40 build/signoff/outline_$$outline.log; \
+	done; \
+	test $$failed -eq 0
+	$(MAKE) --no-print-directory lef-check
+
+# One outline's layout, its sign-off at both grades with the power at line rate and its check, the power of
+# the whole workload, against which the check must fail, then on the signed layout at each grade's period the
+# ECO stage on sign-off's parasitics and our own reports, the checks that do not depend on the period and the
+# hand-off views.
+signoff-outline:
 	$(MAKE) --no-print-directory gds
 	for grade in $(GRADES); do $(MAKE) --no-print-directory signoff-run GRADE=$$grade || exit 1; done
 	for grade in $(GRADES); do $(MAKE) --no-print-directory line-rate-check GRADE=$$grade || exit 1; done
-	for name in $(DESIGN)_1250 $(DESIGN); do \
+	for name in $(VIEW)_1250 $(VIEW); do \
 	    $(MAKE) --no-print-directory workload-power NAME=$$name FLOW=$(BUILD) || exit 1; \
 	done
 	for grade in $(GRADES); do \
@@ -577,14 +635,14 @@ signoff:
 	done
 	$(MAKE) --no-print-directory hold-report HOLD_STAGE=10_hold
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v
-	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory check-final
 	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory lef-check
 
-SIGNOFF_LOG = build/signoff/full_$(GRADE).log
+SIGNOFF_LOG = build/signoff/$(OUTLINE_TAG)_$(GRADE).log
 
-signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(RELEASE_4_0_DEF) $(BENCH)/design.json $(BENCH)/design_1250.json
+# The frozen outline's configurations hold its pins and outline to release 4.0's routed layout.
+signoff-run: $(FINAL_DIR)/$(DESIGN).gds $(if $(filter frozen,$(OUTLINE)),$(RELEASE_4_0_DEF)) $(BENCH)/design.json \
+             $(BENCH)/design_1250.json
 	mkdir -p $(dir $(SIGNOFF_LOG))
 	signoff run signoff/$(GRADE_CONFIG).toml --out $(SIGNOFF_DIR) > $(SIGNOFF_LOG) 2>&1; \
 	    status=$$?; tail -30 $(SIGNOFF_LOG); exit $$status
@@ -612,12 +670,38 @@ ci-early:
 	    ! grep -Eq '^(FAIL|OPEN) ' $(BUILD)/early_$$grade.log || exit 1; \
 	done
 
-# Each group runs on its own, so that one failure does not hide the others.
-CI_GROUPS := versions ci-signoff ci-flow ci-early ci-equiv ci-scan ci-reset ci-sram-model ci-formal ci-ring-sim
+# The compact outline through placement, with its floorplan check, the check's self-test and its early runs.
+ci-flow-compact:
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest OUTLINE=compact
+
+ci-early-compact:
+	$(MAKE) --no-print-directory ci-early OUTLINE=compact
+
+# Each group runs on its own, so that one failure does not hide the others. The groups of one lane share a
+# build folder and run in turn; the lanes run side by side, after the netlist and the bench are built. Each
+# group's output goes to its own log, which is printed in the order of the groups.
+CI_DIR    := build/ci
+CI_LANES  := signoff:ci-signoff frozen:ci-flow,ci-early,ci-equiv,ci-scan compact:ci-flow-compact,ci-early-compact \
+             checks:versions,ci-reset,ci-sram-model,ci-formal,ci-ring-sim
+CI_GROUPS := $(subst $(comma), ,$(foreach lane,$(CI_LANES),$(lastword $(subst :, ,$(lane)))))
+
 ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory synth bench $(VERIFY)/cells/liberty_cells.v > $(CI_DIR)/prepare.log 2>&1 \
+	    || { cat $(CI_DIR)/prepare.log; echo "ci: the netlist, the bench or the cell models could not be built"; exit 1; }
+	@for lane in $(CI_LANES); do \
+	    ( for group in $$(echo $${lane#*:} | tr ',' ' '); do \
+	        start=$$(date +%s); \
+	        if $(MAKE) --no-print-directory $$group > $(CI_DIR)/$$group.log 2>&1; then result=passed; else result=failed; fi; \
+	        echo "$$result $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$group.result; \
+	      done ) & \
+	done; wait
 	@passed=0; failed=0; \
 	for group in $(CI_GROUPS); do \
-	    if $(MAKE) --no-print-directory $$group; then passed=$$((passed + 1)); \
+	    echo "== make $$group"; cat $(CI_DIR)/$$group.log; \
+	    read result seconds < $(CI_DIR)/$$group.result || result=missing; \
+	    echo "== make $$group: $$result in $$seconds s"; \
+	    if [ "$$result" = passed ]; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "FAILED: make $$group"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \

@@ -1,5 +1,12 @@
+# OUTLINE
+# The released macro keeps the outline frozen at RTL freeze. The compact derivative lays out the same
+# netlist in the outline that the same rule gives it, with the settings of flow/compact.tcl.
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : "frozen"}]
+
 # FLOORPLAN
 set frozen_outline {182.952 114.480 91.476 57.240}  ;# die width and height, notch corner, in um
+set die_outline $frozen_outline
+set pin_table pins.tcl
 set core_margin 1.08        ;# four rows, twenty sites
 set tap_distance 25
 set sram_strip 15.0         ;# rows between stage 1 and the notch
@@ -66,3 +73,12 @@ set route_adjustment 0.25   ;# of M2 to M7, as in the congestion trial of placem
 
 # ECO
 set eco_hold_margin 0       ;# ps, on sign-off's own parasitics
+
+# POWER GRID
+set mesh_pitch 10.8         ;# um, straps of each rail on M7 to M9
+
+if {$outline eq "compact"} {
+    source [file dirname [info script]]/compact.tcl
+} elseif {$outline ne "frozen"} {
+    error "unknown outline $outline: set OUTLINE to frozen or compact"
+}

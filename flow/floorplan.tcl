@@ -25,9 +25,10 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: cells %.1f um2 (scan twins counted), macros %.1f um2" $cell_area $macro_area]
 
 # OUTLINE
-# The die is a 1.6:1 rectangle whose north-east quarter is cut away for the neighbouring decoder. Its
-# size was fixed at RTL freeze and is kept for every later layout. The core is the die's L inset by one
-# margin all round, and utilization counts over the L alone.
+# The die is a 1.6:1 rectangle whose north-east quarter is cut away for the neighbouring decoder. The
+# released macro's size was fixed at RTL freeze, and the compact derivative's follows from the same rule
+# for the present netlist. The core is the die's L inset by one margin all round, and utilization counts
+# over the L alone.
 set margin $core_margin
 
 # SRAM PLACES
@@ -67,10 +68,10 @@ proc align_pins {inst} {
 }
 
 proc lay_out {} {
-    global site_width row_height margin platform sram_strip tap_distance stage2_sram_x frozen_outline
+    global site_width row_height margin platform sram_strip tap_distance stage2_sram_x die_outline
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
-    lassign $frozen_outline die_width die_height notch_x notch_y
+    lassign $die_outline die_width die_height notch_x notch_y
     set die [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
     set m $margin
     set core [list $m $m [expr {$die_width - $m}] $m [expr {$die_width - $m}] [expr {$notch_y - $m}] \
@@ -112,7 +113,7 @@ proc lay_out {} {
 }
 
 proc l_core_exact {} {
-    upvar #0 frozen_outline outline margin m
+    upvar #0 die_outline outline margin m
     lassign $outline width height notch_x notch_y
     expr {($width - 2 * $m) * ($notch_y - 2 * $m) + ($notch_x - 2 * $m) * ($height - $notch_y)}
 }
@@ -326,7 +327,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The pins are frozen with the abstract. Release 1.0 placed them by rule: vertical edges on M4 and
 # horizontal ones on M5, each interface on its edge, the notch pins set back from the notch by 0.1 um,
 # and the clock on the south edge at the notch's x. The table repeats release 1.1's pins exactly, so
-# that a new layout keeps its abstract.
-source [file dirname [info script]]/pins.tcl
+# that a new layout keeps its abstract. The compact derivative's table moves each pin to the same edge
+# of its outline, in the same order.
+source [file dirname [info script]]/$pin_table
 
 save_stage 2_floorplan

@@ -1,5 +1,6 @@
 set design $::env(DESIGN)
 set handoff $::env(HANDOFF_DIR)
+set view $::env(HANDOFF_NAME)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -29,7 +30,7 @@ puts -nonewline $sdc_log
 if {[regexp {\[WARNING STA-[0-9]+\][^\n]* not found[^\n]*} $sdc_log line]} {
     error "constraints name an object that does not exist: $line"
 }
-read_spef $handoff/${design}_$corner.spef
+read_spef $handoff/${view}_$corner.spef
 
 file mkdir $::env(REPORTS_DIR)
 set out $::env(REPORTS_DIR)/handoff_${mode}_${corner}_timing.rpt
@@ -39,5 +40,5 @@ report_checks -path_delay max -group_path_count 5 -format end >> $out
 report_checks -path_delay min -group_path_count 5 -format end >> $out
 
 # TIMING VIEW
-set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+set library [expr {$mode eq "func" ? "${view}_$corner" : "${view}_${mode}_$corner"}]
 write_timing_model -library_name $library $::env(HANDOFF_LIB)

@@ -10,10 +10,15 @@ import tempfile
 import tomllib
 from collections import Counter, defaultdict
 
-# The outline was sized at 53% and frozen at RTL freeze, so the floorplan may not exceed it. A smaller
-# netlist in the same outline gives a lower figure, which is reported.
-TARGET_UTILIZATION = 53.0       # percent of the L-shaped core at the floorplan, at most
+# The frozen outline was sized at 53% at RTL freeze, so the floorplan may not exceed it, and a smaller
+# netlist in it gives a lower figure, which is reported. The compact outline is sized at 53% for the
+# present netlist, so its floorplan must lie within the tolerance on either side.
+TARGET_UTILIZATION = 53.0       # percent of the L-shaped core at the floorplan
 UTILIZATION_TOLERANCE = 0.5
+OUTLINE_RATIO = 1.6             # width over height of the bounding rectangle
+RATIO_TOLERANCE = 0.005
+OUTLINES = ("frozen", "compact")
+OUTLINE = "frozen"              # set from --outline
 PLACED_UTILIZATION_MAX = 60.0
 SLVT_SHARE_MAX = 28.0           # percent of standard cells
 CORE_CHAINS = 8
@@ -111,7 +116,13 @@ def tcl_dict(text):
 def read_config(flow_dir):
     with open(os.path.join(flow_dir, "config.tcl")) as source:
         text = source.read()
+    # The compact outline's settings stand first, so that they take the place of the frozen outline's.
+    if OUTLINE == "compact":
+        with open(os.path.join(flow_dir, "compact.tcl")) as source:
+            text = source.read() + "\n" + text
     config = {"spare_pitch": float(tcl_value(text, "spare_pitch"))}
+    config["die_outline"] = [float(value) for value in tcl_list(tcl_value(text, "die_outline"))] \
+        if OUTLINE == "compact" else [float(value) for value in tcl_list(tcl_value(text, "frozen_outline"))]
     config["spare_cells"] = {cell: int(count) for cell, count in tcl_dict(tcl_value(text, "spare_cells")).items()}
     config["unit_patterns"] = {level: [re.compile(p) for p in tcl_list(patterns)]
                                for level, patterns in tcl_dict(tcl_value(text, "unit_patterns")).items()}
@@ -326,9 +337,38 @@ def check_utilization(floorplan, placed, masters):
             f" placed {placed_percent:.2f}% (at most {PLACED_UTILIZATION_MAX}); with spares: floorplan"
             f" {floor_with:.2f}%, placed {placed_with:.2f}%; decaps apart: {floor_decaps:.1f} um2 at the floorplan,"
             f" {placed_decaps:.1f} um2 placed")
+    if OUTLINE == "compact":
+        text = text.replace(f"(outline sized at {TARGET_UTILIZATION}, at most", f"(outline sized at {TARGET_UTILIZATION}, at least"
+                            f" {TARGET_UTILIZATION - UTILIZATION_TOLERANCE} and at most")
+        if floor_percent < TARGET_UTILIZATION - UTILIZATION_TOLERANCE:
+            raise Failure(text)
     if floor_percent > TARGET_UTILIZATION + UTILIZATION_TOLERANCE or placed_percent > PLACED_UTILIZATION_MAX:
         raise Failure(text)
     return text
+
+
+def check_outline(floorplan, placed, config):
+    # The die of both stages is the outline of the flow's settings. The frozen outline must equal its
+    # frozen sizes; the compact one must be a 1.6:1 rectangle whose north-east quarter is the notch.
+    found = []
+    for design in (floorplan, placed):
+        shape = outline(design)
+        dbu = design["dbu"]
+        box = shape["box"]
+        found.append(((box[2] - box[0]) / dbu, (box[3] - box[1]) / dbu, shape["notch_x"] / dbu, shape["notch_y"] / dbu))
+    if found[0] != found[1]:
+        raise Failure(f"the floorplan's outline {found[0]} differs from the placed one {found[1]}")
+    width, height, notch_x, notch_y = found[0]
+    text = (f"{width:.3f} x {height:.3f} um ({width / height:.4f}:1), {width * height:.1f} um2, notch from"
+            f" ({notch_x:.3f}, {notch_y:.3f})")
+    if any(abs(a - b) > 0.001 for a, b in zip(found[0], config["die_outline"])):
+        raise Failure(f"{text}, not the {OUTLINE} outline {config['die_outline']} of the flow's settings")
+    if OUTLINE == "compact":
+        if abs(width / height - OUTLINE_RATIO) > RATIO_TOLERANCE:
+            raise Failure(f"{text}: not {OUTLINE_RATIO}:1 within {RATIO_TOLERANCE}")
+        if abs(notch_x - width / 2) > 0.001 or abs(notch_y - height / 2) > 0.001:
+            raise Failure(f"{text}: the notch is not the north-east quarter")
+    return f"{OUTLINE}: {text}"
 
 
 def check_regions(design, masters, config):
@@ -798,6 +838,7 @@ def run_checks(placed_path, floorplan_path, flow_dir, lefs, limits_path, quiet=F
         return settings
 
     checks = [
+        ("outline", lambda: check_outline(floorplan, placed, config())),
         ("utilization", lambda: check_utilization(floorplan, placed, masters)),
         ("regions", lambda: check_regions(placed, masters, config())),
         ("spares", lambda: check_spares(placed, masters, config())),
@@ -846,6 +887,15 @@ def cell_into_notch(text):
     die = [int(v) for v in re.findall(r"-?\d+", re.search(r"DIEAREA (.*?);", text).group(1))]
     x, y = max(die[0::2]) - 5000, max(die[1::2]) - 5000
     return re.sub(r"(- \S+ \S+_ASAP7_75t_L \+ PLACED \( )\d+ \d+", rf"\g<1>{x} {y}", text, count=1)
+
+
+def stretch_die(text):
+    # The east edge 10 um further east, in the die of the placed DEF.
+    match = re.search(r"DIEAREA (.*?);", text)
+    points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", match.group(1))]
+    east = max(x for x, _ in points)
+    moved = " ".join(f"( {x + 10000 if x == east else x} {y} )" for x, y in points)
+    return text[:match.start()] + f"DIEAREA {moved} ;" + text[match.end():]
 
 
 def turn_sram(text):
@@ -926,6 +976,7 @@ def selftest(args, lefs):
     cases = [
         ("every cell placed twice", "utilization", "def", doubled_cells),
         ("moved pin", "pins", "def", move_pin),
+        ("die stretched 10 um east", "outline", "def", stretch_die),
         ("cell in the notch", "notch", "def", cell_into_notch),
         ("wire through the notch", "notch", "def", wire_into_notch),
         ("stage-2 SRAM turned to face its neighbour", "srams", "def", turn_sram),
@@ -974,8 +1025,11 @@ def main():
     parser.add_argument("--limits", default="signoff/mld_slice.limits.toml")
     parser.add_argument("--lef", action="append", help="LEF files; default: the kit's cells and the SRAM")
     parser.add_argument("--scan-report", help="accepted for reference; the chains are traced in the DEF")
+    parser.add_argument("--outline", choices=OUTLINES, default="frozen")
     parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
+    global OUTLINE
+    OUTLINE = args.outline
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = args.lef or [os.path.join(platform, name) for name in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef")]

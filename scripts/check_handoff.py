@@ -37,16 +37,19 @@ class Failure(Exception):
     pass
 
 
-def views(folder, design):
-    names = {"gds": f"{design}.gds", "lef": f"{design}.lef", "netlist": f"{design}.v", "ring_map": "ring_map.csv"}
+def views(folder, design, prefix=None):
+    # Another outline's views carry its name in every file name; the cell keeps the design's name.
+    prefix = prefix or design
+    names = {"gds": f"{prefix}.gds", "lef": f"{prefix}.lef", "netlist": f"{prefix}.v",
+             "ring_map": "ring_map.csv" if prefix == design else f"{prefix}_ring_map.csv"}
     for corner in CORNERS:
-        names[f"lib_func_{corner}"] = f"{design}_{corner}.lib"
-        names[f"lib_shift_{corner}"] = f"{design}_shift_{corner}.lib"
-        names[f"spef_{corner}"] = f"{design}_{corner}.spef"
+        names[f"lib_func_{corner}"] = f"{prefix}_{corner}.lib"
+        names[f"lib_shift_{corner}"] = f"{prefix}_shift_{corner}.lib"
+        names[f"spef_{corner}"] = f"{prefix}_{corner}.spef"
     for name, _, _ in PLAIN:
-        names[f"plain_{name}"] = f"{design}_{name}_plain.sdc"
+        names[f"plain_{name}"] = f"{prefix}_{name}_plain.sdc"
     for name in SDC_FILES:
-        names[name] = name
+        names[name] = prefix + name[len(design):]
     return {key: os.path.join(folder, name) for key, name in names.items()}
 
 
@@ -732,7 +735,7 @@ def check_gds(files, design, layout):
 
 
 def run_checks(folder, args, layout, masters, kit, quiet=False):
-    files = views(folder, args.design)
+    files = views(folder, args.design, args.prefix)
     missing = [path for path in files.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if missing:
         text = f"{len(missing)} missing or empty, such as {missing[0]}"
@@ -913,8 +916,8 @@ def selftest(args, layout, masters, kit):
     passed = failed = 0
     for label, expected, damaged, change, words in cases:
         with tempfile.TemporaryDirectory() as scratch:
-            files = views(args.dir, args.design)
-            copies = views(scratch, args.design)
+            files = views(args.dir, args.design, args.prefix)
+            copies = views(scratch, args.design, args.prefix)
             for key, path in files.items():
                 if key == damaged:
                     shutil.copyfile(path, copies[key])
@@ -939,6 +942,7 @@ def main():
         " copies of the views must each fail the check aimed at.")
     parser.add_argument("--dir", required=True, help="folder of the hand-off views")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--prefix", help="file names' prefix, where it is not the design's name")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--constraints", required=True, help="folder of the project's SDC files")
     parser.add_argument("--ring-map", required=True, help="the project's ring register map")

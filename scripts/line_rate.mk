@@ -9,9 +9,9 @@ FLOW := build/flow
 
 LINE_RATE_DIR     := build/line_rate
 LINE_RATE_WINDOW  := signoff/line_rate_window.toml
-LINE_RATE_PERIODS := mld_slice=0.909 mld_slice_1250=0.8
+LINE_RATE_PERIODS := mld_slice=0.909 mld_slice_1250=0.8 mld_slice_compact=0.909 mld_slice_compact_1250=0.8
 LINE_RATE_BENCH   := build/bench
-LINE_RATE_CONFIGS := signoff/mld_slice.toml signoff/mld_slice_1250.toml
+LINE_RATE_CONFIGS := $(foreach entry,$(LINE_RATE_PERIODS),signoff/$(firstword $(subst =, ,$(entry))).toml)
 LINE_RATE_CHECK    = $(PYTHON) scripts/line_rate_check.py
 LINE_RATE_CONFIG   = $(PYTHON) scripts/line_rate_config.py --table $(LINE_RATE_WINDOW)
 
@@ -52,7 +52,8 @@ line-rate-window-check-selftest: $(LINE_RATE_WINDOW) $(LINE_RATE_CONFIGS) script
 # The core cycle at which traffic starts follows the ring's clock, so each period's window can hold other
 # samples and parameter sets. The report compares the two tables' windows in one RTL run each.
 WINDOW_SYMBOLS_DIR     := build/window_symbols
-WINDOW_SYMBOLS_CONFIGS := $(foreach entry,$(LINE_RATE_PERIODS),$(firstword $(subst =, ,$(entry))))
+# The compact outline's windows are those of the same periods, so the two grades are compared once.
+WINDOW_SYMBOLS_CONFIGS := mld_slice mld_slice_1250
 WINDOW_SYMBOLS = $(PYTHON) scripts/window_symbols.py --design $(LINE_RATE_BENCH)/design.json \
     --cell-models $(LINE_RATE_BENCH)/tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeram_256x64.sv \
     $(addprefix --config ,$(WINDOW_SYMBOLS_CONFIGS)) --margin-cycles 4

@@ -19,3 +19,21 @@ cycles = 2984
 all_high_from_ns = 1168.400
 all_high_to_ns = 3562.000
 workload_end_ns = 4404.000
+
+[mld_slice_compact]
+period_ns = 0.909
+from_ns = 1283.053
+to_ns = 3995.509
+cycles = 2984
+all_high_from_ns = 1279.417
+all_high_to_ns = 3999.145
+workload_end_ns = 4955.868
+
+[mld_slice_compact_1250]
+period_ns = 0.8
+from_ns = 1171.600
+to_ns = 3558.800
+cycles = 2984
+all_high_from_ns = 1168.400
+all_high_to_ns = 3562.000
+workload_end_ns = 4404.000

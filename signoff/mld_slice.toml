@@ -1,4 +1,4 @@
-include = ["signoff/mld_slice.limits.toml", "signoff/mld_slice_common.toml"]
+include = ["signoff/mld_slice.limits.toml", "signoff/mld_slice_common.toml", "signoff/mld_slice_frozen.toml"]
 design = "build/bench/design.json"
 
 # Release 5.0 at the specification's 1.1 GHz. The bench of record is release 2.2's, tb/ with eco/tb.patch and

@@ -1,4 +1,4 @@
-include = ["signoff/mld_slice_1250.limits.toml", "signoff/mld_slice_common.toml"]
+include = ["signoff/mld_slice_1250.limits.toml", "signoff/mld_slice_common.toml", "signoff/mld_slice_frozen.toml"]
 design = "build/bench/design_1250.json"
 
 # Release 5.0 at the 1.25 GHz speed grade. The bench of record runs at 0.800 ns from build/bench/design_1250.json,

@@ -1,9 +1,3 @@
-# Both speed grades sign off the same routed layout, which keeps release 4.0's abstract. make builds release
-# 4.0's routed layout from its commit into build/release_4.0, without its sign-off run.
-[frozen]
-start = "build/release_4.0/build/flow/final/mld_slice.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-
 # The status sequences of the runs ring, frames, resets and reset_sweep, repeated from other seeds, the two
 # runs of the cases that release 2.0 lost (a short overlap of the resets with ring_clk at two clk edges, and
 # clk stopped and then slower than ring_clk through a reset of both domains), and the three runs of the cases
