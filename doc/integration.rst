@@ -21,9 +21,10 @@ The die is 182.952 x 114.480 um. Its north-east quarter, from
 (91.476, 57.240) to the upper right corner, is left to the level-1 decoder,
 so the slice is an L of 15,708.3 um2 and the notch a rectangle of
 91.476 x 57.240 um. No cell, wire, strap or pin of the slice lies in the
-notch. Measured on the merged GDS of r35, the slice's own metal keeps at least
-0.049 um back from the notch edges (M2 on the vertical edge, 6.3 um above the
-inner corner), and its pins 0.100 um.
+notch. Measured on the merged GDS of release 5.0 (r39), the slice's own metal
+keeps at least 0.049 um back from the notch edges (M2 on the vertical edge,
+5.4 um above the inner corner), and its pins 0.100 um. On the horizontal edge
+the nearest metal is an M5 wire 0.085 um back.
 
 The abstract (``mld_slice.lef``) is a ``CLASS BLOCK`` with ``SIZE
 182.952 BY 114.48``, the bounding box, as LEF requires. Its obstructions
@@ -47,8 +48,9 @@ Pins
 
 The LEF is the exact source of every pin's position and shape. The floorplan
 places every pin from a table written from release 3.0's routed layout
-(flow/pins.tcl, ``make pin-table``), and sign-off holds ports, pins, pin order
-and outline to that layout (0 changes in each, r35). By edge:
+(flow/pins.tcl), and sign-off holds ports, pins, pin order and outline to
+release 4.0's routed layout, built from its commit (0 changes in each at both
+grades, r38). By edge:
 
 .. list-table::
    :header-rows: 1
@@ -84,51 +86,75 @@ and outline to that layout (0 changes in each, r35). By edge:
      - 2
 
 The pins on the outer edges touch the die's edge. The 58 pins on the notch
-edges stand 0.100 um back from their edge (all of them, measured in the LEF of
-r35, which equals that of release 3.0), because the router counts the notch as wide
-metal. Each notch pin has a lane open from its shape to the notch edge on its
-own layer, 0.072 um wider than the pin on either side (the kit's wide-metal
-spacing on M4 and M5), so the top level's wire runs into the lane and lands on
-the pin from the notch side.
+edges stand 0.100 um back from their edge (all of them, by the hand-off check
+of r38 on release 5.0's LEF, which equals that of releases 3.0 and 4.0),
+because the router counts the notch as wide metal. Each notch pin has a lane
+open from its shape to the notch edge on its own layer, 0.072 um wider than
+the pin on either side (the kit's wide-metal spacing on M4 and M5), so the top
+level's wire runs into the lane and lands on the pin from the notch side.
 
 Clocks and resets
 -----------------
 
 ``clk`` enters on the south edge at x = 91.5 um and ``ring_clk`` on the south
 edge too. ``ring_clk`` runs at 100 MHz or less and has no phase relation to
-``clk``. The insertion delays of release 4.0 (r35), by the clock report
-(``scripts/clock_report.py`` on the final layout with the parasitics of the
-whole sign-off run, BUFx4 driving each clock port, derates included), in ps:
+``clk``.
 
-.. list-table::
+Release 5.0's tree has 264 clock buffers and 125 clock gates for 5,030
+flip-flops, 4,824 on ``clk`` and 206 on ``ring_clk`` (cell report and clock
+report of the final layout, r38). The 48 spare flip-flops have their clock
+tied low and are not sinks. The insertion delays below are from the clock
+report of r38 (``make clock-report``, ``scripts/clock_report.py`` on the final
+layout with the parasitics of each grade's sign-off run, derates included),
+which reads the same with either run's parasitics. They are given with BUFx4
+driving each clock port, as in sign-off, and without it, as the timing views
+see the clock port (``scripts/clock_arrival.tcl`` on the hand-off parasitics,
+r38).
+
+.. list-table:: Insertion delay of release 5.0 (r38), in ps
    :header-rows: 1
 
    * - corner
      - ``clk`` min / mean / max
-     - mean that the budgets refer to
+     - ``clk`` mean without the driving cell
      - ``ring_clk`` min / mean / max
+     - ``ring_clk`` mean without the driving cell
    * - SS
-     - 193.3 / 204.8 / 218.1
-     - 204.8
-     - 72.5 / 74.4 / 75.4
+     - 180.7 / 191.4 / 202.3
+     - 167.7
+     - 72.1 / 73.7 / 74.5
+     - 56.8
    * - TT
-     - 141.2 / 150.3 / 161.7
-     - 150.3
-     - 53.3 / 55.1 / 56.3
+     - 127.6 / 139.2 / 149.3
+     - not taken
+     - 53.0 / 54.5 / 55.2
+     - not taken
    * - FF
-     - 111.3 / 119.8 / 130.4
-     - 119.8
-     - 42.1 / 43.9 / 45.3
+     - 98.0 / 110.8 / 121.5
+     - 100.5
+     - 42.0 / 43.5 / 44.2
+     - 36.1
 
-The sinks are the flip-flops and clock gates (6,704 on ``clk``, 206 on
-``ring_clk``). The mean that the budgets refer to is the sign-off command's
-own mean over the registers, as its port skew check of r35 reports it, and
-equals the clock report's. The port budgets count from it, so the top level's
-tree must be balanced to that latency. It is the same at both grades, since
-one layout serves both. Release 3.0 had a ``clk`` mean of 207.4 ps at SS and
-120.9 ps at FF (r32), releases 2.0 to 2.2 205.3 ps and 119.5 ps (r23).
+The hand-off views have no TT corner, so no arrival without the driving cell
+is taken there. The two ``clk`` means differ by about 24 ps at SS and 10 ps at
+FF. That is mostly the driving cell, and partly the small difference between
+sign-off's extraction and the flow's.
 
-.. list-table:: Skew of ``clk`` in functional mode (r35), in ps
+The port budgets count from the sign-off command's own mean over the
+registers, as its port skew check reports it: 191.4 ps at SS, 139.2 ps at TT
+and 110.8 ps at FF for ``clk``, and 73.7, 54.5 and 43.5 ps for ``ring_clk``.
+Both sign-off runs of r38 (0.800 and 0.909 ns) report the same means, and they
+equal the clock report's means to 0.1 ps. The top level's tree must be
+balanced to that latency. It is the same at both grades, since one layout
+serves both.
+
+Release 4.0's tree (r35) had 345 clock buffers for 6,910 flip-flops and a
+``clk`` mean of 204.8 ps at SS and 119.8 ps at FF (182.7 and 110.2 ps without
+the driving cell). A top level balanced for release 4.0 must therefore move
+its ``clk`` target 13.4 ps earlier at SS and 9.0 ps earlier at FF (15.0 and
+9.7 ps without the driving cell). ``ring_clk`` moves by less than 1 ps.
+
+.. list-table:: Skew of ``clk`` in functional mode, release 5.0 (r38), in ps
    :header-rows: 1
 
    * - figure
@@ -136,24 +162,29 @@ one layout serves both. Release 3.0 had a ``clk`` mean of 207.4 ps at SS and
      - TT
      - FF
    * - spread over all sinks (clock report)
-     - 24.8
-     - 20.5
-     - 19.0
-   * - port registers, farthest from the mean (clock report, 368 registers;
-       sign-off reads 11.3 ps at SS, limit 40 ps at 0.800 ns and 45.45 ps at
+     - 21.6
+     - 21.6
+     - 23.4
+   * - port registers, farthest from their own mean (clock report, 369
+       registers)
+     - 10.5
+     - 9.8
+     - 10.4
+   * - port registers, farthest from the register mean (sign-off's port skew
+       check, 238 registers, limit 40 ps at 0.800 ns and 45.45 ps at
        0.909 ns)
-     - 15.8
-     - 11.7
-     - 9.6
+     - 9.7
+     - 10.1
+     - 10.6
 
-Without the driving cell, as the timing views see the clock port, the ``clk``
-mean is 182.7 ps at SS and 110.2 ps at FF, and the ``ring_clk`` mean 57.2 ps
-and 36.1 ps (``scripts/clock_arrival.tcl`` on the hand-off parasitics of
-r35). The driving cell thus accounts for about 22 ps of ``clk`` at SS.
+Sign-off's check counts 238 port registers in functional mode and 369 in
+shift mode, and the clock report counts 369 in both. The port register
+farthest from the mean in sign-off's check is ``llr3_data[22]``, 9.7 ps after
+it at SS.
 
 The four SRAM clocks are tapped from the upper levels of the tree so that
-they lead the register mean, by 77.4 to 101.4 ps at SS, 57.4 to 73.8 ps at
-TT and 46.4 to 58.1 ps at FF (r35). The SRAMs' 50 ps hold time needs that lead,
+they lead the register mean, by 79.2 to 83.5 ps at SS, 56.3 to 60.7 ps at TT
+and 43.7 to 48.0 ps at FF (r38). The SRAMs' 50 ps hold time needs that lead,
 and the specification, section Floorplan and clocking, derives it.
 
 At power-up ``rst_n`` and ``ring_rst_n`` must both be low together. ``clk``
@@ -274,9 +305,7 @@ M9 straps from the chip's micro-bumps, and the static IR drop of release 5.0
    * - VSS
      - (51.5, 12), (131.5, 12), (11.5, 52), (91.5, 52), (171.5, 52), (51.5, 92)
 
-The bump at (91.5, 92) falls in the notch and is the decoder's. Release 3.0
-read 1.85% and 1.61% at the workload with the same bumps (r32), and releases
-2.0 to 2.2 2.05% and 1.74%.
+The bump at (91.5, 92) falls in the notch and is the decoder's.
 
 Sign-off computes the power from the bench's workload run at each grade's
 period, at the typical corner, over the line-rate window: the 2,984 cycles in
@@ -357,11 +386,12 @@ that corner's libraries, so no view takes a delay from another corner.
      - SS, FF
    * - ``mld_slice_shift_slow.lib``, ``mld_slice_shift_fast.lib``
      - shift (``clk`` and ``ring_clk`` at 10 ns, ``scan_en`` and
-       ``test_mode`` high)
+       ``test_mode`` high), from the 1.25 GHz grade's shift plain
+       constraints
      - SS, FF
    * - ``mld_slice_1250_func_plain.sdc``, ``mld_slice_func_plain.sdc``,
-       ``mld_slice_shift_plain.sdc``
-     - func at 0.800 ns, func at 0.909 ns, shift
+       ``mld_slice_1250_shift_plain.sdc``, ``mld_slice_shift_plain.sdc``
+     - func at 0.800 ns, func at 0.909 ns, shift at each grade
      - SS and FF, chosen by ``sdc_corner``
 
 The views are made from the plain constraints, which need no helper. They are
@@ -371,15 +401,39 @@ included, with the speed grade fixed in each file. The helper's port budgets bec
 register nearest the mean, late for setup and early for hold, as the helper's
 reference pin gives it. These numbers are taken on the final layout in a
 session a mode and corner, with the hand-off parasitics and without the
-driving cell (r35: ``clk`` mean 182.7 ps at SS and 110.2 ps at FF). The
-layout tool times the gated registers in shift mode too, so the shift file
-carries the same arrivals. The top level sets ``sdc_corner`` to ``SS`` or
-``FF`` before it reads a plain file. Timed alone at SS and FF with the
-hand-off parasitics of r11, the plain constraints read the same worst setup
-slack at SS as the helper's (+34.4 ps), and the port paths tried
-(``smp_valid``, ``dec1_bits[0]``, ``llr1_valid``, ``llr3_data[17]``) within
-+1.6 and -7.8 ps of the helper's, mostly on the pessimistic side. That
-comparison was not repeated on a later layout.
+driving cell (r38: ``clk`` mean 167.7 ps at SS and 100.5 ps at FF). The
+layout tool times the gated registers in shift mode too, so the shift files
+carry the same arrivals. The top level sets ``sdc_corner`` to ``SS`` or
+``FF`` before it reads a plain file.
+
+Timed alone on release 5.0's layout with the hand-off parasitics (r39), the
+1.25 GHz grade's plain constraints read the same worst setup slack at SS as
+the helper's (+9.99 ps). Their worst hold at FF is +7.99 ps against the
+helper's +10.00 ps. The port paths tried compare as follows:
+
+.. list-table:: Plain constraints less the helper's, release 5.0 (r39), in ps
+   :header-rows: 1
+
+   * - port
+     - setup at SS
+     - hold at FF
+   * - ``smp_valid`` (input)
+     - +19.7
+     - -5.6
+   * - ``dec1_bits[0]`` (input)
+     - +8.0
+     - -1.2
+   * - ``llr1_valid`` (output)
+     - -5.3
+     - -2.8
+   * - ``llr3_data[17]`` (output)
+     - -5.3
+     - -2.8
+
+The inputs read more setup slack with the plain constraints because these
+have no driving cell. On ``smp_valid`` the driving cell and the slow edge that
+it gives the input buffer take 16.9 ps of the path, which the top level's own
+driver puts back. Every other figure is on the pessimistic side.
 
 What the views leave out:
 
@@ -398,14 +452,18 @@ What the views leave out:
   crossing bounds and the reset into ``ring_clk``), so the top level sees
   ordinary setup and hold checks on those paths.
 - The parasitics are the flow's own extraction of the final layout, which
-  differs from sign-off's. On release 4.0's layout it reads worst setup
-  1.50 ps and hold 0.66 ps under sign-off's, at both grades, within the
-  comparison's 2 ps (``make parasitics-compare``, r35). It read 2.43 ps under
-  on releases 2.0 to 2.2 (runs r25 and r27). The kit's extraction rules hold
-  one model, so both parasitics files carry the same values. The sessions of
-  the views read, in r35, +12.2 ps of setup at SS (at 0.800 ns) and +6.1 ps
-  of hold at FF in functional mode, against +13.7 ps and +9.3 ps in sign-off;
-  the hold is on the input budgets of the plain constraints.
+  differs from sign-off's. On release 5.0's layout it reads worst setup
+  2.58 ps under sign-off's at both grades (+9.99 against +12.57 ps at
+  0.800 ns), outside the comparison's 2 ps, so ``make parasitics-compare``
+  fails (r39). Worst hold reads +10.00 ps against +9.93 ps, 0.08 ps over
+  sign-off's. The total wire capacitance agrees within 0.72%. On release
+  4.0's layout the comparison read setup 1.50 ps and hold 0.66 ps under
+  sign-off's and passed (r35). The kit's extraction rules hold one model, so
+  both parasitics files carry the same values.
+- The sessions of the views read, in r38, +10.0 ps of setup at SS (at
+  0.800 ns) and +8.0 ps of hold at FF in functional mode, against +12.6 ps
+  and +9.9 ps in sign-off. The hold is on the input budget of ``scan_in[8]``
+  in the plain constraints.
 
 Notch
 -----
@@ -416,9 +474,8 @@ abstract with the kit's technology and cell LEFs into a fresh database, makes a
 top block of the slice's bounding box with margins of 11.448 um on the east
 and 9.72 um on the north, places one slice at the origin and tries each case. It runs a
 second time with the layout tool's own bounding-box abstract, which must
-block. Results of r15, the same as those of r11. The delivered abstract that
-the trial tests is the same file in every release since, up to 4.0, and the
-trial was not run again:
+block. The results on release 5.0's views (r39) are those of release 1.0's
+views in r11 and r15:
 
 .. list-table::
    :header-rows: 1
@@ -464,8 +521,9 @@ notch as follows:
 - Routing needs nothing: the wires to the ``llr1`` and ``dec1_bits`` pins and
   any wire across the notch route on M1 to M7 as they are.
 
-We also tried an overlap layer (``make notch-overlap-trial``, on the views of
-release 1.0). Its run-time copies are the kit's technology LEF with an
+We also tried an overlap layer (``make notch-overlap-trial``, first on the
+views of release 1.0 and again on release 5.0's in r39, with the same
+results). Its run-time copies are the kit's technology LEF with an
 ``OVERLAP`` layer and the abstract with the L on that layer, both written by
 ``scripts/abstract_obstructions.py --overlap``, and both are read without a
 warning. The overlap obstruction changes only ``check_placement``, which then
@@ -474,7 +532,7 @@ the notch. It still fails on the padding check of the slice as soon as a
 standard cell stands in the notch. The legalizer still moves every cell out of
 the notch, ``place_macro`` still needs ``-allow_overlap``, and global
 placement counts the notch as occupied (3,200.1 um2 free of the trial top
-block's 24,144.5 um2, which is the block less the slice's bounding box).
+block's 24,144.5 um2, which is the block less the slice's bounding box, r39).
 Routing is the same as with the delivered abstract. The overlap layer with the
 delivered abstract, or the overlap abstract with the kit's technology LEF
 (which drops the obstruction with a warning), changes nothing. The top level
@@ -517,11 +575,12 @@ reports) go to ``build/handoff_work/``.
      - the flow's own extraction of the final layout
    * - constraints
      - ``mld_slice_1250_func.sdc``, ``mld_slice_func.sdc``,
-       ``mld_slice_shift.sdc`` and ``mld_slice.sdc``
+       ``mld_slice_1250_shift.sdc``, ``mld_slice_shift.sdc`` and
+       ``mld_slice.sdc``
      - copies of ``constraints/``, which need the sign-off helper
    * - constraints, plain
      - ``mld_slice_1250_func_plain.sdc``, ``mld_slice_func_plain.sdc``,
-       ``mld_slice_shift_plain.sdc``
+       ``mld_slice_1250_shift_plain.sdc``, ``mld_slice_shift_plain.sdc``
      - ``scripts/plain_sdc.py``
    * - register map
      - ``ring_map.csv``
@@ -545,14 +604,15 @@ obstruction in the notch, a gap in the L, a notch pin walled in, an output
 turned into an input, a port left out of the netlist, the parasitics of
 another design, an edited constraint, plain constraints that source the
 helper, a reason comment lost, a 1.25 GHz plain file that takes its grade
-from the session, a ring map without its status byte, one with a byte too
-many, and a renamed top cell. The check passed on the views of release 4.0's
-layout in r35 (13 of 13), and the self-test there failed all 17 damages as
-aimed. ``make lef-check`` compares the abstract byte for byte with release
-3.0's, which ``make release-3.0`` builds from release 3.0's commit into
-``build/release_3.0/``, and found them equal in r35.
+from the session, a 1.25 GHz shift plain file at the 1.1 GHz grade, a ring
+map without its status byte, one with a byte too many, and a renamed top
+cell. The check passed on the views of release 5.0's layout in r38 (13 of
+13), and the self-test on the same views failed all 18 damages as aimed
+(r39). ``make lef-check`` compares the abstract byte for byte with release
+4.0's, which ``make release-4.0`` builds from release 4.0's commit into
+``build/release_4.0/``, and found them equal in r38.
 
-.. list-table:: Hand-off check, views of release 4.0's layout (r35)
+.. list-table:: Hand-off check, views of release 5.0's layout (r38)
    :header-rows: 1
 
    * - check
@@ -574,23 +634,26 @@ aimed. ``make lef-check`` compares the abstract byte for byte with release
    * - corners
      - in each mode the same clock-to-output arcs in both views, each shorter
        in the fast one at 20 ps input slew and 5 fF load
-     - func 632 of 632 and shift 668 of 668, fast/slow 0.53 to 0.59, the
-       longest (``clk`` to ``llr3_data[7]``) 411.4 ps slow and 225.4 ps fast
+     - func 632 of 632 and shift 668 of 668, fast/slow 0.54 to 0.59, the
+       longest ``clk`` to ``llr1_fs`` at 342.1 ps slow and 184.2 ps fast
+       (func) and ``clk`` to ``scan_out[7]`` at 355.5 ps and 199.2 ps
+       (shift)
    * - netlist
      - the DEF's signal pins as ports, and its instances without fill, decaps
        and taps, master by master
-     - 268 ports, 35,909 instances, the 384 spare cells and ties among them
+     - 268 ports, 25,431 instances, among them the 384 spare cells and ties
+       (counted in the hand-off netlist in r39)
    * - parasitics
      - both files of ``mld_slice``, with the same nets
-     - 40,405 nets each
+     - 27,595 nets each
    * - constraints
      - equal to ``constraints/``, byte for byte
-     - 4 files
+     - 5 files
    * - constraints, plain
      - no helper, no ``source``, no driving cell, the mode and the grade
        fixed, every comment of the source kept in order and every exception
        and case setting under its reason
-     - 3 files, 16 exceptions and case settings each
+     - 4 files, 16 exceptions and case settings each
    * - register map
      - one row set per byte whose bits cover 0 to 7 once, as many bytes as
        ``BYTES`` in the RTL of the ring, equal to ``doc/ring_map.csv``
@@ -777,6 +840,16 @@ release 4.0's. For the chip only these change:
   1.25 GHz). A flow that read mld_slice.sdc without a grade must now set one.
 - The Liberty views' minimum period of ``clk`` is 790.0 ps at SS and 481.3 ps at FF (release 4.0:
   787.8 ps at SS), and that of ``ring_clk`` 603.6 ps and 330.0 ps (release 4.0: 579.0 ps and 329.6 ps). The functional views are still written from the 1.25 GHz grade's plain constraints.
+- Clock tree: 264 clock buffers for 5,030 flip-flops (release 4.0: 345 for
+  6,910). The ``clk`` mean that the port budgets count from is 191.4 ps at SS
+  and 110.8 ps at FF (release 4.0: 204.8 and 119.8 ps), and 167.7 and
+  100.5 ps without the driving cell in the plain constraints (182.7 and
+  110.2 ps), so a top level balanced for release 4.0 balances its ``clk``
+  tree again (section Clocks and resets). ``ring_clk`` moves by less than
+  1 ps.
+- The flow's extraction, from which the parasitics views come, reads worst
+  setup 2.58 ps under sign-off's, outside the comparison's 2 ps, where
+  release 4.0's read 1.50 ps (section Timing views).
 - Every other view is new, since the layout is: the GDS, the netlist, the
   parasitics and the Liberty views of both modes and corners.
 
@@ -789,7 +862,7 @@ What the top level checks itself
   ``check_placement`` reports between the slice and the decoder is the only
   one waived.
 - DRC of the merged top-level GDS at the notch edges, where the decoder's
-  metal meets the slice's (0.049 um from the edge at the least, r35).
+  metal meets the slice's (0.049 um from the edge at the least, r39).
 - The clock tree is balanced to the mean arrivals above, at every corner it
   signs off.
 - The power-up reset holds both resets low for two rounds of 4 ``clk`` edges

@@ -58,3 +58,6 @@ r37,ae5dc30,global_route,estimate,7.6,0,10.1,3,,,,trial g50a: release 5.0's RTL 
 r37,ae5dc30,global_route,estimate,8.6,0,10.0,2,,,,trial g50b: level 1 fenced in the north-west; 220.6 mm of route and 21.48 mW; dropped
 r37,3f12637,release,signoff,12.6,0,9.9,,0,3946.2,25427,release 5.0 layout of record: SIGNOFF PASS at 0.800 ns (46.30 mW at line rate) and 0.909 ns (+121.6 ps; 39.55 mW) with --record; lanes proved equal to release 4.0's
 r38,eed5897,release,func,12.6,0,9.9,,0,3946.2,25427,release 5.0 (commit eed5897) from a clean clone: make signoff passes both grades with every step after them (60 min 9 s); --release of both configurations; handoff-check 13/0; DEF equal to r37; LEF equal to release 4.0's
+r39,eed5897,parasitics,func,10.0,,10.0,,,,,extraction comparison on release 5.0's layout (r38's build): flow's setup +9.99 against sign-off's +12.57 ps at 0.800 ns and +118.99 against +121.57 ps at 0.909 ns; a difference of 2.58 ps against the 2 ps limit so make parasitics-compare fails at both grades; hold +10.00 against +9.93 ps
+r39,eed5897,handoff,func,10.0,,8.0,,,,,plain constraints against the helper's on the hand-off parasitics: worst setup +9.99 ps in both; hold +7.99 against +10.00 ps; four port paths -5.6 to +19.7 ps; hand-off self-test 18 of 18 damages fail
+r39,eed5897,notch,trial,,,,,0,,,notch trial and overlap trial on release 5.0's views give release 1.0's results; slice metal 0.049 um (M2) and pins 0.100 um from the notch on the merged GDS
