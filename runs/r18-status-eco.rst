@@ -105,3 +105,10 @@ Not run here
 
 The bench, coverage and mutants of release 1.1 and the whole sign-off run with ``--record`` come with the
 release run (r19).
+
+Moved from the specification
+----------------------------
+
+The core register ``u_ctrl.fs_close`` keeps the name of release 1.0's sticky bit, which the ECO kept. Since
+the ECO it marks the frame-start errors that wait to be sent to the ring. The specification gave this note
+until release 5.0.

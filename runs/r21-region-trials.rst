@@ -57,3 +57,10 @@ therefore drawn from the unfenced placement (north-west: level 1 and the stage-1
 bias unit, controller and ring; south-east: level 2 and the stage-2 pair), and the flow sets no fence.
 The floorplan check holds each level's registers to its region by a share, so that a later change that
 moves a level away fails in CI.
+
+Moved from the specification
+----------------------------
+
+The specification gave this figure of the old plan until release 5.0: with level 2 in the south-east beside
+level 3, the stage-2 pair and level 2's outputs, that quarter would have held about 4,230 um2, the 84% of its
+core given above, while the west leg stayed near half that density.

@@ -64,3 +64,44 @@ self-test ran there too (``make formal-status``: proved and reached in 56 s; the
 must, at the assertion ``accounted``). Not run here: the notch trials (the abstract is byte for byte
 release 1.1's, on which they ran), the extraction comparison and the whole-slice proof of mutant 94, which
 stays a listed miss.
+
+Moved from the specification
+----------------------------
+
+The specification gave these figures of release 2.0's layout of record until release 5.0.
+
+Utilization on the L, by the floorplan check:
+
+===================================================== =============== ===============
+stage                                                 without spares  with spares
+===================================================== =============== ===============
+floorplan                                             53.00%          53.32%
+placement                                             53.99%          54.32%
+routed, after clock tree, repair and hold buffers     55.51%          55.84%
+===================================================== =============== ===============
+
+Region table, cells and macros at placement by cell centre. The table adds up to 8,186 um2. After the clock
+tree, repair and hold buffers the quarters held 58.8%, 47.7% and 61.1% of their core (``make
+unit-picture``). The floorplan check then held level 1 at least 75% in the north-west, level 2 at least 70%
+in the south-east and level 3 at least 90% in the south-west.
+
+========== ============================================================== =========================
+region     area                                                           share of its core
+========== ============================================================== =========================
+north-west 2,884 um2 (level 1 1,173, stage 1 141, pair 1,405)             57.5% of 5,016 um2
+south-west 2,329 um2 (level 3 995, bias 429, level 2 324, level 1 262,    45.9% of 5,076 um2
+           ring 114, controller 84)
+south-east 2,973 um2 (level 2 1,265, stage 2 194, pair 1,405)             59.7% of 4,979 um2
+========== ============================================================== =========================
+
+Decoupling (``make decap-budget`` on this run's sign-off): the workload's power at the typical corner gave
+the logic 24.96 mW of dynamic power, 32.4 pC a cycle at 0.7 V and 1.1 GHz, and the SRAMs an estimated
+28.6 pC more. The logic alone would have needed 926 pF for a droop of 35 mV. The switching power (9.25 mW)
+charged 34.3 pF a cycle against 108.6 pF of net capacitance (wire and input pins), a mean activity of 0.32,
+so 68% of it was idle in a cycle: 67.5 pF. The 15,874 decap cells held 48.6 pF (3,052 um2), and the die
+116 pF, which kept the droop within 35 mV for 12.5% of a cycle's logic charge. Filling every free site
+would have given 94 pF of decap and 17.5%, so the flow stopped at about half of the free area.
+
+The proof of the status crossing of this release assumed both clocks running, at least two ``clk`` edges
+in every ``ring_clk`` cycle, every overlap of the resets that the ring sees 4 ``ring_clk`` cycles long, and
+synchronizers that always take two edges. Release 2.1's proof drops these assumptions (run r25).

@@ -149,3 +149,16 @@ handshake stays unknown without a start value (H5). The old bench runs keep one 
 reset, which serves in simulation, where a synchronizer always takes two edges. The specification's
 latency bounds hold for steady clocks; ``slow_start`` changes the speed of ``clk`` within a handshake, and
 its captures pass the bench's checker there too, which the specification does not bound.
+
+Moved from the specification
+----------------------------
+
+The specification gave these notes of release 2.1 until release 5.0.
+
+- Clusters 5 and 4 were in reach, 15.7 and 16.8 um from the acknowledge, with two inverters each.
+  Rewiring release 2.0's AND3 would have needed no spare, but it would have changed an existing gate,
+  where the spare left every gate of release 2.0 as it was and moved only the acknowledge's D.
+- ``short_overlap`` and ``slow_start`` each lose four errors on release 2.0's RTL (``make eco-on-2.0``),
+  and there only in the last kind of case of each run: where ``clk`` and ``ring_clk`` both run, a request
+  that the hold retired early is still sampled once and sets the bit late. Both pass on release 2.1's
+  RTL, from the seeds in the sign-off configuration and from random and all-ones start states.

@@ -256,3 +256,13 @@ Not run or open
   eco22-parasitics-compare``, run after the release run r28 on the same layout, reads the flow's worst
   setup at SS 2.43 ps under sign-off's (+39.12 against +41.55 ps, limit 2.0 ps), hold at FF 1.08 ps under
   (+11.44 against +12.52 ps), and wire capacitance 0.70% above sign-off's (26.7291 against 26.5429 pF).
+
+Moved from the specification
+----------------------------
+
+The specification gave this account of release 2.1's handshake until release 5.0. Release 2.1 reset the
+request with the ring reset and the acknowledge with the core reset, so a reset of one domain alone during
+a transfer cut the handshake while the other side's synchronizer still held its level. With ``clk`` at
+half the rate of ``ring_clk`` or slower, a ring reset alone could lose the update that followed it, and
+with ``clk`` stopped during a ring reset, or at two to three ``clk`` edges a ``ring_clk`` cycle with a core
+reset alone, the core could copy the shadow in the cycle that the ring wrote it (design review, H3 and H4).

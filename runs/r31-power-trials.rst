@@ -74,3 +74,36 @@ A narrower pipeline cut (the 132-bit metric register of a level-2 lane merged wi
 lengthen the slice's worst setup path, and the decision port registers would save 0.1 mW at most
 (specification, section Power). Both were weighed and not laid out. The estimate at placement
 (``POWER_STAGE=7_place``) has no clock tree and was not used to judge.
+
+Moved from the specification
+----------------------------
+
+The specification gave these parts of the budget and the plan until release 5.0.
+
+- The lanes' flip-flops a lane: 184 bits at level 1 (product 14, metrics 132, minima 32, LLR 6), 228 at
+  level 2 (product 14, metrics 132, minima 64, candidates 12, LLR 6) and 99 at level 3 (product and first
+  bit 15, metrics 66, candidates 12, LLR 6). The metric registers held 2,640 of the lanes' 4,088 bits and
+  took 5.53 of their 8.85 mW. The lanes' totals by unit include their clock gates (0.24 mW).
+- The level-3 lanes, in the south-west, reached the stage-2 pair and the east pins over 923 nets with
+  12,599 um and 1.89 pF of wire, which switched 0.32 mW. That is the wire that level 3's place cost, too
+  small to pay for a move that run r21's fenced arrangements showed to place longer.
+- The bias unit's and the queues' gates were open in 1% of the cycles, and the delay stages' in 43%.
+- Expected gains: the enables by valid about a quarter of the lanes' and transport registers' flip-flop,
+  combinational and leaf-clock power, 4 to 5 mW; BUFx4 leaves 0.5 to 1 mW of their internal power.
+
+Targets of release 3.0, in mW: 45.0 mW or less at the workload is the logic at 22.46 mW or less, 10.3%
+under release 2.2's, with the SRAM terms as they were.
+
+======================================================= ============ ==========================
+unit or group                                           release 2.2  target
+======================================================= ============ ==========================
+lanes of the three levels (enables by valid)            19.56        15.0
+port and transport registers (enables by valid)         2.95         2.4
+delay stage logic, controller, bias unit, ring          2.42         2.4
+SRAM clock taps and the ``ring_clk`` tree               0.09         0.1
+flip-flops                                              11.71        9.3
+clock buffers and gates                                 4.86         4.0
+combinational cells                                     8.10         6.3
+hold buffers                                            0.36         0.4
+logic                                                   25.03        20.0 (at most 22.46)
+======================================================= ============ ==========================

@@ -124,3 +124,16 @@ passed on this layout, where it had failed on releases 2.0 to 2.2::
     worst setup SS: flow   +37.92 ps, sign-off   +39.67 ps, difference  -1.76 ps
     worst hold  FF: flow   +13.46 ps, sign-off   +13.86 ps, difference  -0.40 ps
     PASS parasitics within 2% of sign-off's wire capacitance and slack within 2 ps
+
+Moved from the specification
+----------------------------
+
+The specification gave these figures of release 3.0 until release 5.0.
+
+- Vt: synthesis mapped 3,786 cells to SLVT (4,000 in release 2.2), and the routed layout held 4,359, the
+  12.4% above. The repair after the clock tree, which sizes all cells together, added 1,198 of them, where
+  release 2.2's took 263 back; it started from 13 failing endpoints against 2. Leakage stayed 0.07 mW of the
+  logic at the typical corner, so no Vt recovery was run.
+- Mutant 109: tests/formal/mutant109.sby proved each level-3 lane's LLR, valid and frame start equal to
+  the mutant's by k-induction, one lane a run, and its self-test, which compares stage 2's output data,
+  failed.

@@ -159,3 +159,17 @@ Plan
 The specification (section Speed grade) takes from this that the lanes need their logic sized for the
 period, which synthesis and the repairs do when they aim at it, and keeps pipeline cuts in reserve: no class
 is more than 9% of the period short. Run r35 lays out the grade.
+
+Moved from the specification
+----------------------------
+
+The specification gave this plan by class until release 5.0. Lane arithmetic, the paths into the lanes,
+the bias table broadcast and the bias builders were to be closed by sizing and SLVT within the cap in the
+layout's repairs at 0.800 ns. Retiming within the present cycles (the multiple of the product folded into
+the bias subtraction as one sum of three terms) was held in reserve, and a pipeline cut behind it, at about
+300 flip-flops a level. At level 1 a cut would take the sample-to-LLR latency from 7 to 8, the limit. At
+levels 2 and 3 the failing paths lie before the decision, so a cut there would cost a cycle of the delay
+stage's read-ahead, not of the decision-to-LLR latency. Neither was needed (run r35). The SRAM reads and
+writes, the stall, the decision return, the transport, the ports and the clock-gate enables passed by
+37 ps or more, and the clock tree kept its structure, skew bound and 80 ps lead of the SRAM clocks, with no
+useful skew.

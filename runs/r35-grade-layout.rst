@@ -213,3 +213,41 @@ Not checked here
 - The flat timing of the slice inside the chip's top level, where hold inside a block read 4 to 6 ps worse
   than alone on another block; the layout keeps +9.3 ps at FF.
 - Dynamic droop, as for every release (specification, section Decoupling).
+
+Moved from the specification
+----------------------------
+
+The specification gave these figures of release 4.0 until release 5.0.
+
+- Vt: the layout held 8,772 SLVT cells (the 24.7% above), and 5,262 cells of the synthesized netlist ended
+  with another size or Vt.
+- Shift mode: the worst path is the status crossing's data bit, whose bound of one core period follows the
+  grade's functional period in both modes, so shift setup reads about 109 ps less than release 3.0's.
+- The same layout drew 20.51 mW of logic at 0.909 ns and 24.67 mW at 0.800 ns, 1.20 times, where the
+  frequency gives 1.136. The workload run toggled 8.4% more nets a cycle at 0.800 ns (the lanes 5% more,
+  ``llr1_data`` 13.5% more), because the ring's set reached the core at a later frame start (343 against
+  301) and the run demapped a different mix of frames. The output valids were high in 73.0% of the window
+  at 0.800 ns and 73.7% at 0.909 ns.
+- Line rate: release 3.0's layout at 0.909 ns drew 48.68 mW with 26.14 mW of logic and a drop of 2.05% and
+  1.71%, 3.12 W for 64 slices. At the workload the chip drew 2.75 W at 1.1 GHz (64 slices) and 2.86 W at
+  1.25 GHz (57 slices), within 2.88 W, and at line rate 3.11 and 3.31 W, above it at both grades.
+- Decoupling (``make decap-budget`` on both sign-off runs): the logic drew 26.49 pC a cycle at 1.1 GHz and
+  28.07 pC at 1.25 GHz (29.1 and 35.1 pC/ns), and the 15,895 decap cells (47.8 pF) with the idle
+  capacitance of the cells and wires held 35 mV for 16.3% and 15.1% of it. The densest fill of the free
+  area would have reached 22.3% and 20.8%, so the grade needed no other decap target.
+
+The budgets of the known risks at 0.800 ns, against release 4.0's margins:
+
+=============================================== ================================= ============================
+risk                                            budget                            release 4.0
+=============================================== ================================= ============================
+registered stall, port to its four copies       +50 ps at SS, hold met at SS, FF  +156.3 ps; hold +49.2 ps
+                                                                                  (SS), +16.1 ps (FF)
+registered stall, copies to every enable        +100 ps at SS                     +225.0 ps; hold +23.9 ps (FF)
+bias table broadcast into the metric registers  met                               +24.9 ps
+level-1 decision return to the level-2 lanes    +200 ps, after its 320 ps input   +505.9 ps
+                                                budget
+SRAM reads, 218 ps of access plus wire          +300 ps, with the SRAM clocks'    +562.1 ps; writes +320.1 ps
+                                                lead kept
+SLVT share                                      at most 28%                       24.7%
+=============================================== ================================= ============================

@@ -220,3 +220,40 @@ cycle at 1.25 GHz over the line-rate window (release 4.0: 28.07 pC over the work
 
 Not run here: the whole-workload power (``make workload-power``), the hand-off views, the clock, stall and
 hold reports and the ECO stage, which the clean clone's ``make signoff`` runs (run r38).
+
+Moved from the specification
+----------------------------
+
+The specification gave the budget and the measures of release 5.0 until its rewrite; the two measures
+for level 1 that were not taken stay there (section Line rate).
+
+Release 4.0's layout at line rate held 1,472, 1,824 and 792 flip-flops in the lanes of levels 1, 2 and 3,
+720 in the port and transport registers and 2,102 in the delay stages, controller, bias unit and ring
+(6,910 in all). Flip-flops and the clock tree took 57% of the logic, and a lane flip-flop cost about
+2.7 uW at 1.25 GHz plus 0.7 uW of tree. The unit targets at 0.800 ns were 8.6 mW for level 1, 2.5 for
+level 2, 2.0 for level 3, 3.8 for the clock tree, 2.6 for the port and transport registers and 2.1 for the
+rest, 21.6 mW in all against the limit of 24.9 mW. Every unit ended under its target but the level-2 lanes
+(2.90 against 2.5 mW).
+
+Measures weighed, estimated from the budget at 0.800 ns before layout, each flip-flop counted once:
+
+- Level 3 from bias differences: 528 fewer flip-flops (99 to 33 a lane), -3.6 mW with three quarters of
+  the lanes' adders; it removes the product-to-metric path (+13.5 ps, the worst class) for a path from
+  product to candidate of about 550 ps. Kept.
+- Level 2 on the returned bit with pair thresholds: 1,504 fewer (228 to 40 a lane), -7.8 mW; it removes
+  the level-2 metric and minimum paths (+18.3 ps) for paths of about 450 and 650 ps, and the decision
+  repeater now drives the threshold select, about 250 ps. The lane starts at the third sample hop, so the
+  latency stays. Kept.
+- Level 2 on the returned bit with four metrics and two minima: 864 fewer, -4.8 mW, with a
+  decision-controlled negation in the metric adder. Dropped for the thresholds, which save 3 mW more.
+- Transport: the level-2 repeater and the level-3 decision repeater removed and a second level-3 repeater
+  added, 8 fewer. Kept.
+- Builders: level-2 thresholds (52), half differences (120) and two priors copies (128) in place of 96 half
+  biases, and 60 for level 3 in place of 96, 168 more, each loaded once a frame. Kept.
+- Clock tree and flip-flop sizes: release 4.0's settings (leaves at 45 ps, scan flip-flops up to x2),
+  judged at global route. Kept.
+
+The two lane measures came to -11.4 mW and 1,864 fewer flip-flops clocked in every cycle, so the logic was
+expected at about 21.1 mW at 0.800 ns and 17.6 mW at 0.909 ns, and the targets left 0.5 mW for the
+estimate's error. In this draw mutant 7 is the change that release 3.0's draw numbered 8, and release
+3.0's mutant 109 is not drawn.
