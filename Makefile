@@ -73,8 +73,8 @@ all: place
 # A stage runs again when the content of its inputs or settings changes, not their dates. Its stamp
 # holds their hashes and is rewritten only when these differ.
 define stamp_rule
-$(STAMPS)/$(1).sha: $(2) FORCE
-	@mkdir -p $(STAMPS)
+$(or $(4),$(STAMPS))/$(1).sha: $(2) FORCE
+	@mkdir -p $$(@D)
 	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo "$(3)"; } > $$$$new; \
 	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
@@ -188,10 +188,11 @@ BENCH         := build/bench
 BENCH_PATCHES := eco/tb.patch eco/2.2/tb.patch
 BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.f tb/models/*.sv)) design.json $(BENCH_PATCHES)
 
-$(eval $(call stamp_rule,bench,$(BENCH_SOURCES),))
+# The bench serves both outlines, so its stamp stands apart from the layout's.
+$(eval $(call stamp_rule,bench,$(BENCH_SOURCES),,build/stamps))
 
 bench: $(BENCH)/design.json $(BENCH)/design_1250.json
-$(BENCH)/design.json: $(STAMPS)/bench.sha
+$(BENCH)/design.json: build/stamps/bench.sha
 	rm -rf $(BENCH) && mkdir -p $(BENCH)
 	cp -r tb $(BENCH)/
 	rm -f $(BENCH)/tb/pending
