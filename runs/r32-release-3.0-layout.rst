@@ -74,7 +74,7 @@ Setup lost 1.8 ps: the worst path is still a level-3 lane's product to its metri
 1.4 ps and now ends on scan hops within stage 2's output data, which is on a gate of its own. The stall
 path from the copies now ends at the carry chain's gate through the AND with its valid bits, 75 ps
 shorter in slack than the SRAM enable that bound it before, with 404 ps left. The drop fell with the
-power. The SLVT share rose in the repair after the clock tree (specification, section Vt).
+power. The SLVT share rose in the repair after the clock tree (release 3.0's specification, section Vt; the figures are now in this record).
 
 Power by group and unit
 -----------------------

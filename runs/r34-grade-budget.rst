@@ -156,7 +156,7 @@ bias unit and ring") keep +5.2 ps. Scan shift runs at 10 ns at both grades and k
 Plan
 ----
 
-The specification (section Speed grade) takes from this that the lanes need their logic sized for the
+The specification of release 4.0 (section Speed grade) took from this that the lanes need their logic sized for the
 period, which synthesis and the repairs do when they aim at it, and keeps pipeline cuts in reserve: no class
 is more than 9% of the period short. Run r35 lays out the grade.
 

@@ -11,8 +11,8 @@ Budget and measures
 
 The budget of release 4.0 at line rate (runs/power-budget-4.0-1250-line.rst) put the lanes at 23.2 of the
 32.5 mW, flip-flops at 14.6 mW and the tree at 4.6 mW, and 2,376 of the 6,910 flip-flops were lane metric
-registers. Levels 2 and 3 formed both decision hypotheses and threw half away. The specification's section
-Line rate weighs seven measures; two carry the release:
+registers. Levels 2 and 3 formed both decision hypotheses and threw half away. Release 5.0's specification
+(section Line rate) weighed seven measures, now given in this record; two carry the release:
 
 - Level 3 from bias differences: each candidate is one adder from the product, so the lane holds 33
   flip-flops in place of 99.
