@@ -64,7 +64,7 @@ include scripts/line_rate.mk
         eco eco-check clock-report clock-report-selftest timing picture final-picture \
         check-floorplan check-floorplan-selftest check-place-selftest check-final check-final-selftest \
         handoff handoff-check handoff-check-selftest notch-trial notch-overlap-trial signoff signoff-outline signoff-run early ci-flow \
-        ci-flow-compact ci-early-compact ci versions FORCE
+        ci-flow-compact ci-early-compact ci-formal-proofs ci-lane-equivalence ci versions FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -678,12 +678,20 @@ ci-flow-compact:
 ci-early-compact:
 	$(MAKE) --no-print-directory ci-early OUTLINE=compact
 
+# The proofs of ci-formal in two groups, so that they run side by side: the crossings and the survivors, three
+# at a time, and the lane equivalence.
+ci-formal-proofs:
+	$(MAKE) --no-print-directory formal-status formal-status-selftest formal-mutants formal-mutants-selftest FORMAL_JOBS=3
+
+ci-lane-equivalence:
+	$(MAKE) --no-print-directory lane-equivalence-ci lane-equivalence-selftest
+
 # Each group runs on its own, so that one failure does not hide the others. The groups of one lane share a
 # build folder and run in turn; the lanes run side by side, after the netlist and the bench are built. Each
 # group's output goes to its own log, which is printed in the order of the groups.
 CI_DIR    := build/ci
 CI_LANES  := signoff:ci-signoff frozen:ci-flow,ci-early,ci-equiv,ci-scan compact:ci-flow-compact,ci-early-compact \
-             checks:versions,ci-reset,ci-sram-model,ci-formal,ci-ring-sim
+             proofs:ci-formal-proofs lanes:ci-lane-equivalence checks:versions,ci-reset,ci-sram-model,ci-ring-sim
 CI_GROUPS := $(subst $(comma), ,$(foreach lane,$(CI_LANES),$(lastword $(subst :, ,$(lane)))))
 
 ci:

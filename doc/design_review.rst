@@ -1163,3 +1163,92 @@ graded serious.
        name theirs (each loaded once a frame).
      - power estimate at global route and sign-off power at line rate
        (run r37)
+
+Review of the compact outline's floorplan
+-----------------------------------------
+
+Release 6.0 adds a derivative in a smaller outline (specification, section
+Compact outline). Before its layout of record, its floorplan text was reviewed
+against the requirements alone, with the kit's technology, cell and SRAM
+views for wire and cell delays. Every figure of the text was recomputed, wire
+reach at 0.800 ns was worked with repeated wires at SS, and the static drop
+was estimated with a resistive-sheet model of the M7 to M9 mesh fitted to the
+frozen outline's 2.07% and 1.81%. The layout results that the text quoted
+(reaches, region shares, slack) were not checked, since they need the
+database. It found N1 to N7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Four bumps of each rail lie on the compact L against six, and no VDD
+       bump stands east of (91.5, 12.0) um. The current for each bump rises
+       from 12.3 to 18.4 mA at line rate, and the south-east leg's east end
+       lies 73 um from the nearest VDD bump. The model gave VDD 3.26% and
+       VSS 2.57% at 0.800 ns, over the 3% limit; the text scaled the strap
+       pitch by the power density alone. The first layout measured worse:
+       VDD 5.06% at 0.800 ns and 4.41% at 0.909 ns, at a clock buffer east
+       of the stage-2 pair (run r40).
+     - serious
+     - The stage-2 pair moves to the west end of the south-east leg, over the
+       VDD bump at (91.5, 12.0) um, so that its 12.7 mW no longer crosses the
+       leg, and the M8 and M9 straps widen from 1.6 to 2.0 um, the layers'
+       widest, at the 8.1 um pitch.
+     - sign-off's static drop at both grades over the line-rate window
+       (run r40)
+   * - N2
+     - Level 3 stands in the south-east, about 80 um east of the bias unit,
+       so the scale register that feeds its products crosses the south leg:
+       -33 ps at placement at 0.800 ns.
+     - minor
+     - None in the floorplan: the repairs buffer the broadcast, and the path
+       closes with the others. Keeping level 3 in the south-west would need
+       a fence, which placed longer in every earlier trial.
+     - sign-off setup at SS at 0.800 ns with extracted parasitics and 5% OCV
+       (run r40)
+   * - N3
+     - A 30 um grid cell gives a corner 21.2 um from its middle, over the
+       20 um reach; four middles fall on the SRAM pairs.
+     - minor
+     - The grid cells are 27.1 x 25.2 um (west leg) and 27.1 x 24.7 um
+       (south-east leg), since each leg is cut into the fewest cells of at
+       most 30 um; a middle on a pair or its keep-out moves to the pair's
+       nearest side in the core, as in the frozen outline. The text gives
+       both sizes. The frozen outline's 24 clusters follow from the same rule
+       (4 by 4 and 4 by 2).
+     - the floorplan check's reach of every register to a cluster's middle
+       (at most 20 um), in CI and on the routed layout
+   * - N4
+     - A level-1 decoder that fills the frozen notch overlaps the compact die
+       by 8.964 x 5.670 um, and the level-1 LLR pins start 4.264 um lower
+       relative to the notch corner.
+     - minor
+     - The integration notes give the compact notch and the compact pin
+       table as what the decoder must meet.
+     - hand-off check of the compact views (LEF pins against the layout)
+   * - N5
+     - The text gave one ratio, 0.901, for every edge. Horizontal edges
+       scale by 0.90201 and vertical ones by 0.90094, and 0.901 would put the
+       east end of the south edge four tracks off.
+     - minor
+     - The pin table already scales each edge by its own ratio; the text now
+       says so.
+     - the floorplan check's pin edges, and ``make pin-table-compact``
+   * - N6
+     - The power per um2 of die rises by 23.0%, not 22%, and the grid was
+       argued from that density instead of the current for each bump.
+     - minor
+     - Corrected, and the mesh is argued from the bumps (N1).
+     - as N1
+   * - N7
+     - The text gave 33.4 um of rows west of the stage-2 pair; the gap is
+       24.0 um, the same as to the east.
+     - minor
+     - The pair moved (N1), and the text gives its new place.
+     - the floorplan check's SRAM places

@@ -861,7 +861,8 @@ SRAM pairs.
 - Signals route up to M7. M8 and M9 carry the supply mesh alone.
 - Every signal pin is placed from a table (flow/pins.tcl, written by ``make
   pin-table`` from release 4.0's routed layout), so the pins and their order
-  stay those frozen at RTL freeze.
+  stay those frozen at RTL freeze. The compact outline's table is derived
+  from it (section Compact outline).
 
 Outline
 ~~~~~~~
@@ -903,6 +904,121 @@ floorplan at or under 53.5% and after placement at or under 60%. Release
 5.0's netlist is smaller than the netlist that sized the outline, and fills
 43.13% of the L at the floorplan, 44.16% placed (run r37) and 44.93% routed
 (run r38).
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact derivative lays out the same netlist in the outline that the same
+rule gives it today, so that a chip whose level-1 decoder fits the smaller
+notch can take 18.7% less area a slice. The released macro keeps the frozen
+outline. The netlist holds 3,626.1 um2 of cells (flip-flops at the size of
+their scan twin) and 2,809.0 um2 of SRAMs. The notch corner is a whole number
+of sites (0.054 um) and rows (0.270 um), with its x 1.6 times its y, and the
+die is twice the notch corner, so the notch is exactly the north-east quarter.
+With the notch corner at (x, y) the L core inside the 1.08 um margin is
+(2x - 2.16)(y - 2.16) + (x - 2.16) y. At 191 rows (y = 51.570 um) it holds
+12,190.9 um2 and the floorplan fills 53.25% with 56.0 um2 of taps, at 192
+rows 52.7%, so we take 191 rows. ``make OUTLINE=compact`` lays it out into
+build/flow_compact with the settings of flow/compact.tcl, and the floorplan
+check holds its utilization at 53.0% within 0.5 on either side, its 1.6:1
+ratio and its notch.
+
+.. list-table:: The two outlines
+   :header-rows: 1
+
+   * - figure
+     - frozen outline (released macro)
+     - compact outline (derivative)
+   * - die (bounding rectangle)
+     - 182.952 x 114.480 um, 20,944.3 um2
+     - 165.024 x 103.140 um (1.600:1), 17,020.6 um2
+   * - notch left for the level-1 decoder
+     - 91.476 x 57.240 um, 5,236.1 um2
+     - 82.512 x 51.570 um, 4,255.1 um2
+   * - core area of the L
+     - 15,070.5 um2
+     - 12,190.9 um2
+   * - utilization at the floorplan
+     - 43.13%
+     - 53.25%
+   * - 64 slices / 57 slices, bounding rectangles
+     - 1.340 / 1.194 mm2
+     - 1.089 / 0.970 mm2
+
+Pins keep their edge, layer, size, order along the edge and distance from
+the edge. Along the edge each pin's place is scaled by that edge's ratio
+(0.90201 on the horizontal edges, 0.90094 on the vertical ones), put on the
+M4 or M5 track grid (0.048 um, offset 0.012 um), and pushed on where it would
+come closer to its neighbour than the frozen edge's least pitch (``make
+pin-table-compact`` writes flow/pins_compact.tcl).
+
+.. list-table:: Pins of the compact outline
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span along the edge
+     - least pitch
+   * - west (samples)
+     - 58
+     - y 53.388 to 84.060 um
+     - 0.096 um
+   * - notch, vertical (level-1 LLRs)
+     - 50
+     - y 90.348 to 102.108 um
+     - 0.240 um
+   * - notch, horizontal (level-1 decisions)
+     - 8
+     - x 83.196 to 86.556 um
+     - 0.480 um
+   * - east (levels 2 and 3, level-2 decisions)
+     - 108
+     - y 1.836 to 49.692 um
+     - 0.096 um
+   * - south (clocks, resets, ring, stall, scan)
+     - 44
+     - x 3.660 to 82.524 um, ``clk`` at 82.524, ``stall`` at 60.444
+     - 0.096 um
+
+The stage-1 pair keeps the frozen outline's rule: the south-east corner of
+the north-west leg, 15 um west of the notch, at x 32.992 to 66.432 um and
+y 50.496 to 92.496 um. The stage-2 pair stands on the south edge at the west
+end of the south-east leg, x 82.512 to 115.952 um, under the notch's corner.
+In the middle of the leg, as in the frozen outline, the L's four VDD bumps
+left the leg's east half without one, and the pair's 12.7 mW at 0.800 ns came
+through the straps from the bump at (91.5, 12.0) um, which dropped the leg's
+east end by 5.1% (run r40). At the leg's west end the pair stands over that
+bump. Both pairs keep the 4 um keep-outs in front of their pins.
+
+The bumps keep their 40 um array with the first at (11.5, 12.0) um, so the
+compact L holds four bumps of each rail against six, and 23% more power for
+each um2 of die comes through two thirds of the bumps. The mesh therefore
+takes half again the metal of the frozen outline's: straps of each rail on M7
+to M9 at 8.1 um (30 rows) in place of 10.8 um, and 2.0 um wide on M8 and M9,
+the widest that the layers allow, in place of 1.6 um. A 20 um pad then
+touches two or three straps of its rail.
+
+The same 30 um spare grid gives 3 by 4 clusters over the west leg
+(27.1 x 25.2 um) and 3 by 2 over the south-east leg (27.1 x 24.7 um), 18
+clusters with 288 cells and ties. The decap target is half of the 5,345 um2
+left free after the repairs of the global-route stage at 16.9 fF/um2: 45 pF
+(frozen outline: 50 pF in about 8,250 um2 free). The stall copies stay within 15 um
+of the stall pin, and the farthest clock gate lies 137 um from it.
+
+Without fences the placer splits level 1 between the two quarters of the west
+leg (51.5% of its registers in the south-west), puts level 2 about the
+stage-2 pair and the bias unit (49.1% in the south-west, 35.6% in the
+south-east) and level 3 in the south-east corner by the east pins (98.7%).
+The floorplan check holds level 1 to at least 45% and level 2 to at least 40%
+in the south-west, and level 3 to at least 90% in the south-east. Level 3
+then lies about 80 um east of the bias unit, whose scale register feeds its
+products across the south leg; that path closes at sign-off with the others.
+
+The notch left for the level-1 decoder is 82.512 x 51.570 um, 8.964 um
+narrower and 5.670 um lower than the frozen one, and the level-1 LLR pins
+start 38.778 um above the notch corner instead of 43.042 um. Nothing else
+differs from the released macro: the netlist, function, latencies, ports,
+port budgets and pin order are the same.
 
 Regions
 ~~~~~~~

@@ -8,22 +8,26 @@ set die_outline {165.024 103.140 82.512 51.570}
 set pin_table pins_compact.tcl
 
 # SRAM PLACES
-# Stage 2 in the middle of the south-east leg, as in the frozen outline: (82.512 + 163.944) / 2 less
-# one SRAM's width. Stage 1 keeps its 15 um strip off the notch.
-set stage2_sram_x 106.508
+# Stage 2 at the west end of the south-east leg, under the notch's corner, where a VDD bump stands over
+# it: in the middle of the leg, as in the frozen outline, its 12.7 mW at 0.800 ns came through the
+# straps from that bump and the east end of the leg dropped 5.1% (run r40). Stage 1 keeps its 15 um
+# strip off the notch.
+set stage2_sram_x 82.512
 
 # POWER GRID
-# The same bumps feed 22% more power for each um2 of die (20,944 over 17,021 um2), so the mesh's straps
-# come closer by at least that much: 10.8 um / 1.22 = 8.9 um, taken down to 8.1 um, thirty rows.
+# The L holds four bumps of each rail against six, and the same power comes through them, so the mesh
+# takes half again the metal of the frozen outline's: straps at 8.1 um (thirty rows) in place of 10.8,
+# and on M8 and M9 at the layers' widest, 2.0 um.
 set mesh_pitch 8.1
+set mesh_width 2.0
 
 # REGIONS
-# The unfenced placement of the compact outline puts level 1 in the west leg, level 2 mostly in the
-# south-west beside the bias unit and level 3 wholly in the south-east between the stage-2 pair and the
-# east pins (run r40), and the table follows it.
+# The unfenced placement of the compact outline splits level 1 between the two quarters of the west leg
+# (51.5% south-west), puts level 2 about the stage-2 pair and the bias unit (49.1% south-west, 35.6%
+# south-east) and level 3 in the south-east corner (98.7%), and the table follows it (run r40).
 set region_table {
-    level1 {south-west 0.50}
-    level2 {south-west 0.50}
+    level1 {south-west 0.45}
+    level2 {south-west 0.40}
     level3 {south-east 0.90}
 }
 

@@ -76,6 +76,7 @@ set eco_hold_margin 0       ;# ps, on sign-off's own parasitics
 
 # POWER GRID
 set mesh_pitch 10.8         ;# um, straps of each rail on M7 to M9
+set mesh_width 1.6          ;# um, straps on M8 and M9
 
 if {$outline eq "compact"} {
     source [file dirname [info script]]/compact.tcl

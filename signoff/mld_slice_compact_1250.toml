@@ -57,6 +57,6 @@ mode = "func"
 from_ns = 1171.600
 to_ns = 3558.800
 # written by scripts/power_sources.py --pitch 40 --origin 11.5 12 --pad 20: 4 VDD and 4 VSS bumps
-sources.VDD = [["M9", 5.680, 8.000], ["M9", 5.680, 12.000], ["M9", 5.680, 16.000], ["M9", 5.680, 88.000], ["M9", 5.680, 92.000], ["M9", 5.680, 96.000], ["M9", 13.780, 8.000], ["M9", 13.780, 12.000], ["M9", 13.780, 16.000], ["M9", 13.780, 88.000], ["M9", 13.780, 92.000], ["M9", 13.780, 96.000], ["M9", 46.180, 48.000], ["M9", 46.180, 52.000], ["M9", 46.180, 56.000], ["M9", 54.280, 48.000], ["M9", 54.280, 52.000], ["M9", 54.280, 56.000], ["M9", 86.680, 8.000], ["M9", 86.680, 12.000], ["M9", 86.680, 16.000], ["M9", 94.780, 8.000], ["M9", 94.780, 12.000], ["M9", 94.780, 16.000]]
+sources.VDD = [["M9", 6.080, 8.000], ["M9", 6.080, 12.000], ["M9", 6.080, 16.000], ["M9", 6.080, 88.000], ["M9", 6.080, 92.000], ["M9", 6.080, 96.000], ["M9", 14.180, 8.000], ["M9", 14.180, 12.000], ["M9", 14.180, 16.000], ["M9", 14.180, 88.000], ["M9", 14.180, 92.000], ["M9", 14.180, 96.000], ["M9", 46.580, 48.000], ["M9", 46.580, 52.000], ["M9", 46.580, 56.000], ["M9", 54.680, 48.000], ["M9", 54.680, 52.000], ["M9", 54.680, 56.000], ["M9", 87.080, 8.000], ["M9", 87.080, 12.000], ["M9", 87.080, 16.000], ["M9", 95.180, 8.000], ["M9", 95.180, 12.000], ["M9", 95.180, 16.000]]
 sources.VSS = [["M9", 3.080, 48.000], ["M9", 3.080, 52.000], ["M9", 3.080, 56.000], ["M9", 11.180, 48.000], ["M9", 11.180, 52.000], ["M9", 11.180, 56.000], ["M9", 19.280, 48.000], ["M9", 19.280, 52.000], ["M9", 19.280, 56.000], ["M9", 43.580, 8.000], ["M9", 43.580, 12.000], ["M9", 43.580, 16.000], ["M9", 43.580, 88.000], ["M9", 43.580, 92.000], ["M9", 43.580, 96.000], ["M9", 51.680, 8.000], ["M9", 51.680, 12.000], ["M9", 51.680, 16.000], ["M9", 51.680, 88.000], ["M9", 51.680, 92.000], ["M9", 51.680, 96.000], ["M9", 59.780, 8.000], ["M9", 59.780, 12.000], ["M9", 59.780, 16.000], ["M9", 59.780, 88.000], ["M9", 59.780, 92.000], ["M9", 59.780, 96.000], ["M9", 124.580, 8.000], ["M9", 124.580, 12.000], ["M9", 124.580, 16.000], ["M9", 132.680, 8.000], ["M9", 132.680, 12.000], ["M9", 132.680, 16.000], ["M9", 140.780, 8.000], ["M9", 140.780, 12.000], ["M9", 140.780, 16.000]]
 
