@@ -662,6 +662,110 @@ cell. The check passed on the views of release 5.0's layout in r38 (13 of
      - one top cell ``mld_slice``, spanning the die's bounding box
      - 182.952 x 114.480 um
 
+Compact derivative
+------------------
+
+Release 6.0 also delivers the slice in a compact outline, for a chip whose
+level-1 decoder fits a smaller notch (specification, section Compact
+outline). It is the same netlist, laid out by ``make signoff`` into
+``build/flow_compact/`` and signed off at both grades with
+signoff/mld_slice_compact_1250.toml and signoff/mld_slice_compact.toml (run
+r40). Its views lie in ``build/handoff_compact/``, and every file name starts
+``mld_slice_compact`` (``mld_slice_compact.lef``, ``mld_slice_compact.gds``,
+``mld_slice_compact_slow.lib`` and so on, down to
+``mld_slice_compact_ring_map.csv``), so that a chip library cannot take one
+outline's view for the other's. The cell in every view is still named
+``mld_slice``, so a chip uses one outline or the other, never both.
+
+.. list-table:: The two outlines for the chip
+   :header-rows: 1
+
+   * - figure
+     - frozen outline
+     - compact outline
+   * - die, bounding rectangle
+     - 182.952 x 114.480 um, 20,944.3 um2
+     - 165.024 x 103.140 um, 17,020.6 um2
+   * - notch for the level-1 decoder, from the notch corner to the upper
+       right corner
+     - 91.476 x 57.240 um, corner at (91.476, 57.240)
+     - 82.512 x 51.570 um, corner at (82.512, 51.570)
+   * - 64 slices at 1.1 GHz, bounding rectangles
+     - 1.340 mm2
+     - 1.089 mm2
+   * - 57 slices at 1.25 GHz, bounding rectangles
+     - 1.194 mm2
+     - 0.970 mm2
+   * - power at line rate, 1.25 GHz / 1.1 GHz (run r40 for the compact
+       outline, r38 for the frozen)
+     - 46.30 / 39.55 mW
+     - 46.32 / 39.56 mW
+   * - static drop VDD / VSS at line rate, 1.25 GHz
+     - 2.07% / 1.81%
+     - 2.66% / 1.64%
+   * - static drop VDD / VSS at line rate, 1.1 GHz
+     - 1.80% / 1.58%
+     - 2.30% / 1.44%
+   * - ``clk`` mean insertion, SS / TT / FF (sign-off's port skew check)
+     - 191.4 / 139.2 / 110.8 ps
+     - 190.4 / 138.9 / 110.9 ps
+   * - ``clk`` mean without the driving cell, SS / FF
+     - 167.7 / 100.5 ps
+     - 167.8 / 100.9 ps
+   * - ``ring_clk`` mean insertion, SS / TT / FF
+     - 73.7 / 54.5 / 43.5 ps
+     - 64.7 / 47.9 / 38.5 ps
+   * - port registers farthest from the mean, ``clk``, SS (limit 40 ps)
+     - 9.7 ps
+     - 18.1 ps
+   * - SRAM clocks' lead on the register mean, SS / FF
+     - 79.2 to 83.5 / 43.7 to 48.0 ps
+     - 74.9 to 85.3 / 40.3 to 51.4 ps
+   * - Liberty minimum period, ``clk`` / ``ring_clk`` at SS
+     - 790.0 / 603.6 ps
+     - 794.5 / 543.2 ps
+
+The compact notch is 8.964 um narrower and 5.670 um lower than the frozen
+one, so a decoder that fills the frozen notch does not fit it. Every pin keeps
+its edge, layer, size and order, and its distance from the edge; along the
+edge its place is scaled by that edge's ratio (0.90201 on horizontal edges,
+0.90094 on vertical ones) and put on the track grid, so the decoder's mating
+pins move with it:
+
+.. list-table:: Pins of the compact outline, by edge
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - span along the edge
+   * - west, samples
+     - 58
+     - y 53.388 to 84.060 um
+   * - notch, vertical, level-1 LLRs (x = 82.312 um, 0.1 um back)
+     - 50
+     - y 90.348 to 102.108 um (38.778 um above the notch corner, frozen
+       43.044)
+   * - notch, horizontal, level-1 decisions (y = 51.370 um, 0.1 um back)
+     - 8
+     - x 83.196 to 86.556 um (0.684 um from the corner, frozen 0.744)
+   * - east, levels 2 and 3 and the level-2 decisions
+     - 108
+     - y 1.836 to 49.692 um
+   * - south, clocks, resets, ring, stall and scan
+     - 44
+     - x 3.660 to 82.524 um, ``clk`` at x = 82.524 um
+
+The full table is flow/pins_compact.tcl, and the compact LEF gives every pin.
+The clock tree's targets differ from the frozen outline's by about 1 ps for
+``clk``, so a chip's tree balanced to either outline serves both; the
+``ring_clk`` mean is 9 ps earlier. The compact L holds four supply bumps of
+each rail on the chip's 40 um array (the frozen L six), with the first bump
+at (11.5, 12.0) um from the die's lower left corner as for the frozen
+outline; a chip that places the slice on another phase of its bump array
+must check the static drop again. Nothing else differs: ports, port budgets,
+latencies, function, ring map, crossings, resets and the rules of these
+notes are the same for both outlines.
+
 Release 2.0 for the top level
 -----------------------------
 
@@ -854,6 +958,15 @@ release 4.0's. For the chip only these change:
   parasitics and the Liberty views of both modes and corners.
 
 Nothing else changes for the chip.
+
+Release 6.0 for the top level
+-----------------------------
+
+Release 6.0 ({R60}) changes nothing in the released macro: its layout is
+release 5.0's DEF byte for byte, and its views are release 5.0's. It adds the
+compact derivative (section Compact derivative), which a chip may take in
+place of the released macro where its level-1 decoder fits the compact
+notch.
 
 What the top level checks itself
 --------------------------------

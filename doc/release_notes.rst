@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 6.0
+-----------
+
+Release 6.0 adds a compact derivative of release 5.0: the same netlist in the
+outline that the specification's rule gives it today, a 1.6:1 L of
+165.024 x 103.140 um (17,020.6 um2) filled to 53.25% at the floorplan, against
+the frozen 182.952 x 114.480 um (20,944.3 um2) that release 1.0's netlist
+sized. It signs off at both grades on one layout, as configurations
+``mld_slice_compact_1250`` (0.800 ns) and ``mld_slice_compact`` (0.909 ns),
+with the same function, ports, pin order along each edge, port budgets,
+latencies and bench. The released macro in the frozen outline is release
+5.0's layout byte for byte and keeps signing off at both grades, since the
+frozen outline is the chip's contract; a chip whose level-1 decoder fits the
+smaller notch (82.512 x 51.570 um) can take the derivative, which saves
+0.251 mm2 over 64 slices and 0.224 mm2 over 57.
+
+Release 6.0 is commit {R60} (tag ``v6.0``). {R60RUN}
+
+What changed
+~~~~~~~~~~~~
+
+- Flow: ``OUTLINE=compact`` lays out the one synthesized netlist into
+  build/flow_compact with the settings of flow/compact.tcl: the outline, the
+  pin table derived from the frozen one (``make pin-table-compact``), the
+  stage-2 pair at the west end of the south-east leg over a VDD bump, the
+  mesh at 8.1 um with 2.0 um straps on M8 and M9, 45 pF of decaps and the
+  region table of its own placement. The frozen outline's settings are
+  unchanged, and its layout is run r37's DEF byte for byte.
+- Sign-off: signoff/mld_slice_compact.toml and mld_slice_compact_1250.toml
+  include the locked limits of the derivative (die area 16,900 to
+  17,300 um2, power at line rate 45.0 and 50.5 mW) and their own bumps;
+  ``[frozen]`` moves to signoff/mld_slice_frozen.toml, which only the frozen
+  outline's configurations include. ``make signoff`` runs both outlines side
+  by side, each from synthesis to its hand-off views.
+- Checks: the floorplan check holds the outline (the frozen sizes, or the
+  compact's 1.6:1 ratio and quarter notch), the compact utilization at 53.0%
+  within 0.5 on either side, and each outline's region table. The hand-off
+  check takes each outline's file names.
+- Hand-off: the derivative's views are built into build/handoff_compact with
+  every file name starting ``mld_slice_compact`` (GDS, LEF, netlist, SPEF,
+  Liberty views named ``mld_slice_compact_slow`` and so on, the SDC of each
+  grade, the ring map); the cell keeps the name ``mld_slice``.
+- Documents: the specification describes the design as it is, with the
+  budgets and trials of earlier releases left to their run records; the
+  integration notes give release 5.0's clock tree and the derivative; design
+  review row M2 is graded serious, and rows N1 to N7 review the compact
+  floorplan.
+- CI runs its groups in lanes side by side, with the compact outline through
+  placement and its early sign-off.
+
+Building release 5.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 5.0 builds from commit eed5897 with its own Makefile, in a folder of
+its own::
+
+    mkdir -p ../release_5.0 && git archive eed5897 | tar -x -C ../release_5.0
+    make -C ../release_5.0 signoff
+
+Its layout is the frozen outline's layout of this release.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The derivative's static drop rests on the assumed bump array (40 um, the
+  first bump at (11.5, 12.0) um, as for the frozen outline): the compact L
+  holds four bumps of each rail, and the drop at 0.800 ns is 2.66% (VDD). A
+  chip that places the slice on another phase of its bump array must check
+  the drop again.
+- The limitations of release 5.0 below stand for both outlines.
+
 Release 5.0
 -----------
 

@@ -1003,7 +1003,8 @@ The same 30 um spare grid gives 3 by 4 clusters over the west leg
 clusters with 288 cells and ties. The decap target is half of the 5,345 um2
 left free after the repairs of the global-route stage at 16.9 fF/um2: 45 pF
 (frozen outline: 50 pF in about 8,250 um2 free). The stall copies stay within 15 um
-of the stall pin, and the farthest clock gate lies 137 um from it.
+of the stall pin, and the farthest clock gate lies 122.5 um from it at
+placement (143.6 um in the frozen outline).
 
 Without fences the placer splits level 1 between the two quarters of the west
 leg (51.5% of its registers in the south-west), puts level 2 about the
@@ -1013,6 +1014,13 @@ The floorplan check holds level 1 to at least 45% and level 2 to at least 40%
 in the south-west, and level 3 to at least 90% in the south-east. Level 3
 then lies about 80 um east of the bias unit, whose scale register feeds its
 products across the south leg; that path closes at sign-off with the others.
+
+.. figure:: ../runs/floorplan-units-compact.png
+   :width: 600
+
+   Routed layout of the compact outline coloured by unit, with spares,
+   decaps, the SRAMs and the pins by interface (``make unit-picture`` on the
+   compact layout of record, run r40).
 
 The notch left for the level-1 decoder is 82.512 x 51.570 um, 8.964 um
 narrower and 5.670 um lower than the frozen one, and the level-1 LLR pins

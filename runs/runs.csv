@@ -61,3 +61,5 @@ r38,eed5897,release,func,12.6,0,9.9,,0,3946.2,25427,release 5.0 (commit eed5897)
 r39,eed5897,parasitics,func,10.0,,10.0,,,,,extraction comparison on release 5.0's layout (r38's build): flow's setup +9.99 against sign-off's +12.57 ps at 0.800 ns and +118.99 against +121.57 ps at 0.909 ns; a difference of 2.58 ps against the 2 ps limit so make parasitics-compare fails at both grades; hold +10.00 against +9.93 ps
 r39,eed5897,handoff,func,10.0,,8.0,,,,,plain constraints against the helper's on the hand-off parasitics: worst setup +9.99 ps in both; hold +7.99 against +10.00 ps; four port paths -5.6 to +19.7 ps; hand-off self-test 18 of 18 damages fail
 r39,eed5897,notch,trial,,,,,0,,,notch trial and overlap trial on release 5.0's views give release 1.0's results; slice metal 0.049 um (M2) and pins 0.100 um from the notch on the merged GDS
+r40,90cb381,signoff,func,12.5,0,9.9,0,0,3981.7,,compact trial c60a: frozen outline's rules in the compact outline (165.024 x 103.140 um); static drop VDD 5.06% at 0.800 ns and 4.41% at 0.909 ns fails; 46.38 and 39.64 mW at line rate
+r40,71eef2c,release,signoff,9.7,0,10.2,0,0,3986.8,25675,compact layout of record c60b: stage-2 pair at the south-east leg's west end and 2.0 um M8 and M9 straps; SIGNOFF PASS at 0.800 ns (46.32 mW; drop 2.66%) and 0.909 ns (+118.7 ps; 39.56 mW; 2.30%) with --record
