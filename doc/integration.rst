@@ -11,8 +11,10 @@ into ``build/flow/final/`` and signs off at both grades, in
 ``build/signoff/full_1250/`` and ``build/signoff/full_1100/`` (run r37 in the
 working checkout, r38 from a clean clone of commit eed5897). Its pins, pin
 order and outline are those of every release since 1.0, and the abstract is
-release 4.0's file byte for byte. Figures of earlier layouts are marked with
-their release and run. Every figure names the run that made it.
+release 4.0's file byte for byte. Release 6.0 keeps that layout and adds a
+compact derivative in a smaller outline (section Compact derivative). Figures
+of earlier layouts are marked with their release and run. Every figure names
+the run that made it.
 
 Outline
 -------

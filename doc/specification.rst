@@ -1031,8 +1031,8 @@ port budgets and pin order are the same.
 Regions
 ~~~~~~~
 
-The L is three quarters of the die's bounding box, split at the notch corner
-(91.476, 57.240): north-west, south-west and south-east, each with about
+In the frozen outline the L is three quarters of the die's bounding box,
+split at the notch corner (91.476, 57.240): north-west, south-west and south-east, each with about
 5,000 um2 of core. The stage-1 pair stands in the south-east corner of the
 north-west quarter, 15 um off the notch. The stage-2 pair stands on the south
 edge in the middle of the south-east quarter (its west edge at
@@ -1138,8 +1138,9 @@ Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
 The grid has rails on M1 and M2, straps on M5 to M7 and a mesh on M8 and M9,
-which carry nothing else. The straps of each rail on M7 to M9 stand at a
-pitch of 10.8 um. Each SRAM is taken as its Liberty view's power plus 2.5 mW
+which carry nothing else. In the frozen outline the straps of each rail on
+M7 to M9 stand at a pitch of 10.8 um, 1.6 um wide on M8 and M9 (section
+Compact outline gives the compact outline's mesh). Each SRAM is taken as its Liberty view's power plus 2.5 mW
 (2.85 mW in the 1.25 GHz grade), and the static IR drop stays within 3% per
 rail. Release 5.0 drops 2.07% on VDD and 1.81% on VSS at 0.800 ns over the
 line-rate window, and 1.80% and 1.58% at 0.909 ns (run r37).

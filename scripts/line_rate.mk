@@ -91,7 +91,7 @@ line-rate-check:
 line-rate-check-selftest: $(WORKLOAD_DIR)/$(GRADE_CONFIG)_workload.toml
 	$(LINE_RATE_CHECK) --selftest --run $(SIGNOFF_DIR) --config signoff/$(GRADE_CONFIG).toml \
 	    --workload-run $(call workload_out,$(GRADE_CONFIG),$(FLOW)) --workload-config $< \
-	    --workdir $(LINE_RATE_DIR)/selftest_$(GRADE)
+	    --workdir $(LINE_RATE_DIR)/selftest_$(GRADE_CONFIG)
 
 # WORKLOAD CONFIGURATIONS
 # Only the [power] window differs from the release's configuration. Any other difference stops the rule.
