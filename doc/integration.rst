@@ -964,7 +964,7 @@ Nothing else changes for the chip.
 Release 6.0 for the top level
 -----------------------------
 
-Release 6.0 ({R60}) changes nothing in the released macro: its layout is
+Release 6.0 changes nothing in the released macro: its layout is
 release 5.0's DEF byte for byte, and its views are release 5.0's. It adds the
 compact derivative (section Compact derivative), which a chip may take in
 place of the released macro where its level-1 decoder fits the compact

@@ -17,7 +17,7 @@ frozen outline is the chip's contract; a chip whose level-1 decoder fits the
 smaller notch (82.512 x 51.570 um) can take the derivative, which saves
 0.251 mm2 over 64 slices and 0.224 mm2 over 57.
 
-Release 6.0 is commit {R60} (tag ``v6.0``). {R60RUN}
+Run r40 signed the derivative off in the working checkout.
 
 What changed
 ~~~~~~~~~~~~
