@@ -155,6 +155,107 @@ outline, and the floorplan check passes on the placed and the routed layout (10 
 after sign-off that ``make signoff`` runs for the compact outline (the ECO stage, clock, stall and hold
 reports, scan shift, workload power) are recorded with the release run, r41.
 
+Setup by class of endpoint
+--------------------------
+
+``make grade-budget OUTLINE=compact`` on the layout of record with each sign-off run's parasitics, at
+0.800 ns::
+
+    clk 800.0 ps from constraints/mld_slice_1250_func.sdc
+    failing endpoints: 0 of 10599, worst setup slack 8.1 ps, total 0.0 ps
+    class                              endpoints   failing     worst  worst path
+    SRAM read                                486         0     566.8  u_stage2.u_ram_hi.u_macro -> u_stage2.capture_a[100]$_DFF_P_/D
+    SRAM write                               279         0     391.4  u_ctrl.phase$_DFF_P_ -> u_stage2.u_ram_lo.u_macro/we_in
+    bias table broadcast                     225         0      28.9  u_bias.u_level2_builder.difference[75]$_DFF_P_ -> g_lane[1].u_level2.llr[1]$_DFF_P_/D
+    clock-gate enables                        24         0      89.7  smp_valid -> u_scale_gate.u_icg/ENA
+    controller, bias unit and ring          2669         0      37.6  carry_scale[2][0]$_DFF_P_ -> u_bias.u_level2_builder.threshold[50]$_DFF_P_/D
+    delay stage logic                       1368         0     166.2  u_stage1.output_control[0]$_DFF_P_ -> u_bias.u_queue1.head[20]$_DFF_P_/D
+    input ports                               84         0     100.3  scan_in[7] -> g_lane[6].u_level1.minimum_one[5]$_DFF_P_/SI
+    into level-1 lanes                       122         0      30.3  sample_port[31]$_DFF_P_ -> g_lane[5].u_level1.product[12]$_DFF_P_/D
+    into level-2 lanes                       120         0      29.5  carry_sample[2][43]$_DFF_P_ -> g_lane[7].u_level2.product[13]$_DFF_P_/D
+    into level-3 lanes                       155         0      23.4  stage2_sample[7]$_DFF_P_ -> g_lane[1].u_level3.product[13]$_DFF_P_/D
+    level 1 to the notch pins                146         0     237.7  u_ctrl.level1_fs[7]$_DFF_P_ -> llr1_fs
+    level 2 and 3 to the east pins           292         0     116.5  u_ctrl.level2_late_fs[7]$_DFF_P_ -> llr2_fs
+    level-1 decision return                  127         0      95.4  decision1_repeat[4]$_DFF_P_ -> g_lane[4].u_level2.multiple_q[6]$_DFF_P_/D
+    level-1 lane arithmetic                 2630         0       8.1  g_lane[2].u_level1.g_metric[1].metric_q[1]$_DFF_P_ -> g_lane[2].u_level1.minimum_one[2]$_DFF_P_/D
+    level-2 lane arithmetic                  375         0      15.8  g_lane[6].u_level2.one_low_q$_DFF_P_ -> g_lane[6].u_level2.llr[3]$_DFF_P_/D
+    level-3 lane arithmetic                  347         0      20.1  g_lane[1].u_level3.first_bit$_DFF_P_ -> g_lane[1].u_level3.candidate[1][0]$_DFF_P_/D
+    other                                    733         0     560.5  level1_scale[1]$_DFF_P_ -> level1_scale[0]$_DFF_P_/SI
+    out of level-1 lanes                      53         0     549.8  g_lane[4].u_level1.llr[0]$_DFF_P_ -> level1_repeat[24]$_DFF_P_/D
+    out of level-2 lanes                       6         0     589.7  g_lane[5].u_level2.multiple_q[13]$_DFF_P_ -> u_stage2.assembly_low[49]$_DFF_P_/SI
+    out of level-3 lanes                      52         0     593.6  g_lane[1].u_level3.product[5]$_DFF_P_ -> u_bias.level2_priors[23]$_DFF_P_/SI
+    stall, copies to enables                 109         0     327.1  u_ctrl.stall_copy_l3$_SDFF_PP0_ -> u_bias.u_active3_gate.u_icg/ENA
+    stall, port to copies                      4         0     140.6  stall -> u_ctrl.stall_copy_l2$_SDFF_PP0_/D
+    transport to level 3                     193         0     140.3  scan_in[2] -> transport_level1_bits[7]$_DFF_P_/SI
+
+and the worst class figures at 0.909 ns::
+
+    clk 909.0 ps from constraints/mld_slice_func.sdc
+    failing endpoints: 0 of 10599, worst setup slack 117.1 ps, total 0.0 ps
+    class                              endpoints   failing     worst  worst path
+    SRAM read                                486         0     675.8  u_stage2.u_ram_hi.u_macro -> u_stage2.capture_a[100]$_DFF_P_/D
+
+Every class keeps at least 8 ps at 0.800 ns. The scale broadcast into the level-3 lanes, which crosses the
+south leg (review row N2), keeps 23.4 ps; the level-1 decision return keeps 95.4 ps. Hold keeps 10.2 ps at
+FF, on scan shifts inside the bias unit (``scripts/worst_paths.py``).
+
+Power by unit
+-------------
+
+The power budgets of the layout of record (``make -f scripts/power.mk power-budget`` on each sign-off run,
+generated files runs/power-budget-6.0-compact-1250-line.rst, -1100-line.rst and -1250-workload.rst) give the
+logic by unit at line rate, in mW, against the frozen outline's (runs/power-budget-5.0-1250-line.rst and
+-1100-line.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - frozen, 0.800 ns
+     - compact, 0.800 ns
+     - frozen, 0.909 ns
+     - compact, 0.909 ns
+   * - level-1 lanes
+     - 8.295
+     - 8.289
+     - 6.385
+     - 6.381
+   * - level-2 lanes
+     - 2.897
+     - 2.995
+     - 2.371
+     - 2.447
+   * - level-3 lanes
+     - 1.958
+     - 1.875
+     - 1.632
+     - 1.558
+   * - clock tree (``clk``)
+     - 3.091
+     - 3.130
+     - 2.720
+     - 2.755
+   * - port and transport registers
+     - 2.533
+     - 2.502
+     - 2.187
+     - 2.161
+   * - delay stages, controller, bias unit, ring and its clock tree
+     - 1.941
+     - 1.931
+     - 1.712
+     - 1.703
+   * - **logic**
+     - **20.714**
+     - **20.721**
+     - **17.007**
+     - **17.004**
+
+Level 2 draws 0.1 mW more, since it now gathers about the stage-2 pair and the bias unit, and level 3
+0.08 mW less, since it sits by the east pins. Over the whole workload the compact slice draws 41.54 mW at
+0.800 ns and 36.01 mW at 0.909 ns (``make workload-power``), against the frozen outline's 41.53 and
+36.00 mW.
+
 Not checked here
 ----------------
 
