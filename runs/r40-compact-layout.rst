@@ -19,7 +19,11 @@ was reviewed before the layout of record (design review, rows N1 to N7).
 Trials
 ------
 
-Both trials ran from the floorplan to GDS in 2 min 30 s on 8 threads, and were signed off at both grades.
+Both trials ran from the floorplan to GDS in 2 min 30 s on 8 threads, and were signed off at both grades,
+because the figure that decides between them, the static drop, needs the routed layout. At global route
+each was judged by its timing at 0.800 ns and overflow. The power estimate at global route over the line-rate
+window at 0.800 ns (``make power-estimate OUTLINE=compact``) was run on c60b only, after its sign-off: logic
+21.14 mW, against 21.18 mW for the frozen outline's layout at the same stage (trial g50a, run r37).
 
 .. list-table:: Trials of the compact outline (sign-off at line rate, 0.800 ns / 0.909 ns)
    :header-rows: 1
