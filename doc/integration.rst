@@ -672,7 +672,7 @@ level-1 decoder fits a smaller notch (specification, section Compact
 outline). It is the same netlist, laid out by ``make signoff`` into
 ``build/flow_compact/`` and signed off at both grades with
 signoff/mld_slice_compact_1250.toml and signoff/mld_slice_compact.toml (run
-r40). Its views lie in ``build/handoff_compact/``, and every file name starts
+r40, and from a clean clone in run r41). Its views lie in ``build/handoff_compact/``, and every file name starts
 ``mld_slice_compact`` (``mld_slice_compact.lef``, ``mld_slice_compact.gds``,
 ``mld_slice_compact_slow.lib`` and so on, down to
 ``mld_slice_compact_ring_map.csv``), so that a chip library cannot take one
@@ -964,7 +964,8 @@ Nothing else changes for the chip.
 Release 6.0 for the top level
 -----------------------------
 
-Release 6.0 changes nothing in the released macro: its layout is
+Release 6.0 (commit 1b76914, tag ``v6.0``, signed off in runs r40 and, from
+a clean clone, r41) changes nothing in the released macro: its layout is
 release 5.0's DEF byte for byte, and its views are release 5.0's. It adds the
 compact derivative (section Compact derivative), which a chip may take in
 place of the released macro where its level-1 decoder fits the compact

@@ -17,7 +17,12 @@ frozen outline is the chip's contract; a chip whose level-1 decoder fits the
 smaller notch (82.512 x 51.570 um) can take the derivative, which saves
 0.251 mm2 over 64 slices and 0.224 mm2 over 57.
 
-Run r40 signed the derivative off in the working checkout.
+Release 6.0 is commit 1b76914 (tag ``v6.0``). Run r40 signed the derivative
+off in the working checkout, and in run r41 a clean clone of the release
+commit passed ``make signoff`` (``SIGNOFF PASS`` for all four configurations
+and every step after them, 79 min 40 s), ``--release`` of all four
+configurations and the hand-off check of both outlines, with the frozen
+layout of run r37 and the compact layout of run r40 byte for byte.
 
 What changed
 ~~~~~~~~~~~~

@@ -63,3 +63,4 @@ r39,eed5897,handoff,func,10.0,,8.0,,,,,plain constraints against the helper's on
 r39,eed5897,notch,trial,,,,,0,,,notch trial and overlap trial on release 5.0's views give release 1.0's results; slice metal 0.049 um (M2) and pins 0.100 um from the notch on the merged GDS
 r40,90cb381,signoff,func,12.5,0,9.9,0,0,3981.7,,compact trial c60a: frozen outline's rules in the compact outline (165.024 x 103.140 um); static drop VDD 5.06% at 0.800 ns and 4.41% at 0.909 ns fails; 46.38 and 39.64 mW at line rate
 r40,71eef2c,release,signoff,9.7,0,10.2,0,0,3986.8,25675,compact layout of record c60b: stage-2 pair at the south-east leg's west end and 2.0 um M8 and M9 straps; SIGNOFF PASS at 0.800 ns (46.32 mW; drop 2.66%) and 0.909 ns (+118.7 ps; 39.56 mW; 2.30%) with --record
+r41,1b76914,release,func,9.7,0,9.9,,0,3986.8,25675,release 6.0 (commit 1b76914) from a clean clone: make signoff passes all four configurations side by side with every step after them (79 min 40 s); --release of all four; handoff-check 13/0 for both outlines; DEFs equal to r37 (frozen) and r40 (compact); frozen LEF equal to release 4.0's
