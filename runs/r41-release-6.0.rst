@@ -54,6 +54,7 @@ one. The routed DEFs equal the working checkout's: the frozen outline's sha256 6
 the compact outline's ae9a4c54...625d (run r40's). The frozen LEF equals release 4.0's (md5 4ee0efd3...),
 and the compact LEF is ``mld_slice_compact.lef`` (md5 b899d7c6...). Every figure of runs r38 and r40 stands.
 
-CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit 4bd25b8, which differs from the
-release commit only in documents and in the working folder of the line-rate self-test, which CI does not
-run: 13 passed, 0 failed in 8 min 17 s, alone on the machine.
+CI (``.ci/run`` on a clean clone with an empty HOME, alone on the machine) passed on commit 798a44a, which
+adds only this record and documents to the release commit: 13 passed, 0 failed in 9 min 50 s, the longest
+lane the sign-off command's bench, coverage and mutants (9 min 45 s). Commit 4bd25b8 had passed in 8 min
+17 s.
