@@ -382,7 +382,7 @@ module mld_slice_tb;
   // CORE SIDE
   // Inputs are driven and outputs read at the falling edge, for the rising
   // edge that follows. An edge is a transfer when the core is out of reset
-  // and stall was low at the edge before, or the edge before was in reset.
+  // and stall was low at the edge before, the first edge after a reset too.
   // The synchronizers are unknown until rst_n has passed them, so nothing is
   // judged before the first edge in reset.
   longint cycle = 0;
@@ -498,7 +498,7 @@ module mld_slice_tb;
     // test_mode bypasses the reset synchronizers
     in_reset_now = test_mode ? !rst_edge1 : !rst_edge3;
     in_reset_next = test_mode ? !rst_drive : !rst_edge2;
-    xfer_next = !in_reset_next && (in_reset_now || !stall) && (reset_acted || in_reset_now);
+    xfer_next = !in_reset_next && !stall && (reset_acted || in_reset_now);
 
     seen = {llr1_valid, llr1_fs, llr1_data, llr2_valid, llr2_fs, llr2_data, llr3_valid, llr3_fs, llr3_data};
     if (in_reset_now) reset_acted = 1'b1;
@@ -1218,6 +1218,23 @@ module mld_slice_tb;
     repeat (7) @(negedge clk);
     core_reset(5);
     repeat (20) @(negedge clk);
+    stall_force = 1'b0;
+    stalls(10, 10);
+    wait_live();
+    wait_transfers(400);
+
+    // stall held high across a core reset until the ring has sent the set
+    // again, with a frame start on the port at the first edge after the
+    // reset: that edge is no transfer, so nothing is taken before the stall
+    // ends
+    stalls(0, 0);
+    @(negedge clk);
+    stall_force = 1'b1;
+    repeat (7) @(negedge clk);
+    reset_fs_junk = 1'b1;
+    core_reset(5);
+    repeat (400) @(negedge clk);
+    reset_fs_junk = 1'b0;
     stall_force = 1'b0;
     stalls(10, 10);
     wait_live();
