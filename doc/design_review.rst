@@ -43,9 +43,14 @@ First review
      - The decoders hold the stall while ``rst_n`` pulses. The gated clocks
        are off, so control state keeps its old values.
      - serious
-     - The stall copies are held at 0 while the core reset is asserted.
+     - Every clock gate whose registers take the core reset is opened by the
+       synchronized reset itself. The stall copies follow the port in reset
+       too, so the first edge after a core reset is a transfer only if the
+       stall was low at the edge before.
      - bench run ``test=resets`` (core reset with the stall held high across
-       it); the four-state reset check (tests/reset_x) with the stall high
+       it until the ring has sent the set again, and a frame start on the port
+       at the first edge after the reset); the four-state reset check
+       (tests/reset_x) with the stall high
    * - R4
      - The new scale reaches the active set one cycle late and the table two
        cycles late, so the frame-start symbol is demapped with the old bias.

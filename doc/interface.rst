@@ -331,9 +331,7 @@ Where requests meet
    * - ring reset in mid-traffic
      - the core keeps running with its set
    * - stall held high across a core reset
-     - the reset acts in full. The stall copies were held at 0, so the first
-       edge after the reset is a transfer whatever the stall, and the stall
-       applies again from the next edge. A sample offered at that edge is
-       taken and dropped, because no set can be live so soon after a reset. If
-       the source offers a frame start there and again at the next transfer,
-       the second is ignored and counts as a frame-start error.
+     - the reset acts in full. The first edge after the reset is a transfer
+       only if ``stall`` was low at the edge before, as at any other edge, so
+       a sample held on the port through the stall is taken once, at the
+       first transfer after the stall ends

@@ -479,7 +479,7 @@ clock domain by a two-stage synchronizer, for assertion as well as release, so
 no flip-flop sees an asynchronous reset and a reset can never tear a register
 group in the middle of a load. Behind the synchronizer the resets are
 synchronous, and only control state is reset: valid bits, pointers, queue
-counts, the stall copies and the ring registers. The handshakes of the two
+counts and the ring registers. The handshakes of the two
 crossings have no reset (sections Ring crossing and Status crossing).
 
 .. list-table:: Resets
@@ -509,16 +509,20 @@ crossings have no reset (sections Ring crossing and Status crossing).
      - all of the above, the shadow's valid flag and ``fs_close``
      - the handshakes of both crossings
 
-The core is in reset from the second ``clk`` edge after ``rst_n`` is sampled
-low up to the second edge after it is sampled high. The first sample can be
-taken in the cycle after that, and the first edge after a core reset is a
-transfer whatever the stall, because the stall copies were held at 0. The ring
-domain behaves the same way on ``ring_clk``.
+The core is in reset at every ``clk`` edge from the second after ``rst_n`` is
+sampled low through the first after it is sampled high. The second edge after
+``rst_n`` is sampled high is the first that can be a transfer, and like any
+other edge it is one only if ``stall`` was low at the edge before. The ring
+domain is in reset at every ``ring_clk`` edge from the second after
+``ring_rst_n`` is sampled low through the first after it is sampled high, and
+the second edge after it is sampled high is the first at which the ring can
+shift, capture or take an update.
 
-- While the core is in reset no port of the core accepts a transfer, every
-  output valid is low, and the stall copies are held at 0 so that every clock
-  gate is open and the synchronous resets reach the gated registers even when
-  the decoders hold the stall.
+- While the core is in reset no port of the core accepts a transfer and every
+  output valid is low. The stall copies follow the port in reset as at any
+  other edge, and each clock gate whose registers take the reset is opened by
+  the reset itself, so the synchronous resets reach the gated registers even
+  when the decoders hold the stall.
 - The core holds ``want`` high from its reset until it copies a set. The ring
   answers with a transfer of its shadow if the shadow holds a set, so a core
   reset alone gets the programmed values back at the first frame start after

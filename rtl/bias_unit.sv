@@ -90,7 +90,7 @@ module bias_unit (
 
   clock_gate u_control_gate (
     .clk      (clk),
-    .enable   (~stall_ctrl),
+    .enable   (~stall_ctrl | core_reset),
     .scan_en  (scan_en),
     .gated_clk(control_clk)
   );

@@ -179,7 +179,7 @@ module delay_stage #(
   // OUTPUT REGISTER
   clock_gate u_output_gate (
     .clk      (clk),
-    .enable   (~read_stall),
+    .enable   (~read_stall | reset),
     .scan_en  (scan_en),
     .gated_clk(output_clk)
   );

@@ -133,20 +133,13 @@ module pipe_ctrl (
   logic [8:0] drain_count2;
 
   // STALL COPIES
-  // Every copy is held at 0 while the core is in reset, so every clock gate is open for the synchronous resets.
-  // The first edge after a reset is therefore a transfer whatever the stall was.
+  // The copies follow the port in reset too, so the first edge after a core reset is a transfer only if the
+  // stall was low at the edge before. Every gate whose registers take the synchronous reset opens with it.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      stall_copy_l1 <= 1'b0;
-      stall_copy_l2 <= 1'b0;
-      stall_copy_l3 <= 1'b0;
-      stall_copy_ctrl <= 1'b0;
-    end else begin
-      stall_copy_l1 <= stall;
-      stall_copy_l2 <= stall;
-      stall_copy_l3 <= stall;
-      stall_copy_ctrl <= stall;
-    end
+    stall_copy_l1 <= stall;
+    stall_copy_l2 <= stall;
+    stall_copy_l3 <= stall;
+    stall_copy_ctrl <= stall;
   end
 
   assign stall_l1 = stall_copy_l1;
@@ -155,8 +148,6 @@ module pipe_ctrl (
   assign stall_ctrl = stall_copy_ctrl;
 
   // CLOCK GATES
-  // The reset opens the gates of the control pipelines at once, so every output valid falls at the first
-  // edge of a reset even while the stall copies still hold a stall from before it.
   clock_gate u_level1_gate (
     .clk      (clk),
     .enable   (~stall_copy_l1 | core_reset),
@@ -187,7 +178,7 @@ module pipe_ctrl (
 
   clock_gate u_control_gate (
     .clk      (clk),
-    .enable   (~stall_copy_ctrl),
+    .enable   (~stall_copy_ctrl | core_reset),
     .scan_en  (scan_en),
     .gated_clk(control_clk)
   );

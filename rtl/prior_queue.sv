@@ -48,7 +48,7 @@ module prior_queue #(
   // CLOCK GATES
   clock_gate u_count_gate (
     .clk      (clk),
-    .enable   (~stall),
+    .enable   (~stall | reset),
     .scan_en  (scan_en),
     .gated_clk(count_clk)
   );
