@@ -242,16 +242,31 @@ Programming
 
 The top level shifts the 13 bytes of the ring with address 0 first and then
 pulses ``ring_update``. The decoder latencies D1 and D2 are counted in
-``clk`` cycles, 64 to 500, which is 58.2 to 454.5 ns at 1.1 GHz and 51.2 to
-400.0 ns at 1.25 GHz. A decoder that needs more than 400 ns cannot serve the
-1.25 GHz grade: its latency would be clamped to 500 cycles and set
-``clamped``. The slice's own latencies are cycles too: 7 from a sample to its
-level-1 LLR and 5 from a decision to the next level's LLR, which is 6.4 and
-4.5 ns at 1.1 GHz and 5.6 and 4.0 ns at 1.25 GHz. The set reaches the core
-within about 8 ``ring_clk``
-cycles and applies at the next frame start with room in the queues. The
-decoders must switch to the new latencies at that frame: decoder 1 from its
-level-1 LLR on, and decoder 2 from its level-2 LLR on. Status can be read back
+transfers, 64 to 500, which is 58.2 to 454.5 ns at 1.1 GHz and 51.2 to
+400.0 ns at 1.25 GHz without stalls. A decoder that needs more than 400 ns
+cannot serve the 1.25 GHz grade: its latency would be clamped to 500
+transfers and set ``clamped``. The slice's own latencies are transfers too:
+7 from a sample to its level-1 LLR and 5 from a decision to the next level's
+LLR, which is 6.4 and 4.5 ns at 1.1 GHz and 5.6 and 4.0 ns at 1.25 GHz
+without stalls. The set reaches the core within about 8 ``ring_clk`` cycles
+and applies at the next frame start with room in the queues. The decoders
+must switch to the new latencies at that frame: decoder 1 from its level-1
+LLR on, and decoder 2 from its level-2 LLR on.
+
+No port marks the frame at which a set applies, so a set that changes D1 or
+D2 must be written where that frame is known. Its ``ring_update`` edge must
+come at least D1 + D2 + 12 transfers after the last frame start, with the D1
+and D2 of that frame, and at least 4 ``clk`` cycles before the next frame
+start F, with no other update in between. The set then applies at F. Sets
+that change only the priors may come at any time.
+
+The bounds follow from the design. The core copies the set at the third or
+fourth ``clk`` edge after the ``ring_update`` edge, whether the slice is
+stalled or not, and a copy up to the edge that takes F counts for F
+(specification, section Latency changes and drains). The set of the last
+frame start leaves flight when that frame start's level-2 decision is taken,
+D1 + D2 + 12 transfers after it (interface specification, section Decision
+return), so F finds room in the queues. Status can be read back
 with ``ring_capture`` followed by 13 shifts. The register map is delivered as
 ``ring_map.csv``, the same file that the interface specification shows as its
 table.
@@ -902,8 +917,8 @@ chip only these change:
   ``mld_slice_func.sdc`` stays the 1.1 GHz grade's.
 - Latencies: 7 cycles from a sample to its level-1 LLR and 5 from a decision
   to the next level's LLR, as before, which is 5.6 and 4.0 ns at 1.25 GHz.
-  The decoders' latencies of 64 to 500 cycles are 51.2 to 400 ns at
-  1.25 GHz (section Programming).
+  The decoders' latencies of 64 to 500 transfers are 51.2 to 400 ns at
+  1.25 GHz without stalls (section Programming).
 - Power a slice at the workload: 50.2 mW at 1.25 GHz and 43.0 mW at 1.1 GHz
   (release 3.0: 43.0 mW); for the chip 2.86 W (57 slices) and 2.75 W (64
   slices). At line rate: 58.1 mW and 48.6 mW a slice, 3.31 W and 3.11 W for
@@ -990,4 +1005,6 @@ What the top level checks itself
   exceptions, with their reasons.
 - The bumps over each slice follow the pattern above, or the static drop is
   taken again with the real ones.
-- The decoders switch latency at the frame that the ring's update applies to.
+- The decoders switch latency at the frame that the ring's update applies to,
+  with each update that changes D1 or D2 written under the rule of section
+  Programming.

@@ -232,8 +232,8 @@ Known limitations of 4.0
   at 1.1 GHz (3.11 W for 64), above the chip's 2.88 W in both grades.
 - The workload toggles 8.4% more nets a cycle at 0.800 ns than at 0.909 ns on
   the same layout, since the ring's set reaches the core at a later frame.
-- The decoders' latency range of 64 to 500 cycles is 51.2 to 400 ns at
-  1.25 GHz (58.2 to 454.5 ns at 1.1 GHz).
+- The decoders' latency range of 64 to 500 transfers is 51.2 to 400 ns at
+  1.25 GHz (58.2 to 454.5 ns at 1.1 GHz) without stalls.
 - No equivalence self-test planted in a lane of the slice is decided
   (exit 2), because the lanes reach the ports only with a parameter set that
   the reset-less handshake delivers. Both such self-tests are listed misses

@@ -441,9 +441,10 @@ full.
   With several changes in flight, each symbol's own decision time decides.
 - A set leaves flight when the level-2 decision of its frame start is taken,
   or when it is cleared.
-- Whether a set applies at F is decided at the edge after F is taken. Pops and
-  clears of that same transfer count, and a set that reaches the pending
-  register while F waits in a stall counts as well.
+- Whether a set applies at F is decided at the first transfer after F, from
+  the pending set and the sets in flight as they stand before that edge:
+  pops, clears and copies up to the edge that took F count, and so does a
+  copy while F waits in a stall; those at the deciding edge do not.
 
 An out-of-range latency is clamped to 64 or 500 when the ring takes it, and
 the sticky status bit ``clamped`` is set.
@@ -546,7 +547,8 @@ Ring crossing
 The crossing is a four-phase request and acknowledge on levels, each through a
 two-stage synchronizer. The ring writes the shadow and raises the request at
 the same edge for an accepted ``ring_update``, and raises it without a write
-when the core asks with ``want`` and the shadow holds a set. The core copies
+when the core asks with ``want`` and the shadow holds a set. The ring starts
+no transfer while it is in reset. The core copies
 the shadow into its pending register at the first ``clk`` edge at which it
 sees the request while its acknowledge is low, and the acknowledge follows the
 synchronized request at every ``clk`` edge, so the handshake never waits for a
@@ -582,8 +584,8 @@ masked while the core is in reset.
        completes, with a copy if the core sees the request outside its reset
        and without one otherwise. The core holds ``want`` high from its reset
        until it copies a set, and the ring sends its shadow again whenever the
-       handshake is idle, so the core applies the programmed set at the first
-       frame start after that transfer
+       handshake is idle and the ring is out of its reset, so the core applies
+       the programmed set at the first frame start after that transfer
    * - both, in any order and overlap
      - the ring clears the shadow's valid flag while it sees both resets. A
        transfer under way completes, and the core takes its set if it sees
@@ -1532,7 +1534,7 @@ SLVT cap, the layers, the IR limit, the outline and the pins.
    * - mode files
      - mld_slice_func.sdc, mld_slice_shift.sdc
      - mld_slice_1250_func.sdc, mld_slice_1250_shift.sdc
-   * - decoder latencies of 64 to 500 cycles
+   * - decoder latencies of 64 to 500 transfers, without stalls
      - 58.2 to 454.5 ns
      - 51.2 to 400 ns
 
