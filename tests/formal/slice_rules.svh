@@ -18,7 +18,7 @@
     first_cycle <= 1'b0;
     reset_edges <= !core_reset ? 3'd0 : (reset_edges == 3'd4) ? 3'd4 : reset_edges + 3'd1;
     if (core_reset && reset_edges == 3'd3) started <= 1'b1;
-    if (core_reset && transfer) reset_seen <= 1'b1;
+    if (core_reset) reset_seen <= 1'b1;
   end
 
   // The first cycle enables the common start of both copies (miter_prep.py).
@@ -48,8 +48,9 @@
     return (age == 7'd127) ? age : age + 7'd1;
   endfunction
 
+  // The queue counts clear at every reset edge, stalled or not, so the trackers follow reset edges too.
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (transfer || core_reset) begin
       fs_before <= returned1[1];
       if (`ORIGINAL_BIAS.u_queue1.write_first)
         head_age <= `ORIGINAL_BIAS.u_queue1.land_first ? 7'd0 : older(second_age);
@@ -93,9 +94,8 @@
 `ifndef WITHOUT_LEMMAS
   always @(posedge clk) begin
     assert (reset_seen || !started);
-    // The reset clears the stall copies and the control pipelines at every edge.
+    // The reset clears the control pipelines at every edge, stalled or not.
     if (reset_edges != 3'd0) begin
-      assert (!`ORIGINAL_CTRL.stall_l1 && !`ORIGINAL_CTRL.stall_l2 && !`ORIGINAL_CTRL.stall_l3 && !`ORIGINAL_CTRL.stall_ctrl);
       assert (!`ORIGINAL_CTRL.sample_valid && !`ORIGINAL_CTRL.frame_start);
       assert (`ORIGINAL_CTRL.level1_valid == '0 && `ORIGINAL_CTRL.level1_fs == '0 && `ORIGINAL_CTRL.level1_drain == '0);
       assert (`ORIGINAL_CTRL.level2_valid == '0 && `ORIGINAL_CTRL.level2_fs == '0 && `ORIGINAL_CTRL.level2_new == '0
@@ -142,10 +142,19 @@
 `endif
 
   // Mutant 92 writes the stage-2 queue head at every transfer while that queue is empty, so its head is
-  // the stage-1 head unless that changed at the last transfer.
+  // the stage-1 head unless that changed at the last transfer. A reset edge in a stall empties the queue
+  // without a write, so the relation holds again from the next transfer on.
   if (MUTANT == 92) begin : g_mutant92
+    logic written = 1'b0;  // a transfer since the last reset edge in a stall
+
+    always_ff @(posedge clk) begin
+      if (transfer) written <= 1'b1;
+      else if (core_reset) written <= 1'b0;
+    end
+
     always @(posedge clk) begin
-      if (reset_seen && !core_reset && count2 == 2'd0 && !head_fresh) begin
+      if (reset_seen && !written) assert (count1 == 2'd0 && count2 == 2'd0);
+      if (reset_seen && written && !core_reset && count2 == 2'd0 && !head_fresh) begin
         assert (`MUTANT_BIAS.u_queue2.head == `MUTANT_BIAS.u_queue1.head[63:0]);
         assert (`MUTANT_BIAS.u_queue2.head_tag == `MUTANT_BIAS.u_queue1.head_tag);
       end
