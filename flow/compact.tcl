@@ -1,10 +1,9 @@
 # OUTLINE
-# The rule of the frozen outline applied to release 5.0's netlist: a 1.6:1 rectangle with its north-east
-# quarter notched, sized so that cells, taps and SRAMs fill 53% of the L-shaped core. 3,626.1 um2 of
-# cells (scan twins counted), 2,809.0 um2 of SRAMs and about 52 um2 of taps give 53.2% on 191 rows of
-# the notch's height, against 52.7% on 192. The notch corner is a whole number of sites and rows, and the
-# die is twice that.
-set die_outline {165.024 103.140 82.512 51.570}
+# The rule of the frozen outline applied to release 6.1's netlist: a 1.6:1 rectangle with its north-east
+# quarter notched, sized so that cells, taps and SRAMs fill 53% of the L-shaped core. The cells, taps and
+# SRAMs give 53.0% on 192 rows of the notch's height, against 53.6% on 191, which release 6.0's smaller
+# netlist took. The notch corner is a whole number of sites and rows, and the die is twice that.
+set die_outline {165.888 103.680 82.944 51.840}
 set pin_table pins_compact.tcl
 
 # SRAM PLACES
@@ -12,7 +11,7 @@ set pin_table pins_compact.tcl
 # it: in the middle of the leg, as in the frozen outline, its 12.7 mW at 0.800 ns came through the
 # straps from that bump and the east end of the leg dropped 5.1% (run r40). Stage 1 keeps its 15 um
 # strip off the notch.
-set stage2_sram_x 82.512
+set stage2_sram_x 82.944
 
 # POWER GRID
 # The L holds four bumps of each rail against six, and the same power comes through them, so the mesh

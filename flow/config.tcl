@@ -32,13 +32,15 @@ set unit_regions {}
 # The region of each level's registers in the placed design and the least share of them that must stand
 # there, as the Floorplan section of the specification gives them. The regions are the three quarters of
 # the die that make the L.
-# Release 5.0's lanes are smaller, and the unfenced placement takes most of level 1 into the emptier
-# south-west: with the level-1 lanes fenced in the north-west the global route was 15% longer and the
-# logic 0.3 mW higher at line rate (trial g50b, run r37), so the table follows the unfenced placement.
+# The unfenced placement takes most of level 1 into the emptier south-west: with the level-1 lanes
+# fenced in the north-west the global route was 15% longer and the logic 0.3 mW higher at line rate
+# (trial g50b, run r37), so the table follows the unfenced placement. Release 6.1's netlist places
+# level 3 whole in the south-east beside the stage-2 pair and splits level 2 between the southern
+# quarters (run r42).
 set region_table {
-    level1 {south-west 0.65}
-    level2 {south-east 0.75}
-    level3 {south-west 0.50}
+    level1 {south-west 0.85}
+    level2 {south-east 0.45}
+    level3 {south-east 0.95}
 }
 set stage2_sram_x 119.954   ;# west edge of the stage-2 pair, which stands in the middle of the south-east leg
 
