@@ -38,7 +38,15 @@ expect_failure "output without a delay" { check_constrained }
 set_output_delay -clock [get_clocks clk] -max 320 $port
 set_output_delay -clock [get_clocks clk] -min 0 $port
 
-set register [$block findInst u_ctrl.stall_copy_ctrl\$_SDFF_PP0_]
+# The controller's stall copy, whatever suffix synthesis gave its flip-flop
+set register ""
+foreach inst [$block getInsts] {
+    if {[string match {u_ctrl.stall_copy_ctrl$*} [$inst getName]]} {
+        set register $inst
+        break
+    }
+}
+if {$register eq ""} { error "selftest: no flip-flop u_ctrl.stall_copy_ctrl" }
 set clock_pin [$register findITerm CLK]
 set clock_net [$clock_pin getNet]
 $clock_pin disconnect
