@@ -23,6 +23,9 @@ PLACED_UTILIZATION_MAX = 60.0
 SLVT_SHARE_MAX = 28.0           # percent of standard cells
 CORE_CHAINS = 8
 RING_CHAINS = 1
+# Cells that a chain's link may pass between two flops or a flop and a port. Hold repair put six buffers
+# and inverters between scan_in[7] and its first flop in release 6.1's compact layout.
+LINK_DEPTH = 16
 DEC1_CORNER_REACH = 10.0        # um from the inner corner
 CLOCK_MIDDLE_REACH = 0.05       # share of the die width from the middle of the south edge
 SRAM_BAND = 3.0                 # um in front of an SRAM's pin edge that must hold rows
@@ -748,7 +751,7 @@ def check_scan(design, masters):
     def next_scan_inputs(net):
         found = []
         frontier = [net]
-        for _ in range(6):
+        for _ in range(LINK_DEPTH):
             following = []
             for current in frontier:
                 for comp, pin in loads[current]:
@@ -763,7 +766,7 @@ def check_scan(design, masters):
 
     def reaches_port(net, port):
         frontier = [net]
-        for _ in range(6):
+        for _ in range(LINK_DEPTH):
             following = []
             for current in frontier:
                 if ("PIN", port) in design["nets"][current]["pins"]:
