@@ -1257,3 +1257,54 @@ database. It found N1 to N7.
      - minor
      - The pair moved (N1), and the text gives its new place.
      - the floorplan check's SRAM places
+
+Review of release 6.1's reset repair
+------------------------------------
+
+Release 6.1 lets the stall copies follow the port in a core reset and opens
+every gate whose registers take the reset with the reset itself (row R3,
+specification, section Resets). The RTL change and the sections Resets,
+Parameter sets, Ring crossing, Status crossing and Stall distribution were
+reviewed against the requirements. Every register with a synchronous reset
+and the gate that clocks it were traced in every module. A four-state bench
+of the review's own drove 4-cycle core resets with a frame start held on the
+port and the stall falling from three cycles before to three cycles after the
+reset's release, in functional and test mode, and 120 random resets of 4 to 8
+cycles under random stalls. It found no fault in the function, and it failed
+on release 6.0's RTL (frame starts taken at edges that are not transfers) and
+on a copy without the reset in the bias unit's control gate. Timing and the
+scan shift were read, not run. It found P1 to P3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Without a reset the controller's stall copy is named
+       ``u_ctrl.stall_copy_ctrl$_DFF_P_`` in the netlist. The placement
+       check's self-test looked it up by its old name (``$_SDFF_PP0_``), got
+       nothing and stopped, so CI's frozen flow group failed.
+     - serious
+     - The self-test finds the copy by its name whatever the suffix.
+     - ``make check-place-selftest`` (CI)
+   * - P2
+     - The specification still described release 5.0 and the release notes
+       ended at 6.0, while the sections on resets gave the new rule, which
+       releases 5.0 and 6.0 do not follow. A reader with a released macro
+       would expect a frame start held across a reset to be taken once.
+     - minor
+     - The specification describes release 6.1, and its release notes say
+       which releases take such a frame start twice.
+     - read
+   * - P3
+     - The list of registers clocked during a stall left out the gated
+       registers that a core reset clocks while the stall is held.
+     - minor
+     - Section Stall distribution says so.
+     - bench run ``test=resets``; the four-state reset check with the stall
+       high

@@ -6,15 +6,14 @@ places 64 copies at 1.1 GHz or 57 at 1.25 GHz, each with a level-1 soft
 decoder in its notch. These notes give what the top level must provide and
 what it can expect from the views. The ports, the transfer rule and the
 register map are in the interface specification. The layout of record is
-release 5.0's, built for ``clk`` at 0.800 ns, that ``make signoff`` builds
+release 6.1's, built for ``clk`` at 0.800 ns, that ``make signoff`` builds
 into ``build/flow/final/`` and signs off at both grades, in
-``build/signoff/full_1250/`` and ``build/signoff/full_1100/`` (run r37 in the
-working checkout, r38 from a clean clone of commit eed5897). Its pins, pin
-order and outline are those of every release since 1.0, and the abstract is
-release 4.0's file byte for byte. Release 6.0 keeps that layout and adds a
-compact derivative in a smaller outline (section Compact derivative). Figures
-of earlier layouts are marked with their release and run. Every figure names
-the run that made it.
+``build/signoff/full_1250/`` and ``build/signoff/full_1100/`` (run r42). Its
+pins, pin order and outline are those of every release since 1.0, and the
+abstract is release 4.0's file byte for byte. A compact derivative in a
+smaller outline comes beside it (section Compact derivative). Figures of
+earlier layouts are marked with their release and run. Every figure names the
+run that made it.
 
 Outline
 -------
@@ -102,18 +101,17 @@ Clocks and resets
 edge too. ``ring_clk`` runs at 100 MHz or less and has no phase relation to
 ``clk``.
 
-Release 5.0's tree has 264 clock buffers and 125 clock gates for 5,030
-flip-flops, 4,824 on ``clk`` and 206 on ``ring_clk`` (cell report and clock
-report of the final layout, r38). The 48 spare flip-flops have their clock
-tied low and are not sinks. The insertion delays below are from the clock
-report of r38 (``make clock-report``, ``scripts/clock_report.py`` on the final
-layout with the parasitics of each grade's sign-off run, derates included),
-which reads the same with either run's parasitics. They are given with BUFx4
-driving each clock port, as in sign-off, and without it, as the timing views
-see the clock port (``scripts/clock_arrival.tcl`` on the hand-off parasitics,
-r38).
+Release 6.1's tree has 271 clock buffers (instances ``clkbuf_*``, 182 of
+them leaves) and 125 clock gates for 5,030 flip-flops, 4,824 on ``clk`` and
+206 on ``ring_clk`` (final DEF and clock report, r42). The 48 spare
+flip-flops have their clock tied low and are not sinks. The insertion delays
+below are from the clock report of r42 (``make clock-report``,
+``scripts/clock_report.py`` on the final layout with the parasitics of the
+0.800 ns sign-off run, derates included). They are given with BUFx4 driving
+each clock port, as in sign-off, and without it, as the timing views see the
+clock port (``scripts/clock_arrival.tcl`` on the hand-off parasitics, r42).
 
-.. list-table:: Insertion delay of release 5.0 (r38), in ps
+.. list-table:: Insertion delay of release 6.1 (r42), in ps
    :header-rows: 1
 
    * - corner
@@ -122,20 +120,20 @@ r38).
      - ``ring_clk`` min / mean / max
      - ``ring_clk`` mean without the driving cell
    * - SS
-     - 180.7 / 191.4 / 202.3
-     - 167.7
-     - 72.1 / 73.7 / 74.5
-     - 56.8
+     - 194.1 / 203.2 / 211.8
+     - 179.4
+     - 66.8 / 67.7 / 68.6
+     - 54.7
    * - TT
-     - 127.6 / 139.2 / 149.3
+     - 140.9 / 149.2 / 159.3
      - not taken
-     - 53.0 / 54.5 / 55.2
+     - 49.2 / 50.1 / 51.2
      - not taken
    * - FF
-     - 98.0 / 110.8 / 121.5
-     - 100.5
-     - 42.0 / 43.5 / 44.2
-     - 36.1
+     - 111.4 / 119.5 / 130.2
+     - 109.2
+     - 39.1 / 40.1 / 41.3
+     - 34.0
 
 The hand-off views have no TT corner, so no arrival without the driving cell
 is taken there. The two ``clk`` means differ by about 24 ps at SS and 10 ps at
@@ -143,20 +141,20 @@ FF. That is mostly the driving cell, and partly the small difference between
 sign-off's extraction and the flow's.
 
 The port budgets count from the sign-off command's own mean over the
-registers, as its port skew check reports it: 191.4 ps at SS, 139.2 ps at TT
-and 110.8 ps at FF for ``clk``, and 73.7, 54.5 and 43.5 ps for ``ring_clk``.
-Both sign-off runs of r38 (0.800 and 0.909 ns) report the same means, and they
-equal the clock report's means to 0.1 ps. The top level's tree must be
-balanced to that latency. It is the same at both grades, since one layout
-serves both.
+registers, as its port skew check reports it: 203.2 ps at SS, 149.2 ps at TT
+and 119.5 ps at FF for ``clk``, and 67.7, 50.1 and 40.1 ps for ``ring_clk``
+(r42). They equal the clock report's means to 0.1 ps. The top level's tree
+must be balanced to that latency. It is the same at both grades, since one
+layout serves both.
 
-Release 4.0's tree (r35) had 345 clock buffers for 6,910 flip-flops and a
-``clk`` mean of 204.8 ps at SS and 119.8 ps at FF (182.7 and 110.2 ps without
-the driving cell). A top level balanced for release 4.0 must therefore move
-its ``clk`` target 13.4 ps earlier at SS and 9.0 ps earlier at FF (15.0 and
-9.7 ps without the driving cell). ``ring_clk`` moves by less than 1 ps.
+Release 5.0's tree (r38) had a ``clk`` mean of 191.4 ps at SS and 110.8 ps
+at FF (167.7 and 100.5 ps without the driving cell) and a ``ring_clk`` mean
+of 73.7 and 43.5 ps. A top level balanced for release 5.0 or 6.0 must
+therefore move its ``clk`` target 11.8 ps later at SS and 8.7 ps later at FF
+(11.7 and 8.7 ps without the driving cell), and its ``ring_clk`` target
+6.0 ps earlier at SS and 3.4 ps earlier at FF.
 
-.. list-table:: Skew of ``clk`` in functional mode, release 5.0 (r38), in ps
+.. list-table:: Skew of ``clk`` in functional mode, release 6.1 (r42), in ps
    :header-rows: 1
 
    * - figure
@@ -164,30 +162,33 @@ its ``clk`` target 13.4 ps earlier at SS and 9.0 ps earlier at FF (15.0 and
      - TT
      - FF
    * - spread over all sinks (clock report)
-     - 21.6
-     - 21.6
-     - 23.4
-   * - port registers, farthest from their own mean (clock report, 369
+     - 17.7
+     - 18.4
+     - 18.8
+   * - port registers, farthest from their own mean (clock report, 368
        registers)
-     - 10.5
-     - 9.8
-     - 10.4
+     - 9.3
+     - 9.0
+     - 9.4
    * - port registers, farthest from the register mean (sign-off's port skew
        check, 238 registers, limit 40 ps at 0.800 ns and 45.45 ps at
        0.909 ns)
-     - 9.7
-     - 10.1
-     - 10.6
+     - 7.2
+     - 7.8
+     - 8.2
 
-Sign-off's check counts 238 port registers in functional mode and 369 in
-shift mode, and the clock report counts 369 in both. The port register
-farthest from the mean in sign-off's check is ``llr3_data[22]``, 9.7 ps after
+Sign-off's check counts 238 port registers in functional mode and 368 in
+shift mode, and the clock report counts 368 in both. The port register
+farthest from the mean in sign-off's check is ``llr1_data[25]``, 7.2 ps after
 it at SS.
 
 The four SRAM clocks are tapped from the upper levels of the tree so that
-they lead the register mean, by 79.2 to 83.5 ps at SS, 56.3 to 60.7 ps at TT
-and 43.7 to 48.0 ps at FF (r38). The SRAMs' 50 ps hold time needs that lead,
-and the specification, section Floorplan and clocking, derives it.
+they lead the register mean, by 74.2 to 103.2 ps at SS, 53.9 to 74.6 ps at
+TT and 42.8 to 58.9 ps at FF (r42). The SRAMs' 50 ps hold time needs that
+lead, and the specification, section Floorplan and clocking, derives it. The
+tree stage placed every lead within 12 ps of 80 ps at SS (80.9 to 88.5 ps);
+in the routed layout ``u_stage1.u_ram_lo`` leads by 103.2 ps and the others
+by 74.2 to 82.2 ps. Sign-off's setup and hold on every SRAM path pass.
 
 At power-up ``rst_n`` and ``ring_rst_n`` must both be low together. ``clk``
 may be stopped or slow while they are, for instance while its PLL locks, but
@@ -289,21 +290,21 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``, on M1 rails, intermediate straps and
 a mesh on M8 and M9. M8 and M9 carry nothing else. The top level feeds the
-M9 straps from the chip's micro-bumps, and the static IR drop of release 5.0
-(limit 3% per rail, runs r37 and r38) holds only for this bump pattern:
+M9 straps from the chip's micro-bumps, and the static IR drop of release 6.1
+(limit 3% per rail, run r42) holds only for this bump pattern:
 
-.. list-table:: Static IR drop of release 5.0 (r37, r38), VDD and VSS
+.. list-table:: Static IR drop of release 6.1 (r42), VDD and VSS
    :header-rows: 1
 
    * - grade
      - line rate
      - workload
    * - 1.1 GHz (0.909 ns)
-     - 1.80%, 1.58%
-     - 1.67%, 1.47%
+     - 1.69%, 1.86%
+     - 1.64%, 1.72%
    * - 1.25 GHz (0.800 ns)
-     - 2.07%, 1.81%
-     - 1.91%, 1.67%
+     - 1.94%, 2.14%
+     - 1.87%, 1.96%
 
 
 - a 40 um array with its first bump at (11.5, 12.0) um in the slice's
@@ -335,7 +336,7 @@ limits' 2.5 mW (1.1 GHz) or 2.85 mW (1.25 GHz) on top of that. The IR drop is
 taken with the same figures. The whole workload run, whose delay stages drain
 at its end, is measured as well (``make workload-power``).
 
-.. list-table:: Power as sign-off computes it, release 5.0 (r37, r38), mW
+.. list-table:: Power as sign-off computes it, release 6.1 (r42), mW
    :header-rows: 1
 
    * - part
@@ -344,7 +345,7 @@ at its end, is measured as well (``make workload-power``).
      - 1.25 GHz, line rate
      - 1.25 GHz, workload
    * - logic, clock tree and registers, without the SRAMs
-     - 17.0
+     - 17.1
      - 13.5
      - 20.7
      - 16.0
@@ -362,24 +363,27 @@ at its end, is measured as well (``make workload-power``).
      - 39.6
      - 36.0
      - 46.3
-     - 41.5
+     - 41.6
    * - total, 64 slices at 1.1 GHz or 57 at 1.25 GHz
-     - 2,531
-     - 2,304
-     - 2,639
-     - 2,367
+     - 2,534
+     - 2,306
+     - 2,641
+     - 2,369
 
 Release 4.0 drew 48.6 mW at 1.1 GHz and 58.1 mW at 1.25 GHz at line rate
 (3.11 and 3.31 W for the chip, run r35), above the demapper budget of 2.88 W.
-Both grades of release 5.0 fit it.
+Both grades of releases 5.0 to 6.1 fit it. The logic row is the total less
+the two SRAM rows, which depend on the SRAMs' activity alone and are release
+5.0's (r37).
 
 Each SRAM thus enters the drop with about 5.6 mW at 1.1 GHz and 6.4 mW at
 1.25 GHz, more than twice the limits' 2.5 and 2.85 mW, so the drop figures
 above bound the limits' case. Both SRAM figures are estimates: the macro has
 no power view of its own. Power by cell group is in the release notes.
 
-The layout holds 14,143 decap cells with 47.27 pF between the rails
-(2,938 um2, r37). Sign-off checks the static drop only. The droop within a
+The layout holds 14,240 decap cells in 2,954 um2 (r42), placed for 50 pF
+before those in the SRAMs' hold bands were taken out (release 5.0: 14,143
+cells with 47.27 pF, r37). Sign-off checks the static drop only. The droop within a
 cycle depends on the grid, the bumps and the package, which are not analysed,
 and the decaps hold only part of a cycle's charge (specification, section
 Decoupling). That droop is left to the top level's analysis of its grid, bumps
@@ -418,7 +422,7 @@ included, with the speed grade fixed in each file. The helper's port budgets bec
 register nearest the mean, late for setup and early for hold, as the helper's
 reference pin gives it. These numbers are taken on the final layout in a
 session a mode and corner, with the hand-off parasitics and without the
-driving cell (r38: ``clk`` mean 167.7 ps at SS and 100.5 ps at FF). The
+driving cell (r42: ``clk`` mean 179.4 ps at SS and 109.2 ps at FF). The
 layout tool times the gated registers in shift mode too, so the shift files
 carry the same arrivals. The top level sets ``sdc_corner`` to ``SS`` or
 ``FF`` before it reads a plain file.
@@ -623,13 +627,13 @@ another design, an edited constraint, plain constraints that source the
 helper, a reason comment lost, a 1.25 GHz plain file that takes its grade
 from the session, a 1.25 GHz shift plain file at the 1.1 GHz grade, a ring
 map without its status byte, one with a byte too many, and a renamed top
-cell. The check passed on the views of release 5.0's layout in r38 (13 of
-13), and the self-test on the same views failed all 18 damages as aimed
-(r39). ``make lef-check`` compares the abstract byte for byte with release
+cell. The check passed on the views of release 6.1's layout in r42 (13 of
+13, each outline), and the self-test on the views of release 5.0's layout
+failed all 18 damages as aimed (r39). ``make lef-check`` compares the abstract byte for byte with release
 4.0's, which ``make release-4.0`` builds from release 4.0's commit into
-``build/release_4.0/``, and found them equal in r38.
+``build/release_4.0/``, and found them equal in r42.
 
-.. list-table:: Hand-off check, views of release 5.0's layout (r38)
+.. list-table:: Hand-off check, views of release 6.1's layout (r42)
    :header-rows: 1
 
    * - check
@@ -652,17 +656,17 @@ cell. The check passed on the views of release 5.0's layout in r38 (13 of
      - in each mode the same clock-to-output arcs in both views, each shorter
        in the fast one at 20 ps input slew and 5 fF load
      - func 632 of 632 and shift 668 of 668, fast/slow 0.54 to 0.59, the
-       longest ``clk`` to ``llr1_fs`` at 342.1 ps slow and 184.2 ps fast
-       (func) and ``clk`` to ``scan_out[7]`` at 355.5 ps and 199.2 ps
+       longest ``clk`` to ``llr1_fs`` at 372.1 ps slow and 206.4 ps fast
+       (func) and ``clk`` to ``scan_out[1]`` at 384.9 ps and 212.6 ps
        (shift)
    * - netlist
      - the DEF's signal pins as ports, and its instances without fill, decaps
        and taps, master by master
-     - 268 ports, 25,431 instances, among them the 384 spare cells and ties
-       (counted in the hand-off netlist in r39)
+     - 268 ports, 26,290 instances, among them the 384 spare cells and ties
+       and the 4 SRAMs
    * - parasitics
      - both files of ``mld_slice``, with the same nets
-     - 27,595 nets each
+     - 28,349 nets each
    * - constraints
      - equal to ``constraints/``, byte for byte
      - 5 files
@@ -682,19 +686,21 @@ cell. The check passed on the views of release 5.0's layout in r38 (13 of
 Compact derivative
 ------------------
 
-Release 6.0 also delivers the slice in a compact outline, for a chip whose
-level-1 decoder fits a smaller notch (specification, section Compact
-outline). It is the same netlist, laid out by ``make signoff`` into
-``build/flow_compact/`` and signed off at both grades with
-signoff/mld_slice_compact_1250.toml and signoff/mld_slice_compact.toml (run
-r40, and from a clean clone in run r41). Its views lie in ``build/handoff_compact/``, and every file name starts
-``mld_slice_compact`` (``mld_slice_compact.lef``, ``mld_slice_compact.gds``,
+The slice also comes in a compact outline, for a chip whose level-1 decoder
+fits a smaller notch (specification, section Compact outline). It is the same
+netlist, laid out by ``make signoff`` into ``build/flow_compact/`` and signed
+off at both grades with signoff/mld_slice_compact_1250.toml and
+signoff/mld_slice_compact.toml (run r42). Its views lie in
+``build/handoff_compact/``, and every file name starts ``mld_slice_compact``
+(``mld_slice_compact.lef``, ``mld_slice_compact.gds``,
 ``mld_slice_compact_slow.lib`` and so on, down to
 ``mld_slice_compact_ring_map.csv``), so that a chip library cannot take one
 outline's view for the other's. The cell in every view is still named
-``mld_slice``, so a chip uses one outline or the other, never both.
+``mld_slice``, so a chip uses one outline or the other, never both. Release
+6.1's netlist is larger than release 6.0's, so the compact outline is one row
+of the notch's height larger than release 6.0's (165.024 x 103.140 um).
 
-.. list-table:: The two outlines for the chip
+.. list-table:: The two outlines for the chip, release 6.1 (r42)
    :header-rows: 1
 
    * - figure
@@ -702,51 +708,50 @@ outline's view for the other's. The cell in every view is still named
      - compact outline
    * - die, bounding rectangle
      - 182.952 x 114.480 um, 20,944.3 um2
-     - 165.024 x 103.140 um, 17,020.6 um2
+     - 165.888 x 103.680 um, 17,199.3 um2
    * - notch for the level-1 decoder, from the notch corner to the upper
        right corner
      - 91.476 x 57.240 um, corner at (91.476, 57.240)
-     - 82.512 x 51.570 um, corner at (82.512, 51.570)
+     - 82.944 x 51.840 um, corner at (82.944, 51.840)
    * - 64 slices at 1.1 GHz, bounding rectangles
      - 1.340 mm2
-     - 1.089 mm2
+     - 1.101 mm2
    * - 57 slices at 1.25 GHz, bounding rectangles
      - 1.194 mm2
-     - 0.970 mm2
-   * - power at line rate, 1.25 GHz / 1.1 GHz (run r40 for the compact
-       outline, r38 for the frozen)
-     - 46.30 / 39.55 mW
-     - 46.32 / 39.56 mW
+     - 0.980 mm2
+   * - power at line rate, 1.25 GHz / 1.1 GHz
+     - 46.33 / 39.59 mW
+     - 46.66 / 39.82 mW
    * - static drop VDD / VSS at line rate, 1.25 GHz
-     - 2.07% / 1.81%
-     - 2.66% / 1.64%
+     - 1.94% / 2.14%
+     - 2.77% / 1.64%
    * - static drop VDD / VSS at line rate, 1.1 GHz
-     - 1.80% / 1.58%
-     - 2.30% / 1.44%
+     - 1.69% / 1.86%
+     - 2.39% / 1.43%
    * - ``clk`` mean insertion, SS / TT / FF (sign-off's port skew check)
-     - 191.4 / 139.2 / 110.8 ps
-     - 190.4 / 138.9 / 110.9 ps
+     - 203.2 / 149.2 / 119.5 ps
+     - 192.0 / 140.7 / 112.7 ps
    * - ``clk`` mean without the driving cell, SS / FF
-     - 167.7 / 100.5 ps
-     - 167.8 / 100.9 ps
+     - 179.4 / 109.2 ps
+     - 170.1 / 102.9 ps
    * - ``ring_clk`` mean insertion, SS / TT / FF
-     - 73.7 / 54.5 / 43.5 ps
-     - 64.7 / 47.9 / 38.5 ps
+     - 67.7 / 50.1 / 40.1 ps
+     - 64.8 / 48.0 / 38.5 ps
    * - port registers farthest from the mean, ``clk``, SS (limit 40 ps)
-     - 9.7 ps
-     - 18.1 ps
+     - 7.2 ps
+     - 13.3 ps
    * - SRAM clocks' lead on the register mean, SS / FF
-     - 79.2 to 83.5 / 43.7 to 48.0 ps
-     - 74.9 to 85.3 / 40.3 to 51.4 ps
+     - 74.2 to 103.2 / 42.8 to 58.9 ps
+     - 78.3 to 82.1 / 42.4 to 51.3 ps
    * - Liberty minimum period, ``clk`` / ``ring_clk`` at SS
-     - 790.0 / 603.6 ps
-     - 794.5 / 543.2 ps
+     - 787.9 / 662.9 ps
+     - 788.2 / 633.5 ps
 
-The compact notch is 8.964 um narrower and 5.670 um lower than the frozen
+The compact notch is 8.532 um narrower and 5.400 um lower than the frozen
 one, so a decoder that fills the frozen notch does not fit it. Every pin keeps
-its edge, layer, size and order, and its distance from the edge; along the
-edge its place is scaled by that edge's ratio (0.90201 on horizontal edges,
-0.90094 on vertical ones) and put on the track grid, so the decoder's mating
+its edge, layer, size and order, and its distance from the edge. Along the
+edge its place is scaled by that edge's ratio (0.90673 on horizontal edges,
+0.90566 on vertical ones) and put on the track grid, so the decoder's mating
 pins move with it:
 
 .. list-table:: Pins of the compact outline, by edge
@@ -757,31 +762,32 @@ pins move with it:
      - span along the edge
    * - west, samples
      - 58
-     - y 53.388 to 84.060 um
-   * - notch, vertical, level-1 LLRs (x = 82.312 um, 0.1 um back)
+     - y 53.676 to 84.540 um
+   * - notch, vertical, level-1 LLRs (x = 82.744 um, 0.1 um back)
      - 50
-     - y 90.348 to 102.108 um (38.778 um above the notch corner, frozen
+     - y 90.828 to 102.588 um (38.988 um above the notch corner, frozen
        43.044)
-   * - notch, horizontal, level-1 decisions (y = 51.370 um, 0.1 um back)
+   * - notch, horizontal, level-1 decisions (y = 51.640 um, 0.1 um back)
      - 8
-     - x 83.196 to 86.556 um (0.684 um from the corner, frozen 0.744)
+     - x 83.628 to 86.988 um (0.684 um from the corner, frozen 0.744)
    * - east, levels 2 and 3 and the level-2 decisions
      - 108
-     - y 1.836 to 49.692 um
+     - y 1.836 to 49.980 um
    * - south, clocks, resets, ring, stall and scan
      - 44
-     - x 3.660 to 82.524 um, ``clk`` at x = 82.524 um
+     - x 3.660 to 82.956 um, ``clk`` at x = 82.956 um
 
 The full table is flow/pins_compact.tcl, and the compact LEF gives every pin.
-The clock tree's targets differ from the frozen outline's by about 1 ps for
-``clk``, so a chip's tree balanced to either outline serves both; the
-``ring_clk`` mean is 9 ps earlier. The compact L holds four supply bumps of
-each rail on the chip's 40 um array (the frozen L six), with the first bump
-at (11.5, 12.0) um from the die's lower left corner as for the frozen
-outline; a chip that places the slice on another phase of its bump array
-must check the static drop again. Nothing else differs: ports, port budgets,
-latencies, function, ring map, crossings, resets and the rules of these
-notes are the same for both outlines.
+The ``clk`` means of the two outlines differ by 11.2 ps at SS and 6.8 ps at
+FF (9.3 and 6.3 ps without the driving cell), so a chip's tree is balanced to
+the outline that it takes; the ``ring_clk`` mean is 2.9 ps earlier in the
+compact outline. The compact L holds four supply bumps of each rail on the
+chip's 40 um array (the frozen L six), with the first bump at (11.5, 12.0) um
+from the die's lower left corner as for the frozen outline; a chip that
+places the slice on another phase of its bump array must check the static
+drop again. Nothing else differs: ports, port budgets, latencies, function,
+ring map, crossings, resets and the rules of these notes are the same for
+both outlines.
 
 Release 2.0 for the top level
 -----------------------------
@@ -985,6 +991,34 @@ release 5.0's DEF byte for byte, and its views are release 5.0's. It adds the
 compact derivative (section Compact derivative), which a chip may take in
 place of the released macro where its level-1 decoder fits the compact
 notch.
+
+Release 6.1 for the top level
+-----------------------------
+
+Release 6.1 (run r42) repairs the first ``clk`` edge after a core reset,
+which is now a transfer only if ``stall`` was low at the edge before, as any
+other edge is (specification, section Resets; interface specification, row
+"stall held high across a core reset"). On releases 1.0 to 6.0 that edge was
+a transfer whatever the stall, so a source that holds a sample on the port
+through a stall across a core reset must not expect it to be taken once
+there. A top level that never holds the stall across a core reset sees no
+difference. For the chip:
+
+- The LEF is release 4.0's file byte for byte, and so are the ports, pins,
+  pin order, outline and notch. Every other view is new, because the layout
+  is new.
+- The clock tree's targets move (section Clocks and resets): ``clk`` 11.8 ps
+  later at SS and 8.7 ps later at FF than release 5.0's, ``ring_clk`` 6.0 ps
+  earlier at SS.
+- Power at line rate: 46.33 mW at 1.25 GHz and 39.59 mW at 1.1 GHz (2.64 W
+  for 57 slices and 2.53 W for 64), within the demapper budget of 2.88 W;
+  static drop within 2.14% (section Power).
+- The compact derivative's outline grows by one row (section Compact
+  derivative), so its LEF, pins and views are new.
+- The register map, the crossings and their usage rules, and the latencies
+  are unchanged. The integration notes now count D1 and D2 in transfers and
+  give the rule under which a latency change applies at a known frame
+  (section Programming).
 
 What the top level checks itself
 --------------------------------

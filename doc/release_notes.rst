@@ -1,6 +1,70 @@
 Release notes
 =============
 
+Release 6.1
+-----------
+
+Release 6.1 repairs the first ``clk`` edge after a core reset. In releases
+1.0 to 6.0 the stall copies were held at 0 in reset, so that edge was a
+transfer whatever ``stall`` was. A sample that the source held on the port
+through a stall across the reset was taken there, and if it was a frame start
+it was taken again at the first transfer after the stall as an ordinary
+sample: the frame held one symbol too many, every later symbol came one
+transfer late, a set that reached the core during the stall applied at that
+frame start, and ``fs_close`` reported an error that the source never made.
+Now the copies follow the port in reset too, so that edge is a transfer only
+if ``stall`` was low at the edge before, as every other edge is
+(specification, section Resets). The function is otherwise release 6.0's,
+and so are the ports, pin order, port budgets, latencies and ring map.
+
+Both outlines are laid out again from the repaired netlist, which
+synthesizes to 23,004 cells (release 6.0: 22,378). The frozen outline keeps
+its outline, pins and abstract. The compact derivative grows by one row of
+the notch's height, to 165.888 x 103.680 um (17,199.3 um2), since the
+specification's rule gives 192 rows for this netlist (53.04% at the
+floorplan, 53.61% on release 6.0's 191 rows).
+
+What changed
+~~~~~~~~~~~~
+
+- RTL: the four stall copies have no reset, and the gates whose registers take
+  the core reset open with it (the control gates of the controller and the
+  bias unit, the queues' count gates and the delay stages' output gates).
+- Bench: the bench of record counts an edge as a transfer only if ``stall``
+  was low at the edge before, the first edge after a core reset too, and
+  ``test=resets`` holds the stall across a core reset until the ring has sent
+  the set again, with a frame start on the port at the first edge after the
+  reset. It fails on release 6.0's RTL (20 level-1 mismatches).
+- Proofs: the control part's lemmas follow the new reset, and mutants 7, 92
+  and 94 are proved again.
+- Layout: the frozen outline's region table follows the new unfenced
+  placement (level 3 whole in the south-east beside the stage-2 pair), and
+  the compact outline takes 192 rows with the stage-2 pair at its notch
+  corner and the pin table derived again.
+- Documents: the decoder latencies are counted in transfers, a set that
+  changes D1 or D2 has a rule under which its frame is known (integration
+  notes, section Programming), and the rules of which pops and clears count
+  at a frame start, of ``clamped``, of the ring in its own reset and of the
+  edges that a reset covers are stated exactly.
+
+Building release 6.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 6.0 builds from commit 1b76914 with its own Makefile, in a folder of
+its own::
+
+    mkdir -p ../release_6.0 && git archive 1b76914 | tar -x -C ../release_6.0
+    make -C ../release_6.0 signoff
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+- The compact derivative's die is 0.864 um wider and 0.540 um taller than
+  release 6.0's, with its notch corner at (82.944, 51.840) um instead of
+  (82.512, 51.570) um, so a chip built against release 6.0's compact views
+  needs the new LEF and pin table.
+- The limitations of releases 6.0 and 5.0 below stand for both outlines.
+
 Release 6.0
 -----------
 

@@ -15,7 +15,8 @@ The slice handles ``LANES`` real dimensions per cycle at 1.1 GHz, and at
 chip needs 64 slices for 140.8 GBd (512 real dimensions per cycle) at
 1.1 GHz, or 57 at 1.25 GHz (section Speed grade). The block is one flat hard
 macro on ASAP7, with four ``fakeram_256x64`` SRAMs. This text describes
-release 5.0. The port list, the ring register map and the outcome of every
+release 6.1, whose layouts were made in run r42; figures of earlier layouts
+name their release and run. The port list, the ring register map and the outcome of every
 collision of requests are in the interface specification.
 
 Metric and formats
@@ -814,8 +815,8 @@ flops behind one clock gate (or behind none) follow one another in a
 serpentine over their own area, and the groups follow in the serpentine order
 of their centres, so that a shift hop rarely crosses between two gated
 branches of the tree. Such a hop carries the skew between the branches into a
-hold check at the fast corner (run r15). In release 5.0 the longest chain
-holds 603 flip-flops (run r38).
+hold check at the fast corner (run r15). In release 6.1 the longest chain
+holds 603 flip-flops in both outlines (run r42).
 
 Stall distribution
 ~~~~~~~~~~~~~~~~~~
@@ -824,8 +825,8 @@ The stall port register is replicated four times, each copy fed from the port
 and placed within 15 um of the south-edge pin: one for each level's pipeline
 and one for the controller, the queues and the SRAM enables. Each copy drives
 the enables of the clock gates of its part, not the flip-flops, so the 125
-clock gates of release 5.0 take the fanout that its 5,030 flip-flops would
-otherwise put on the path (run r37). The data-path gates take the copy of their
+clock gates of release 6.1 take the fanout that its 5,030 flip-flops would
+otherwise put on the path (run r42). The data-path gates take the copy of their
 level through one AND with the valid bit of their data, formed in the
 controller (section Enables by valid).
 
@@ -834,7 +835,8 @@ and crossing synchronizers, the core side of the ring handshake with the
 pending set and its valid flag, the core side of the status crossing
 (``u_ctrl.fs_close``, ``fs_clear_pending``, ``fs_request``, ``fs_clear``), the
 capture registers of the delay stages and their read flag (in the cycle after
-a read) and the whole ring domain.
+a read) and the whole ring domain. During a core reset the gates whose
+registers take the reset open at every edge as well, whatever the stall.
 
 Vt
 ~~
@@ -842,10 +844,10 @@ Vt
 LVT is used everywhere by default. SLVT is allowed only on paths that need it,
 at most 28% of the logic cells. Flip-flops, clock gates and clock buffers stay
 LVT. Synthesis aims at 0.909 ns, and the repair after placement closes
-0.800 ns with sizing and SLVT cells. Release 5.0's layout holds 19.9% SLVT
-cells at placement (run r37) and 21.0% routed (5,265 of 25,043, run r38).
-Leakage is 0.07 mW of the logic at the typical corner (run r37), so no Vt
-recovery is run.
+0.800 ns with sizing and SLVT cells. Release 6.1's frozen layout holds 18.1%
+SLVT cells at placement and 21.2% routed (5,497 of 25,902), the compact one
+19.5% and 19.4% (5,076 of 26,197, run r42). Leakage was 0.07 mW of the logic
+at the typical corner in release 5.0 (run r37), so no Vt recovery is run.
 
 Floorplan and clocking
 ----------------------
@@ -907,24 +909,24 @@ Sign-off holds the die to 182.950 to 182.955 x 114.475 to 114.485 um and
 20,944.0 to 20,944.5 um2, and the pins and their order to release 4.0's routed
 layout. The floorplan check holds the notch. The floorplan check also holds the utilization at the
 floorplan at or under 53.5% and after placement at or under 60%. Release
-5.0's netlist is smaller than the netlist that sized the outline, and fills
-43.13% of the L at the floorplan, 44.16% placed (run r37) and 44.93% routed
-(run r38).
+6.1's netlist is smaller than the netlist that sized the outline, and fills
+43.42% of the L at the floorplan, 44.35% placed and 45.30% routed (run r42).
 
 Compact outline
 ~~~~~~~~~~~~~~~
 
 The compact derivative lays out the same netlist in the outline that the same
 rule gives it today, so that a chip whose level-1 decoder fits the smaller
-notch can take 18.7% less area a slice. The released macro keeps the frozen
-outline. The netlist holds 3,626.1 um2 of cells (flip-flops at the size of
+notch can take 17.9% less area a slice. The released macro keeps the frozen
+outline. The netlist holds 3,670.8 um2 of cells (flip-flops at the size of
 their scan twin) and 2,809.0 um2 of SRAMs. The notch corner is a whole number
 of sites (0.054 um) and rows (0.270 um), with its x 1.6 times its y, and the
 die is twice the notch corner, so the notch is exactly the north-east quarter.
 With the notch corner at (x, y) the L core inside the 1.08 um margin is
-(2x - 2.16)(y - 2.16) + (x - 2.16) y. At 191 rows (y = 51.570 um) it holds
-12,190.9 um2 and the floorplan fills 53.25% with 56.0 um2 of taps, at 192
-rows 52.7%, so we take 191 rows. ``make OUTLINE=compact`` lays it out into
+(2x - 2.16)(y - 2.16) + (x - 2.16) y. At 192 rows (y = 51.840 um) it holds
+12,321.8 um2 and the floorplan fills 53.04% with 56.2 um2 of taps, at 191
+rows 53.61%, so we take 192 rows. Release 6.0's netlist, 1.2% smaller in
+cells, took 191 rows (165.024 x 103.140 um). ``make OUTLINE=compact`` lays it out into
 build/flow_compact with the settings of flow/compact.tcl, and the floorplan
 check holds its utilization at 53.0% within 0.5 on either side, its 1.6:1
 ratio and its notch.
@@ -937,23 +939,23 @@ ratio and its notch.
      - compact outline (derivative)
    * - die (bounding rectangle)
      - 182.952 x 114.480 um, 20,944.3 um2
-     - 165.024 x 103.140 um (1.600:1), 17,020.6 um2
+     - 165.888 x 103.680 um (1.600:1), 17,199.3 um2
    * - notch left for the level-1 decoder
      - 91.476 x 57.240 um, 5,236.1 um2
-     - 82.512 x 51.570 um, 4,255.1 um2
+     - 82.944 x 51.840 um, 4,299.8 um2
    * - core area of the L
      - 15,070.5 um2
-     - 12,190.9 um2
+     - 12,321.8 um2
    * - utilization at the floorplan
-     - 43.13%
-     - 53.25%
+     - 43.42%
+     - 53.04%
    * - 64 slices / 57 slices, bounding rectangles
      - 1.340 / 1.194 mm2
-     - 1.089 / 0.970 mm2
+     - 1.101 / 0.980 mm2
 
 Pins keep their edge, layer, size, order along the edge and distance from
 the edge. Along the edge each pin's place is scaled by that edge's ratio
-(0.90201 on the horizontal edges, 0.90094 on the vertical ones), put on the
+(0.90673 on the horizontal edges, 0.90566 on the vertical ones), put on the
 M4 or M5 track grid (0.048 um, offset 0.012 um), and pushed on where it would
 come closer to its neighbour than the frozen edge's least pitch (``make
 pin-table-compact`` writes flow/pins_compact.tcl).
@@ -967,29 +969,29 @@ pin-table-compact`` writes flow/pins_compact.tcl).
      - least pitch
    * - west (samples)
      - 58
-     - y 53.388 to 84.060 um
+     - y 53.676 to 84.540 um
      - 0.096 um
    * - notch, vertical (level-1 LLRs)
      - 50
-     - y 90.348 to 102.108 um
+     - y 90.828 to 102.588 um
      - 0.240 um
    * - notch, horizontal (level-1 decisions)
      - 8
-     - x 83.196 to 86.556 um
+     - x 83.628 to 86.988 um
      - 0.480 um
    * - east (levels 2 and 3, level-2 decisions)
      - 108
-     - y 1.836 to 49.692 um
+     - y 1.836 to 49.980 um
      - 0.096 um
    * - south (clocks, resets, ring, stall, scan)
      - 44
-     - x 3.660 to 82.524 um, ``clk`` at 82.524, ``stall`` at 60.444
+     - x 3.660 to 82.956 um, ``clk`` at 82.956, ``stall`` at 60.780
      - 0.096 um
 
 The stage-1 pair keeps the frozen outline's rule: the south-east corner of
-the north-west leg, 15 um west of the notch, at x 32.992 to 66.432 um and
-y 50.496 to 92.496 um. The stage-2 pair stands on the south edge at the west
-end of the south-east leg, x 82.512 to 115.952 um, under the notch's corner.
+the north-west leg, 15 um west of the notch, at x 33.424 to 66.864 um and
+y 50.784 to 92.784 um. The stage-2 pair stands on the south edge at the west
+end of the south-east leg, x 82.944 to 116.384 um, under the notch's corner.
 In the middle of the leg, as in the frozen outline, the L's four VDD bumps
 left the leg's east half without one, and the pair's 12.7 mW at 0.800 ns came
 through the straps from the bump at (91.5, 12.0) um, which dropped the leg's
@@ -1005,17 +1007,19 @@ the widest that the layers allow, in place of 1.6 um. A 20 um pad then
 touches two or three straps of its rail.
 
 The same 30 um spare grid gives 3 by 4 clusters over the west leg
-(27.1 x 25.2 um) and 3 by 2 over the south-east leg (27.1 x 24.7 um), 18
-clusters with 288 cells and ties. The decap target is half of the 5,345 um2
-left free after the repairs of the global-route stage at 16.9 fF/um2: 45 pF
-(frozen outline: 50 pF in about 8,250 um2 free). The stall copies stay within 15 um
-of the stall pin, and the farthest clock gate lies 122.5 um from it at
-placement (143.6 um in the frozen outline).
+(27.3 x 25.4 um) and 3 by 2 over the south-east leg (27.3 x 24.8 um), 18
+clusters with 288 cells and ties. The decap target is about half of the
+5,427 um2 left free after the repairs of the global-route stage at
+16.9 fF/um2: 45 pF (frozen outline: 50 pF in about 8,190 um2 free). The stall
+copies stay within 15 um of the stall pin, and the farthest clock gate lies
+122.8 um from it along x and y at placement (154.1 um in the frozen outline,
+run r42).
 
 Without fences the placer splits level 1 between the two quarters of the west
-leg (51.5% of its registers in the south-west), puts level 2 about the
-stage-2 pair and the bias unit (49.1% in the south-west, 35.6% in the
-south-east) and level 3 in the south-east corner by the east pins (98.7%).
+leg (51.7% of its registers in the south-west), puts level 2 about the
+stage-2 pair and the bias unit (50.1% in the south-west, 32.2% in the
+south-east) and level 3 in the south-east corner by the east pins (97.8%,
+run r42).
 The floorplan check holds level 1 to at least 45% and level 2 to at least 40%
 in the south-west, and level 3 to at least 90% in the south-east. Level 3
 then lies about 80 um east of the bias unit, whose scale register feeds its
@@ -1026,11 +1030,11 @@ products across the south leg; that path closes at sign-off with the others.
 
    Routed layout of the compact outline coloured by unit, with spares,
    decaps, the SRAMs and the pins by interface (``make unit-picture`` on the
-   compact layout of record, run r40).
+   compact layout of record, run r42).
 
-The notch left for the level-1 decoder is 82.512 x 51.570 um, 8.964 um
-narrower and 5.670 um lower than the frozen one, and the level-1 LLR pins
-start 38.778 um above the notch corner instead of 43.042 um. Nothing else
+The notch left for the level-1 decoder is 82.944 x 51.840 um, 8.532 um
+narrower and 5.400 um lower than the frozen one, and the level-1 LLR pins
+start 38.988 um above the notch corner instead of 43.044 um. Nothing else
 differs from the released macro: the netlist, function, latencies, ports,
 port budgets and pin order are the same.
 
@@ -1048,7 +1052,7 @@ longer in every trial: by 5 to 12% for release 2.0's arrangements (run r21),
 and by 15%, with 0.3 mW more logic at line rate, for release 5.0's level 1
 fenced in the north-west (trial g50b, run r37).
 
-.. list-table:: Region table, cells and macros at placement by cell centre (layout of record, run r37)
+.. list-table:: Region table, cells and macros at placement by cell centre (layout of record, run r42)
    :header-rows: 1
 
    * - region
@@ -1056,30 +1060,32 @@ fenced in the north-west (trial g50b, run r37).
      - area
      - share of its core
    * - north-west
-     - stage-1 pair and most of its logic, a third of level 1
-     - 2,083 um2 (level 1 456, stage 1 125, pair 1,405)
-     - 41.5% of 5,016 um2
+     - stage-1 pair and most of its logic, an eighth of level 1
+     - 1,793 um2 (level 1 196, stage 1 119, pair 1,405)
+     - 35.7% of 5,016 um2
    * - south-west
-     - two thirds of level 1, half of level 3, most of the bias unit and
-       queues, controller and stall copies, ring and crossings
-     - 1,904 um2 (level 1 941, bias 377, level 3 202, ring 115, controller
-       76, stage 1 58)
-     - 37.5% of 5,076 um2
+     - most of level 1, most of the bias unit and queues, a third of level
+       2, controller and stall copies, ring and crossings
+     - 2,183 um2 (level 1 1,213, bias 435, level 2 165, ring 116,
+       controller 77, stage 1 64)
+     - 43.0% of 5,076 um2
    * - south-east
-     - level-2 lanes and builder, half of level 3, the rest of the bias
-       unit, stage-2 pair and its logic
-     - 2,717 um2 (level 2 584, level 3 260, stage 2 194, bias 172, pair
+     - level 3, most of level 2, the rest of the bias unit, stage-2 pair and
+       its logic
+     - 2,757 um2 (level 3 485, level 2 467, stage 2 193, bias 115, pair
        1,405)
-     - 54.6% of 4,979 um2
+     - 55.4% of 4,979 um2
 
-After the clock tree, repair, hold buffers and spares the quarters hold 42.3%,
-38.2% and 55.5% of their core, decaps aside (``make unit-picture``, run r37).
+After the clock tree, repair, hold buffers and spares the quarters hold 36.3%,
+44.2% and 56.4% of their core, decaps aside (``make unit-picture``, run r42).
 The placed design holds each level's registers to its region: level 1 at
-least 65% in the south-west, level 2 at least 75% in the south-east, level 3
-at least 50% in the south-west (flow/config.tcl). The floorplan check fails
-below these shares (71.4%, 82.1% and 53.8% at placement of the layout of
+least 85% in the south-west, level 2 at least 45% in the south-east, level 3
+at least 95% in the south-east (flow/config.tcl). The floorplan check fails
+below these shares (89.5%, 52.1% and 100% at placement of the layout of
 record). Level 1 therefore lies mostly away from the notch where its LLRs
-leave, and level 3 is split between the two southern quarters. The pipeline
+leave, and level 3 lies beside the stage-2 pair that feeds it and the east
+pins that take its LLRs. Release 5.0's netlist placed level 3 half in the
+south-west and level 2 82.1% in the south-east (run r37). The pipeline
 carries these distances with the latencies of section Pipeline.
 
 .. figure:: ../runs/floorplan-units.png
@@ -1087,7 +1093,7 @@ carries these distances with the latencies of section Pipeline.
 
    Routed layout of record coloured by unit, with spares, decaps, the SRAMs
    and the pins by interface; spares in use would be boxed, and none is
-   (``make unit-picture`` on release 5.0's layout, run r37).
+   (``make unit-picture`` on release 6.1's layout, run r42).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1127,7 +1133,7 @@ fixed, kept from repair, named ``spare_*`` and left off the scan chains. They
 are in the netlist that sign-off reads and in the hand-off netlist. Size and
 utilization targets are judged without them, and the SLVT share counts logic
 cells only. The spare flops are the only registers without a clock, which the
-layout's constraint check allows by name. No spare is in use in release 5.0.
+layout's constraint check allows by name. No spare is in use in release 6.1.
 
 A new register is made from a spare SDFHx1 by moving its clock from the tie to
 a leaf net of the clock gate that serves its neighbours (or to an ungated
@@ -1148,8 +1154,8 @@ which carry nothing else. In the frozen outline the straps of each rail on
 M7 to M9 stand at a pitch of 10.8 um, 1.6 um wide on M8 and M9 (section
 Compact outline gives the compact outline's mesh). Each SRAM is taken as its Liberty view's power plus 2.5 mW
 (2.85 mW in the 1.25 GHz grade), and the static IR drop stays within 3% per
-rail. Release 5.0 drops 2.07% on VDD and 1.81% on VSS at 0.800 ns over the
-line-rate window, and 1.80% and 1.58% at 0.909 ns (run r37).
+rail. Release 6.1 drops 1.94% on VDD and 2.14% on VSS at 0.800 ns over the
+line-rate window, and 1.69% and 1.86% at 0.909 ns (run r42).
 
 The supplies come from the chip's micro-bumps, which stand on a 40 um array
 over the whole die with VDD and VSS alternating in a checkerboard. The slice's
@@ -1168,9 +1174,9 @@ the inner corner, near the centroid of the L, where the root buffer stands
 (run r11). The tree is built from BUFx12 and BUFx12f cells, with BUFx12 at
 the leaves, whose slew aims at 45 ps (run r35), and a skew bound of 25 ps.
 Sign-off allows the port registers a skew of 5% of the period from their mean
-(40 ps at 0.800 ns). Release 5.0's tree has 264 clock buffers, 196 of them
-leaves, and 125 clock gates, at most 5 levels deep (run r37), and its port
-registers lie within 9.7 ps of their mean at SS (run r38).
+(40 ps at 0.800 ns). Release 6.1's tree has 271 clock buffers (182 of them
+named as leaves) and 125 clock gates, and its port registers lie within
+7.2 ps of their mean at SS (run r42).
 
 The SRAM clocks are tapped from the upper, ungated nets of the tree so that
 they arrive ahead of the registers. They lead the mean arrival at the
@@ -1206,9 +1212,12 @@ fast corner, where the tree's insertion is 0.59 times that at the slow corner,
 so at least 70 ps at the slow corner. The read-data hold caps the lead at
 about 140 ps at the fast corner and the write setup at about 480 ps at the
 slow corner. We aim at 80 ps, near the low end, because a larger lead would
-need a tap ahead of the root. Release 5.0's SRAM clocks lead by 79.2 to
-83.5 ps at SS (clock report, run r38), and the layout keeps +563.6 ps on the
-SRAM reads and +398.6 ps on the writes at 0.800 ns (run r37).
+need a tap ahead of the root. Release 6.1's SRAM clocks lead by 78.3 to
+82.1 ps at SS in the compact outline and by 74.2 to 103.2 ps in the frozen
+one (clock report, run r42). The tree stage placed every lead within 12 ps
+of 80 ps, and the routed frozen layout clocks ``u_stage1.u_ram_lo`` 103.2 ps
+ahead. The frozen layout keeps +556.2 ps on the SRAM reads and +289.7 ps on
+the writes at 0.800 ns (``make grade-budget``, run r42).
 
 Decoupling
 ~~~~~~~~~~
@@ -1308,24 +1317,27 @@ then stops while the delay stages drain, and it drives random samples while
 measures it in a configuration that differs from the release's only in the
 window (from 20 ns to the bench's ``workload_end_ns``).
 
-.. list-table:: Power of release 5.0 (runs r37 and r38)
+.. list-table:: Power of release 6.1, frozen outline (run r42)
    :header-rows: 1
 
    * - figure
      - 0.800 ns
      - 0.909 ns
    * - power at line rate (goal)
-     - 46.30 mW (50.5)
-     - 39.55 mW (45.0)
-   * - logic at line rate (limit)
-     - 20.71 mW (24.9)
-     - 17.01 mW (22.5)
+     - 46.33 mW (50.5)
+     - 39.59 mW (45.0)
+   * - logic at line rate, the total less the SRAMs' 25.6 and 22.5 mW (limit)
+     - 20.7 mW (24.9)
+     - 17.1 mW (22.5)
    * - chip at line rate
      - 2.64 W (57 slices)
      - 2.53 W (64 slices)
    * - whole workload run
-     - 41.53 mW
-     - 36.00 mW
+     - 41.57 mW
+     - 36.04 mW
+
+The compact outline draws 46.66 and 39.82 mW at line rate and 41.84 and
+36.24 mW over the workload (run r42).
 
 The two grades' windows hold the same priors and stage delays but different
 samples and scales, because the ring's set reaches the core at a different
@@ -1592,9 +1604,10 @@ up to x2 only (run r35).
      - +563.6, +398.6 ps
      - +672.6, +507.6 ps
 
-Sign-off reads worst setup +12.6 ps at 0.800 ns and +121.6 ps at 0.909 ns,
-hold +9.9 ps at FF in both modes, and shift-mode setup +663.2 ps and
-+772.2 ps (runs r37 and r38). The stall path has no exception, and its setup
+Sign-off reads worst setup +15.3 ps at 0.800 ns and +124.3 ps at 0.909 ns,
+hold +9.8 ps at FF in both modes, and shift-mode setup +644.0 ps and
++753.0 ps on the frozen outline, and +14.0 ps, +123.1 ps, +9.9 ps, +642.2 ps
+and +751.2 ps on the compact one (run r42). The stall path has no exception, and its setup
 at SS and hold at SS and FF must stay at or above 0 ps.
 
 Verification
@@ -1617,8 +1630,8 @@ check compares all three files. It runs at both periods.
 Sign-off runs the bench with coverage and a mutant draw. Its limits ask for
 90% of lines and branches, 100% throughput, and 85% of all mutants and 70%
 of those in control logic caught, and its goals hold the latencies at exactly
-7, 5 and 5. Release 5.0 reaches 100% of lines and branches and catches 96.7%
-and 90.0% of the mutants (run r37).
+7, 5 and 5. Release 6.1 reaches 100% of lines and branches and catches 96.7%
+and 90.0% of the mutants (run r42).
 
 The bench sees the ports alone. Besides the runs of the function, these runs
 judge the crossings:
@@ -1722,7 +1735,8 @@ transfer and a first frame-start error, and fails on any unknown control
 output, status bit or handshake register, and on an unknown ``llr*_data`` bit
 while its valid is high.
 
-Release 5.0's mutant draw leaves mutants 7, 92 and 94 (run r37). Mutant 7
+Release 6.1's mutant draw leaves mutants 7, 92 and 94, as release 5.0's did
+(run r42). Mutant 7
 holds the core reset at 0 in stage 1's output control, mutant 92 inverts the
 push in the first-entry write of the stage-2 queue, and mutant 94 holds the
 core reset at 0 in the sample accept. Formal miters prove each of them equal
@@ -1757,4 +1771,6 @@ review or a failing test, and comes with its own run record. The outline,
 pins and pin order stay those frozen at RTL freeze. The release notes give
 the RTL changes of each release. Release 5.0 changes the arithmetic of levels
 2 and 3 (section Levels 2 and 3, run r37), reviewed before the RTL work
-(design review, rows M1 to M4).
+(design review, rows M1 to M4). Release 6.1 lets the stall copies follow the
+port in a core reset (section Resets, run r42), reviewed after the RTL work
+(design review, rows P1 to P3).
