@@ -64,3 +64,7 @@ r39,eed5897,notch,trial,,,,,0,,,notch trial and overlap trial on release 5.0's v
 r40,90cb381,signoff,func,12.5,0,9.9,0,0,3981.7,,compact trial c60a: frozen outline's rules in the compact outline (165.024 x 103.140 um); static drop VDD 5.06% at 0.800 ns and 4.41% at 0.909 ns fails; 46.38 and 39.64 mW at line rate
 r40,71eef2c,release,signoff,9.7,0,10.2,0,0,3986.8,25675,compact layout of record c60b: stage-2 pair at the south-east leg's west end and 2.0 um M8 and M9 straps; SIGNOFF PASS at 0.800 ns (46.32 mW; drop 2.66%) and 0.909 ns (+118.7 ps; 39.56 mW; 2.30%) with --record
 r41,1b76914,release,func,9.7,0,9.9,,0,3986.8,25675,release 6.0 (commit 1b76914) from a clean clone: make signoff passes all four configurations side by side with every step after them (79 min 40 s); --release of all four; handoff-check 13/0 for both outlines; DEFs equal to r37 (frozen) and r40 (compact); frozen LEF equal to release 4.0's
+r42,7bb06bb,signoff,trial,15.3,0,9.8,1,0,4003.1,,trial f61a: frozen outline on the repaired netlist (23004 cells); sign-off passes but the record of synth_cells; the floorplan check fails the region table (level 2 52.1% south-east; level 3 100% south-east)
+r42,7bb06bb,signoff,trial,16.0,0,10.1,,0,4008.8,,trial c61a: compact outline on release 6.0's 191 rows; sign-off passes but the record; floorplan 53.61% over the check's 53.5
+r42,6831061,release,signoff,15.3,0,9.8,1,0,4003.1,25902,frozen layout of record of release 6.1; region table after the new placement; SIGNOFF PASS at 0.800 ns (46.33 mW; drop 2.14%) and 0.909 ns (+124.3 ps; 39.59 mW) with --record
+r42,6831061,release,signoff,14.0,0,9.9,1,0,4030.5,26197,compact layout of record of release 6.1 on 192 rows (165.888 x 103.680 um); SIGNOFF PASS at 0.800 ns (46.66 mW; drop 2.77%) and 0.909 ns (+123.1 ps; 39.82 mW) with --record
