@@ -258,8 +258,11 @@ No port marks the frame at which a set applies, so a set that changes D1 or
 D2 must be written where that frame is known. Its ``ring_update`` edge must
 come at least D1 + D2 + 12 transfers after the last frame start, with the D1
 and D2 of that frame, and at least 4 ``clk`` cycles before the next frame
-start F, with no other update in between. The set then applies at F. Sets
-that change only the priors may come at any time.
+start F, with no other update in between. It must also find the handshake
+idle, at least 8 ``clk`` plus 7 ``ring_clk`` cycles after the previous
+update (specification, section Ring crossing), or the ring refuses it and
+sets ``refused``. The set then applies at F. Sets that change only the priors
+may come at any time.
 
 The bounds follow from the design. The core copies the set at the third or
 fourth ``clk`` edge after the ``ring_update`` edge, whether the slice is
