@@ -700,8 +700,9 @@ signoff/mld_slice_compact.toml (run r42). Its views lie in
 ``mld_slice_compact_ring_map.csv``), so that a chip library cannot take one
 outline's view for the other's. The cell in every view is still named
 ``mld_slice``, so a chip uses one outline or the other, never both. Release
-6.1's netlist is larger than release 6.0's, so the compact outline is one row
-of the notch's height larger than release 6.0's (165.024 x 103.140 um).
+6.1's netlist is larger than release 6.0's, so the compact outline's notch
+corner stands one row higher than release 6.0's, and the die grows from
+165.024 x 103.140 um.
 
 .. list-table:: The two outlines for the chip, release 6.1 (r42)
    :header-rows: 1
@@ -1016,8 +1017,8 @@ difference. For the chip:
 - Power at line rate: 46.33 mW at 1.25 GHz and 39.59 mW at 1.1 GHz (2.64 W
   for 57 slices and 2.53 W for 64), within the demapper budget of 2.88 W;
   static drop within 2.14% (section Power).
-- The compact derivative's outline grows by one row (section Compact
-  derivative), so its LEF, pins and views are new.
+- The compact derivative's outline grows, its notch corner one row higher
+  (section Compact derivative), so its LEF, pins and views are new.
 - The register map, the crossings and their usage rules, and the latencies
   are unchanged. The integration notes now count D1 and D2 in transfers and
   give the rule under which a latency change applies at a known frame

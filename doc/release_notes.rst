@@ -19,8 +19,8 @@ and so are the ports, pin order, port budgets, latencies and ring map.
 
 Both outlines are laid out again from the repaired netlist, which
 synthesizes to 23,004 cells (release 6.0: 22,378). The frozen outline keeps
-its outline, pins and abstract. The compact derivative grows by one row of
-the notch's height, to 165.888 x 103.680 um (17,199.3 um2), since the
+its outline, pins and abstract. The compact derivative grows, its notch
+corner one row higher, to 165.888 x 103.680 um (17,199.3 um2), since the
 specification's rule gives 192 rows for this netlist (53.04% at the
 floorplan, 53.61% on release 6.0's 191 rows).
 
