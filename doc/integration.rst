@@ -481,13 +481,16 @@ What the views leave out:
   0.800 ns), outside the comparison's 2 ps, so ``make parasitics-compare``
   fails (r39). Worst hold reads +10.00 ps against +9.93 ps, 0.08 ps over
   sign-off's. The total wire capacitance agrees within 0.72%. On release
+  6.1's frozen layout it reads 3.26 ps under (+12.07 against +15.34 ps),
+  hold 0.21 ps over, and the wire capacitance within 1.01% (r42). On release
   4.0's layout the comparison read setup 1.50 ps and hold 0.66 ps under
   sign-off's and passed (r35). The kit's extraction rules hold one model, so
   both parasitics files carry the same values.
-- The sessions of the views read, in r38, +10.0 ps of setup at SS (at
-  0.800 ns) and +8.0 ps of hold at FF in functional mode, against +12.6 ps
-  and +9.9 ps in sign-off. The hold is on the input budget of ``scan_in[8]``
-  in the plain constraints.
+- The sessions of the views read, in r42, +12.1 ps of setup at SS (at
+  0.800 ns) and +8.9 ps of hold at FF in functional mode, against +15.3 ps
+  and +9.8 ps in sign-off. The hold is on ``u_ring.chain[12][3]``, a
+  ``ring_clk`` register, in the plain constraints (release 5.0, r38: +8.0 ps
+  on the input budget of ``scan_in[8]``).
 
 Notch
 -----

@@ -173,3 +173,9 @@ register with a synchronous reset and its gate, resets with the stall falling in
 release, in functional and test mode, and random resets under random stalls in a four-state bench of the
 review's own, which fails on release 6.0's RTL. It found the placement self-test's lookup (P1) and two
 points of the documents (P2, P3).
+
+The flow's own extraction of the frozen layout, from which the hand-off views are written, reads worst
+setup 3.26 ps under sign-off's at SS (+12.07 against +15.34 ps, limit 2.0 ps) and hold 0.21 ps over, with
+the wire capacitance 1.01% over (``make parasitics-compare GRADE=1250``), so the comparison fails as on
+release 5.0's layout (2.58 ps, run r39); it is no step of ``make signoff``. The sessions of the views read
++12.1 ps of setup at SS and +8.9 ps of hold at FF.
