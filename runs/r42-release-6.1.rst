@@ -179,3 +179,30 @@ setup 3.26 ps under sign-off's at SS (+12.07 against +15.34 ps, limit 2.0 ps) an
 the wire capacitance 1.01% over (``make parasitics-compare GRADE=1250``), so the comparison fails as on
 release 5.0's layout (2.58 ps, run r39); it is no step of ``make signoff``. The sessions of the views read
 +12.1 ps of setup at SS and +8.9 ps of hold at FF.
+
+Clean clone
+-----------
+
+A clean clone of commit b68faa0 (the layouts and records above, before the last documents) with an empty
+build folder ran ``make signoff`` in 63 min 24 s, then the hand-off check of both outlines. The lock folder
+stood beside the clone, so sign-off compared the locked files (30 items for the frozen configurations, 29
+for the compact ones, which have no ``[frozen]`` table)::
+
+    PASS  level3: level-3 lanes equal release 4.0's for every scale, prior set, sample and decided bits, 256 of 256 cases proved
+    PASS  level2: level-2 lanes equal release 4.0's for every scale from 0, prior set, sample and decided bit, 4288 of 4288 cases proved
+    RESET CHECK PASS
+    SIGNOFF PASS mld_slice_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mld_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mld_slice_compact_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mld_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    line rate check: PASS   (four times)
+    eco: nothing to repair  (four times: setup 14.3 / 123.3 ps frozen, 13.6 / 122.6 ps compact before the round)
+    SCAN SHIFT PASS: 9 chains, longest 603   (both outlines)
+    check_floorplan: 10 passed, 0 failed     (both outlines)
+    check_handoff: 13 passed, 0 failed       (both outlines)
+    lef-check: the abstract equals that of release 4.0
+
+The routed DEFs equal the working checkout's byte for byte (frozen sha256 99f3a564...6ce2, compact
+9816c40d...b6375), and the workload runs gave the same 41.57, 36.04, 41.84 and 36.24 mW. ``.ci/run`` on a
+clean clone of the same commit with an empty HOME passed 13 groups of 13 in 7 min 28 s, the longest lane
+the sign-off command's bench, coverage and mutants (7 min 24 s). ``--release`` was not run for release 6.1.
