@@ -481,8 +481,8 @@ clock domain by a two-stage synchronizer, for assertion as well as release, so
 no flip-flop sees an asynchronous reset and a reset can never tear a register
 group in the middle of a load. Behind the synchronizer the resets are
 synchronous, and only control state is reset: valid bits, pointers, queue
-counts and the ring registers. The handshakes of the two
-crossings have no reset (sections Ring crossing and Status crossing).
+counts and the ring registers. The handshakes of the two crossings have no
+reset (sections Ring crossing and Status crossing).
 
 .. list-table:: Resets
    :header-rows: 1
