@@ -27,8 +27,8 @@ floorplan, 53.61% on release 6.0's 191 rows).
 Run r42 signed both layouts off at all four configurations in the working
 checkout, and a clean clone of commit b68faa0 passed ``make signoff``
 (``SIGNOFF PASS`` for all four configurations and every step after them,
-63 min 24 s) and the hand-off check of both outlines, with the same layouts
-byte for byte. At line rate the slice draws 46.33 mW at 1.25 GHz and
+63 min 24 s), ``--release`` of all four configurations and the hand-off
+check of both outlines, with the same layouts byte for byte. At line rate the slice draws 46.33 mW at 1.25 GHz and
 39.59 mW at 1.1 GHz in the frozen outline, 46.66 and 39.82 mW in the compact
 one.
 

@@ -205,4 +205,13 @@ for the compact ones, which have no ``[frozen]`` table)::
 The routed DEFs equal the working checkout's byte for byte (frozen sha256 99f3a564...6ce2, compact
 9816c40d...b6375), and the workload runs gave the same 41.57, 36.04, 41.84 and 36.24 mW. ``.ci/run`` on a
 clean clone of the same commit with an empty HOME passed 13 groups of 13 in 7 min 28 s, the longest lane
-the sign-off command's bench, coverage and mutants (7 min 24 s). ``--release`` was not run for release 6.1.
+the sign-off command's bench, coverage and mutants (7 min 24 s), and on commit 558ce1c, which adds the
+documents, in 7 min 35 s.
+
+``signoff run --release`` of all four configurations then ran in the clean clone, two at a time, each with
+its own ``--out``::
+
+    SIGNOFF PASS mld_slice_1250: 30 passed; not applicable: antenna, rebuilt, levels, faults            (16 min 18 s)
+    SIGNOFF PASS mld_slice_compact_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (14 min 33 s)
+    SIGNOFF PASS mld_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults                 (14 min 32 s)
+    SIGNOFF PASS mld_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        (14 min 36 s)
