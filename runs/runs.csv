@@ -68,3 +68,4 @@ r42,7bb06bb,signoff,trial,15.3,0,9.8,1,0,4003.1,,trial f61a: frozen outline on t
 r42,7bb06bb,signoff,trial,16.0,0,10.1,,0,4008.8,,trial c61a: compact outline on release 6.0's 191 rows; sign-off passes but the record; floorplan 53.61% over the check's 53.5
 r42,6831061,release,signoff,15.3,0,9.8,1,0,4003.1,25902,frozen layout of record of release 6.1; region table after the new placement; SIGNOFF PASS at 0.800 ns (46.33 mW; drop 2.14%) and 0.909 ns (+124.3 ps; 39.59 mW) with --record
 r42,6831061,release,signoff,14.0,0,9.9,1,0,4030.5,26197,compact layout of record of release 6.1 on 192 rows (165.888 x 103.680 um); SIGNOFF PASS at 0.800 ns (46.66 mW; drop 2.77%) and 0.909 ns (+123.1 ps; 39.82 mW) with --record
+r42,b68faa0,release,func,15.3,0,9.8,,0,4003.1,25902,release 6.1 from a clean clone of b68faa0: make signoff passes all four configurations with every step after them (63 min 24 s); --release of all four; handoff-check 13/0 for both outlines; DEFs equal to the working checkout's
